@@ -1,0 +1,156 @@
+// Timing recovery interpolator
+
+module interp #(
+  parameter int LINES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        echo_valid,
+  input  logic [4:0]  echo_line,
+  input  logic [95:0] echo_residual,
+  input  logic        dec_valid,
+  input  logic [4:0]  dec_line,
+  input  logic [5:0]  dec_symbols,
+  input  logic [47:0] slicer_input,
+  output logic        interp_valid,
+  output logic [4:0]  interp_line,
+  output logic [47:0] interp_sample
+);
+
+
+  typedef struct packed {
+    logic [21:0]        phase;
+    logic signed [17:0] integral;
+    logic [6:0]         count;
+    logic [17:0]        quality;
+    logic [1:0]         symbol;
+    logic [15:0]        sample;
+    logic [11:0]        weight1;
+    logic [12:0]        weight2;
+    logic [11:0]        weight3;
+  } loop_state_t;
+
+  localparam loop_state_t LOOP_RESET = '{
+    phase:    22'h20_0000,
+    integral: '0,
+    count:    '0,
+    quality:  '0,
+    symbol:   '0,
+    sample:   '0,
+    weight1:  '0,
+    weight2:  '0,
+    weight3:  '0
+  };
+
+  logic [79:0] history [32];
+  loop_state_t loop_state [32];
+  loop_state_t loop_write_state;
+  logic        loop_write_enable;
+  logic [4:0]  loop_write_line;
+
+  // per-line banks
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic history_enable;
+    logic history_clk;
+    logic loop_enable;
+    logic loop_clk;
+    logic [79:0] history_bank;
+    loop_state_t loop_bank;
+
+    assign history_enable = echo_valid && (echo_line == 5'(line));
+    assign loop_enable    = loop_write_enable && (loop_write_line == 5'(line));
+
+    clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (history_enable),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    clock_gate u_loop_gate (
+      .clk         (clk),
+      .enable      (loop_enable),
+      .test_enable (scan_en),
+      .gated_clk   (loop_clk)
+    );
+
+    // residuals 1 to 5 of the last block
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_bank <= '0;
+      end else begin
+        history_bank <= echo_residual[95:16];
+      end
+    end
+
+    always_ff @(posedge loop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loop_bank <= LOOP_RESET;
+      end else begin
+        loop_bank <= loop_write_state;
+      end
+    end
+
+    assign history[line]    = history_bank;
+    assign loop_state[line] = loop_bank;
+  end
+
+  // lines beyond LINES are never visited
+  for (genvar line = LINES; line < 32; line++) begin : g_unused
+    assign history[line]    = '0;
+    assign loop_state[line] = LOOP_RESET;
+  end
+
+  // interpolation of the visit
+  loop_state_t echo_state;
+
+  assign echo_state = loop_state[echo_line];
+
+  interp_farrow u_farrow (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (echo_valid),
+    .line          (echo_line),
+    .window        ({echo_residual, history[echo_line]}),
+    .integer_phase (echo_state.phase[21:20]),
+    .weight1       (echo_state.weight1),
+    .weight2       (echo_state.weight2),
+    .weight3       (echo_state.weight3),
+    .interp_valid  (interp_valid),
+    .interp_line   (interp_line),
+    .interp_sample (interp_sample)
+  );
+
+  // timing loop update
+  loop_state_t dec_state;
+
+  assign dec_state = loop_state[dec_line];
+
+  interp_loop u_loop (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dec_valid      (dec_valid),
+    .dec_line       (dec_line),
+    .dec_symbols    (dec_symbols),
+    .slicer_input   (slicer_input),
+    .state_phase    (dec_state.phase),
+    .state_integral (dec_state.integral),
+    .state_count    (dec_state.count),
+    .state_quality  (dec_state.quality),
+    .state_symbol   (dec_state.symbol),
+    .state_sample   (dec_state.sample),
+    .write_enable   (loop_write_enable),
+    .write_line     (loop_write_line),
+    .phase_next     (loop_write_state.phase),
+    .integral_next  (loop_write_state.integral),
+    .count_next     (loop_write_state.count),
+    .quality_next   (loop_write_state.quality),
+    .symbol_next    (loop_write_state.symbol),
+    .sample_next    (loop_write_state.sample),
+    .weight1_next   (loop_write_state.weight1),
+    .weight2_next   (loop_write_state.weight2),
+    .weight3_next   (loop_write_state.weight3)
+  );
+
+endmodule
