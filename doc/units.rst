@@ -247,49 +247,4 @@ is in flight in each unit at a time.
 Register map
 ------------
 
-Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
-ignore writes. Every access is acknowledged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - contents
-   * - 0x000
-     - ``ID``
-     - read
-     - ``{16'h5554, 8'h01, 3'b0, LINES[4:0]}`` (``LINES`` of 32 reads as 0)
-   * - 0x001
-     - ``CONTROL``
-     - read/write
-     - [3:0] ``echo_step``, [7:4] ``dfe_step``, [8] ``adapt_enable``; reset 0x0000_0155
-   * - 0x002
-     - ``STATUS``
-     - read
-     - [0] clk_dsp memory clear done
-   * - 0x004
-     - ``COEF_ADDR``
-     - read/write
-     - [8:0] word address (line x 16 + index), [19:16] memory (0 to 7 echo
-       banks, 8 to 10 DFE banks, 11 symbol memory); reset 0
-   * - 0x005
-     - ``COEF_DATA``
-     - read/write
-     - a read returns the word at ``COEF_ADDR``, a write stores it; the
-       acknowledge waits until the memory port is free of the tap engine's pass
-   * - 0x010
-     - ``LINE_ENABLE``
-     - read/write
-     - bit L activates line L; reset 0
-   * - 0x011
-     - ``LINE_SYNC``
-     - read
-     - bit L is set while line L is in frame sync
-   * - 0x100 + 4L + k
-     - ``COUNT``
-     - read, write clears
-     - 8-bit saturating event counters of line L: k = 0 transmit B pair
-       underrun, 1 transmit octet dropped, 2 receive octet overrun, 3 loss of
-       frame sync
+The register map is given in the interface specification (section Register map).

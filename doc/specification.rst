@@ -1,0 +1,165 @@
+Specification of the U-interface transceiver core
+=================================================
+
+The core terminates up to 32 ISDN U-interface lines with the 4B3T (MMS43) line
+code. It receives line-tagged samples from the analog front ends, cancels the
+echo of its own transmit signal, recovers the far end's timing, equalizes with a
+decision feedback equalizer and slices ternary symbols, then decodes and
+descrambles the 120-symbol frames into B and D octets for the network side. The
+transmit direction runs the other way, from network octets through the
+scrambler, the MMS43 encoder and the pulse shaper to 12-bit DAC codes. One shared
+tap engine serves every line in turn, one block of three symbols per visit.
+
+The core is one flat block, ``utr``, in sky130hd with 14 SRAM macros. It is
+handed to chip integration as GDS, netlist, SDC for each mode, Liberty and LEF.
+The number of lines is the parameter ``LINES`` (16 to 32, 32 as built).
+
+The signals at the ports and the registers are specified in the interface
+specification. The units and the signals between them are in the unit
+interfaces. The sections below cover the data flow, the clocks and the sizes
+from which the floorplan and the budgets are derived.
+
+.. contents::
+   :local:
+
+Data flow
+---------
+
+Each line runs at 120 kbaud. A block of three symbols lasts 25 us, which is
+1,536 clk_cnv cycles and 2,500 clk_dsp cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - per line
+     - for 32 lines
+   * - AFE samples, receive and transmit
+     - 480 kS/s, one every 128 clk_cnv cycles
+     - one every 4 clk_cnv cycles
+   * - T/2 samples after the FIR
+     - 240 kS/s, six a block
+     - 7.68 MS/s
+   * - symbols
+     - 120 kbaud, one every 512 clk_cnv cycles
+     - 3.84 MBd
+   * - visits
+     - one a block
+     - one every 78 clk_dsp cycles (2,496 a round)
+
+Receive path of one visit: the six T/2 samples of line L, minus the six echo
+estimates, enter the interpolator, which gives three symbol-spaced samples. The
+AGC scales them, the DFE sums are subtracted, and the slicer resolves the three
+symbols. ``line_rx`` finds the frame and the code-word phase, decodes and
+descrambles, and passes octets to ``net_if``. In the same visit ``line_tx``
+builds the line's next three transmit symbols, which the tap engine appends to
+the line's transmit history and ``tx_shaper`` sends on its fixed schedule.
+
+A round of 32 visits takes 2,496 clk_dsp cycles against a block time of 2,500,
+so about one slot in 625 finds no complete block and stays idle. That margin of
+1,600 ppm covers the tolerance of the two PLLs. Slots overlap in a pipeline, so
+one line's slicing and decoding run during the next line's pass.
+
+Details of each unit are in these sections:
+
+.. toctree::
+   :maxdepth: 1
+
+   units
+   spec/front_end
+   spec/receive
+   spec/tap_engine
+   spec/line_coder
+   spec/control
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - size
+   * - echo coefficients
+     - 64 symbol delays at T/2
+     - 128 per line, 16 per line in each of 8 banks of 512 words
+   * - DFE taps
+     - 48 taps
+     - 16 per line in each of 3 banks of 512 words
+   * - coefficient pass
+     - one word per bank per cycle
+     - 16 cycles of the 78-cycle slot
+   * - FIR load
+     - 32 lines x 240 kS/s x 32 taps
+     - 245.8 M products/s, four multipliers at 61.44 MHz
+   * - FIR memory reads
+     - 16 words of two samples per output
+     - two a cycle, both read ports
+   * - symbol memory
+     - 76 transmit symbols and 51 decisions of two bits
+     - 254 bits, 8 words per line
+   * - receive buffer
+     - two blocks to cover the visit drift of up to one round
+     - 12 x 16 bits per line
+   * - transmit queue
+     - one block plus the drift of up to one round
+     - 6 pending symbols per line
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - clk_dsp
+     - 10.0 ns
+     - chip PLL, southwest pin, through ``u_occ_dsp``
+     - tap engine, receive chain, line coder, network side, registers
+   * - clk_cnv
+     - 16.276 ns
+     - AFE PLL, southwest pin, through ``u_occ_cnv``
+     - AFE interface, FIR, pulse shaper
+   * - clk_host
+     - 40.0 ns
+     - card controller, east pin, through ``u_host_clock_mux``
+     - host handshake
+   * - scan_clk
+     - 40.0 ns
+     - west test pin
+     - every flop in shift, clk_host flops in capture
+
+The three clocks of the functional mode are asynchronous to each other. The
+only crossings are the two sample FIFOs and the register handshake.
+
+In the functional mode (``test_mode`` 0) each controller passes its PLL clock.
+In scan shift (``test_mode`` 1, ``scan_en`` 1) every flop shifts on scan_clk
+through eight chains: six in clk_dsp, one in clk_cnv and one in clk_host. In
+at-speed capture (``test_mode`` 1, ``scan_en`` 0) the controller that
+``test_cap_sel`` selects (1 for clk_dsp, 2 for clk_cnv) passes exactly two
+pulses of its PLL clock, and with ``test_cap_sel`` 0 the clk_host flops take one
+scan_clk pulse from the tester while both controllers stay low. The capture
+sequence is specified in the control section.
+
+Floorplan
+---------
+
+The die is 3,180 x 2,120 um (6.74 mm2), long side east-west. The eleven
+coefficient banks line the north and east edges, where their channels carry the
+pin registers of each bank, and the logic fills the core between them. The AFE
+interface and both fast clocks enter at the southwest corner, the network
+streams on the north edge and the register port on the east edge. The
+floorplan, the pins and the power grid are derived in the floorplan section.
+
+.. toctree::
+   :maxdepth: 1
+
+   floorplan
+   constraints
+   interface
+   design_review
+   verification
