@@ -43,8 +43,14 @@ module interp #(
     weight3:  '0
   };
 
+  // phase, integral, count and quality lead the state and keep their reset
+  localparam int CONTROL_BITS = 65;
+  localparam int DATA_BITS    = $bits(loop_state_t) - CONTROL_BITS;
+
   logic [79:0] history [32];
+  logic [31:0] history_written;
   loop_state_t loop_state [32];
+  logic [31:0] loop_written;
   loop_state_t loop_write_state;
   logic        loop_write_enable;
   logic [4:0]  loop_write_line;
@@ -55,8 +61,11 @@ module interp #(
     logic history_clk;
     logic loop_enable;
     logic loop_clk;
-    logic [79:0] history_bank;
-    loop_state_t loop_bank;
+    logic                    history_flag;
+    logic [79:0]             history_bank;
+    logic                    loop_flag;
+    logic [CONTROL_BITS-1:0] control_bank;
+    logic [DATA_BITS-1:0]    data_bank;
 
     assign history_enable = echo_valid && (echo_line == 5'(line));
     assign loop_enable    = loop_write_enable && (loop_write_line == 5'(line));
@@ -75,44 +84,73 @@ module interp #(
       .gated_clk   (loop_clk)
     );
 
-    // residuals 1 to 5 of the last block
+    // residuals 1 to 5 of the last block, read as zero until written
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
-        history_bank <= '0;
+        history_flag <= 1'b0;
       end else begin
-        history_bank <= echo_residual[95:16];
+        history_flag <= 1'b1;
       end
     end
 
+    always_ff @(posedge history_clk) begin
+      history_bank <= echo_residual[95:16];
+    end
+
+    // loop state, data fields read as reset values until written
     always_ff @(posedge loop_clk or negedge rst_n) begin
       if (!rst_n) begin
-        loop_bank <= LOOP_RESET;
+        loop_flag    <= 1'b0;
+        control_bank <= LOOP_RESET[DATA_BITS +: CONTROL_BITS];
       end else begin
-        loop_bank <= loop_write_state;
+        loop_flag    <= 1'b1;
+        control_bank <= loop_write_state[DATA_BITS +: CONTROL_BITS];
       end
     end
 
-    assign history[line]    = history_bank;
-    assign loop_state[line] = loop_bank;
+    always_ff @(posedge loop_clk) begin
+      data_bank <= loop_write_state[DATA_BITS-1:0];
+    end
+
+    assign history[line]         = history_bank;
+    assign history_written[line] = history_flag;
+    assign loop_state[line]      = {control_bank, data_bank};
+    assign loop_written[line]    = loop_flag;
   end
 
   // lines beyond LINES are never visited
   for (genvar line = LINES; line < 32; line++) begin : g_unused
-    assign history[line]    = '0;
-    assign loop_state[line] = LOOP_RESET;
+    assign history[line]         = '0;
+    assign history_written[line] = 1'b0;
+    assign loop_state[line]      = LOOP_RESET;
+    assign loop_written[line]    = 1'b0;
   end
+
+  // data fields of a line not yet written
+  function automatic loop_state_t guarded(input loop_state_t state, input logic written);
+    guarded = state;
+    if (!written) begin
+      guarded.symbol  = LOOP_RESET.symbol;
+      guarded.sample  = LOOP_RESET.sample;
+      guarded.weight1 = LOOP_RESET.weight1;
+      guarded.weight2 = LOOP_RESET.weight2;
+      guarded.weight3 = LOOP_RESET.weight3;
+    end
+  endfunction
 
   // interpolation of the visit
   loop_state_t echo_state;
+  logic [79:0] echo_history;
 
-  assign echo_state = loop_state[echo_line];
+  assign echo_state   = guarded(loop_state[echo_line], loop_written[echo_line]);
+  assign echo_history = history[echo_line] & {80{history_written[echo_line]}};
 
   interp_farrow u_farrow (
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (echo_valid),
     .line          (echo_line),
-    .window        ({echo_residual, history[echo_line]}),
+    .window        ({echo_residual, echo_history}),
     .integer_phase (echo_state.phase[21:20]),
     .weight1       (echo_state.weight1),
     .weight2       (echo_state.weight2),
@@ -125,7 +163,7 @@ module interp #(
   // timing loop update
   loop_state_t dec_state;
 
-  assign dec_state = loop_state[dec_line];
+  assign dec_state = guarded(loop_state[dec_line], loop_written[dec_line]);
 
   interp_loop u_loop (
     .clk            (clk),

@@ -346,13 +346,15 @@ module line_rx #(
   assign bit_second = serial_second[3];
   assign bit_last   = serial_last[3];
 
-  // per-line state banks
+  // Per-line state banks have no reset. Every read takes the reset state
+  // while the line's restart flag is set, and the first write clears it.
   for (genvar line = 0; line < LINES; line++) begin : g_line
     assign bank_write[line] = q5_valid && (q5_line == 5'(line));
 
     state_bank #(
       .WIDTH       (STATE_WIDTH),
-      .RESET_VALUE (STATE_RESET)
+      .RESET_VALUE (STATE_RESET),
+      .HAS_RESET   (1'b0)
     ) u_bank (
       .clk          (clk),
       .rst_n        (rst_n),

@@ -303,13 +303,15 @@ module line_tx #(
 
   assign write_data = s4_next;
 
-  // per-line state banks
+  // Per-line state banks have no reset. Every read takes the reset state
+  // while the line's restart flag is set, and the first write clears it.
   for (genvar line = 0; line < LINES; line++) begin : g_line
     assign bank_write[line] = s4_valid && (s4_line == 5'(line));
 
     state_bank #(
       .WIDTH       (STATE_WIDTH),
-      .RESET_VALUE (STATE_RESET)
+      .RESET_VALUE (STATE_RESET),
+      .HAS_RESET   (1'b0)
     ) u_bank (
       .clk          (clk),
       .rst_n        (rst_n),

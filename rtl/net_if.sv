@@ -191,16 +191,23 @@ module net_if #(
       .state        ({tx_pair_count[line], tx_lone[line], tx_next2[line]})
     );
 
-    state_bank #(
-      .WIDTH (48)
-    ) u_tx_pairs (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .write_enable (b_store),
-      .write_data   ({tx_pairs[line][39:0], b_in_data}),
-      .state        (tx_pairs[line])
+    // Octet buffers have no reset. The counts keep theirs, and line_tx
+    // sends fill bits in place of an octet whose count is zero.
+    logic        tx_pairs_clk;
+    logic [47:0] pairs_bank;
+
+    clock_gate u_tx_pairs_gate (
+      .clk         (clk),
+      .enable      (b_store),
+      .test_enable (scan_en),
+      .gated_clk   (tx_pairs_clk)
     );
+
+    always_ff @(posedge tx_pairs_clk) begin
+      pairs_bank <= {pairs_bank[39:0], b_in_data};
+    end
+
+    assign tx_pairs[line] = pairs_bank;
 
     // transmit D octets
     assign d_store      = d_here && active && (tx_d_count[line] != 2'd2);
@@ -220,16 +227,21 @@ module net_if #(
       .state        (tx_d_count[line])
     );
 
-    state_bank #(
-      .WIDTH (16)
-    ) u_tx_octets (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .write_enable (d_store),
-      .write_data   ({tx_octets[line][7:0], d_in_data}),
-      .state        (tx_octets[line])
+    logic        tx_octets_clk;
+    logic [15:0] octets_bank;
+
+    clock_gate u_tx_octets_gate (
+      .clk         (clk),
+      .enable      (d_store),
+      .test_enable (scan_en),
+      .gated_clk   (tx_octets_clk)
     );
+
+    always_ff @(posedge tx_octets_clk) begin
+      octets_bank <= {octets_bank[7:0], d_in_data};
+    end
+
+    assign tx_octets[line] = octets_bank;
 
     // received bits
     logic       rx_here;

@@ -2,7 +2,8 @@
 
 module state_bank #(
   parameter int               WIDTH       = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               HAS_RESET   = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,10 +22,17 @@ module state_bank #(
     .gated_clk   (bank_clk)
   );
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= RESET_VALUE;
-    end else begin
+  // Without reset, the owner guards every read until the first write.
+  if (HAS_RESET) begin : g_reset
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= RESET_VALUE;
+      end else begin
+        state <= write_data;
+      end
+    end
+  end else begin : g_no_reset
+    always_ff @(posedge bank_clk) begin
       state <= write_data;
     end
   end
