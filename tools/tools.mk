@@ -1,0 +1,18 @@
+# Tools of the flow and their options
+
+THREADS := 8
+
+# synthesis
+GATESYN := gatesyn
+SYNTH := $(GATESYN) tools/synth.tcl
+
+# layout, which takes OpenROAD's commands
+LAYPNR := laypnr
+LAYOUT := $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# pictures
+OPENROAD := openroad
+IMAGE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -no_init -no_splash -exit
+
+# views and small scripts
+TCLSH := tclsh
