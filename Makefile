@@ -1,0 +1,72 @@
+# Build of the utr block
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build/utr
+FUNC_SDC ?= constraints/func.sdc
+RTL := $(sort $(wildcard rtl/*.sv))
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib)
+CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
+
+.PHONY: all synth floorplan place clean FORCE
+all: place
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+
+# Content stamps
+# A stamp holds the hash of a step's command and the contents of its inputs,
+# and is rewritten only when that hash changes. Steps depend on stamps, so a
+# step runs again when its inputs change in content, not in time.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# views of the SRAMs for layout
+VIEWS_INPUTS := flow/views.tcl $(SRAM_KIT)
+$(BUILD)/views.stamp: FORCE
+	$(call stamp,$(TCLSH),$(VIEWS_INPUTS))
+$(SRAM_VIEWS) &: $(BUILD)/views.stamp
+	$(TCLSH) flow/views.tcl $(SRAM_DIR) $(BUILD)/views
+
+# synthesis
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH) rtl $(FUNC_SDC) $(THREADS),$(SYNTH_INPUTS))
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH) rtl $(FUNC_SDC) $(BUILD) $(THREADS) 2>&1 | tee $(BUILD)/logs/synth.log
+	@cat $(BUILD)/synth_units.rpt
+
+# floorplan, scan replacement, pins, taps and power grid
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SRAM_VIEWS) flow/config.tcl flow/floorplan.tcl \
+  flow/scan_common.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(SRAM_VIEWS)
+	$(call stamp,$(LAYOUT),$(FLOORPLAN_INPUTS))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	@mkdir -p $(BUILD)/logs
+	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+# placement, scan stitching, design repair and the picture
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/config.tcl flow/place.tcl flow/scan_common.tcl \
+  flow/scan_stitch.tcl flow/image.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
+	$(call stamp,$(LAYOUT),$(PLACE_INPUTS))
+$(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.stamp
+	@mkdir -p $(BUILD)/logs
+	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+	$(IMAGE) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

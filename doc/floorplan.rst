@@ -1,0 +1,241 @@
+Floorplan
+=========
+
+The block is a rectangle of 3,180 x 2,120 um (6.74 mm2) with its origin at
+the southwest corner. Eleven coefficient banks line the north and east edges,
+the symbol memory sits near the centre and the two FIR memories stand north
+of the AFE pins. The logic fills the core between them. This page gives the
+places and sizes that ``flow/floorplan.tcl``, ``flow/pins.tcl`` and
+``flow/pdn.tcl`` build, and how they follow from the data flow.
+
+Die and core
+------------
+
+The core keeps a margin of about 15 um to the die edge, rounded onto the
+placement grid of the ``unithd`` site (0.46 x 2.72 um), so every row is whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - area (mm2)
+   * - die
+     - 0, 0
+     - 3,180.00, 2,120.00
+     - 6.742
+   * - core
+     - 15.18, 16.32
+     - 3,164.80, 2,102.56
+     - 6.571
+
+Macros
+------
+
+All 14 macros are placed unrotated (R0) and fixed. A 512 x 32 bank measures
+683.1 x 416.54 um and a 256 x 32 memory 479.78 x 397.5 um. Each macro has
+pins on all four sides: port 0 on the bottom edge and the lower part of the
+left edge, port 1 on the top edge, the lower part of the right edge and the
+bottom edge near the right corner. The macro blocks met1 to met4, so every
+macro keeps a channel of at least 60 um on each side (45 um along the east
+edge of the die, which carries only the right-edge pins of the east column).
+
+Each macro's bottom edge lies on a row boundary, so the rows beside it are
+whole and keep their taps. Among those places the script takes the one
+nearest the planned place whose top edge lies within 0.5 um of a point 0.8 um
+above a multiple of 6.9 um, where columns of these SRAMs have routed cleanly.
+That moves a macro by up to about 20 um from the planned place and makes some
+channels wider than 60 um, never narrower.
+
+The scripts find the macros by their master and hierarchy: the 512 x 32 banks
+of ``u_tap_engine`` whose names hold ``echo`` or ``dfe``, the 256 x 32
+memory of ``u_tap_engine`` (symbol memory) and the two of ``u_rx_fir``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - slot
+     - lower left (um)
+     - top edge (um)
+   * - echo banks 0, 1, 2
+     - north band, top row, west to east
+     - (74.98, 817.88, 1,561.24), 1,640.16
+     - 2,056.70
+   * - echo banks 3, 4, 5
+     - north band, bottom row, west to east
+     - (74.98, 817.88, 1,561.24), 1,150.56
+     - 1,567.10
+   * - echo bank 6
+     - east column, top
+     - 2,437.08, 1,585.76
+     - 2,002.30
+   * - echo bank 7
+     - east column, third from the south
+     - 2,437.08, 1,074.40
+     - 1,490.94
+   * - DFE bank 2
+     - east column, second from the south
+     - 2,437.08, 584.80
+     - 1,001.34
+   * - DFE bank 1
+     - east column, south
+     - 2,437.08, 95.20
+     - 511.74
+   * - DFE bank 0
+     - southeast corner of the core, west of the east column
+     - 1,693.72, 95.20
+     - 511.74
+   * - symbol memory
+     - centre
+     - 1,399.78, 617.44
+     - 1,014.94
+   * - FIR memory, even phase
+     - west, north of the AFE pins
+     - 74.98, 334.56
+     - 732.06
+   * - FIR memory, odd phase
+     - west, north of the AFE pins
+     - 614.56, 334.56
+     - 732.06
+
+The assignment follows the data flow. The eight echo lanes add into one
+adder tree whose result the interpolator takes, so the echo banks fill the
+north band and the top of the east column in order, and the tree runs along
+the band towards the centre. DFE bank 0 holds taps 1 and 2, which the slicer
+uses in its one-cycle decision loop, so it takes the slot nearest the centre.
+DFE banks 1 and 2 stand beside it at the south end of the east column, where
+the decisions and DFE errors from the slicer have the shortest way. The symbol
+memory feeds every lane at the start of a pass and sits at the centre, next
+to the slicer and the accumulators. The FIR memories belong to the clk_cnv
+front end, which lies between them and the AFE pins on the south edge.
+
+Channels and pin registers
+--------------------------
+
+Each wrapper's pin registers are fenced in its channel next to the pins they
+serve: the capture registers along the ``dout1`` pins on the top edge, the
+port 0 input registers along the bottom and left edges, and the port 1
+address registers along the right edge. The capture registers must stay
+within the 27.6 fF that ``dout1`` can drive, about 150 um of wire, because
+no logic may stand between the macro and them. A flop is fenced where its
+output drives a macro input or its data input takes a macro output, so the
+fences follow the netlist and not register names. A fence is half a channel
+deep (30 um less the halo) and runs along its pins with 10 um to spare at
+each end. The flow fenced 1,142 registers.
+
+The rest of each channel half is covered by a soft placement blockage, which
+keeps other logic out during global placement and leaves room for the wires
+into the macro. The halo around each macro is 2 um, and rows are cut there.
+
+Pins
+----
+
+Signal pins are on met3 (east and west edges) and met2 (north and south
+edges), at least two tracks apart. met5 carries only the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place (um along the edge)
+   * - ``clk_dsp``, ``clk_cnv``
+     - south
+     - 40 to 160, next to the clock controllers
+   * - ``afe_*``
+     - south
+     - 200 to 1,400, in order, under the front end
+   * - ``scan_*``, ``test_*``, ``rst_dsp_n``, ``rst_cnv_n``
+     - west
+     - 40 to 400
+   * - ``net_btx_*``
+     - north
+     - the gap between the first and second band columns
+   * - ``net_dtx_*``
+     - north
+     - the gap between the second and third band columns
+   * - ``net_brx_*``, ``net_drx_*``
+     - north
+     - the gap between the band and the east column
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_ack``, ``clk_host``,
+       ``rst_host_n``
+     - east
+     - the channel above the southmost bank of the east column
+   * - ``reg_wdata``
+     - east
+     - the next channel to the north
+   * - ``reg_rdata``
+     - east
+     - the third channel from the south
+
+The script takes the gaps and channels from the placed macros, 4 um inside
+their edges.
+
+Power grid
+----------
+
+The supply nets are ``VPWR`` and ``VGND``. Every cell's ``VPWR`` and ``VPB``,
+and every SRAM's ``vccd1``, join ``VPWR``; ``VGND``, ``VNB`` and ``vssd1``
+join ``VGND``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - extent
+   * - met1
+     - horizontal rails
+     - 0.48
+     - 5.44 (each row boundary)
+     - core rows
+   * - met4
+     - vertical straps
+     - 1.6
+     - 27.14
+     - core, cut at the macros
+   * - met5
+     - horizontal straps, the block's supply pins
+     - 1.6
+     - 27.2
+     - the whole die
+
+The SRAMs carry their own rings on met3 and met4. The met5 straps that cross
+a macro connect to its met4 ring by vias. Tap cells
+(``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um in each row.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area left free by the macros with their halos and the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (mm2)
+   * - core
+     - 6.571
+   * - macros with 2 um halos
+     - 3.761
+   * - channels (fences and blockages)
+     - 0.878
+   * - free core
+     - 1.932
+   * - cells and taps after placement (first full-size run)
+     - 2.188
+   * - utilization
+     - 113%
+
+The plan starts at 55%, which would hold about 1.06 mm2 of cells and taps.
+The first synthesis of the complete RTL gave 101,973 cells with 36,367
+registers, against 80,000 and 21,500 planned. Placement then added 36,433
+buffers to meet the constraints' 0.4 ns slew limit at the slow corner, and
+the detailed placer filled the channels. The outline must therefore be
+derived again from the measured cell area, or the cell count brought down,
+before the outline is fixed at RTL freeze.

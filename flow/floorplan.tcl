@@ -1,0 +1,285 @@
+# Floorplan of utr
+
+source flow/config.tcl
+read_views
+read_verilog $build_dir/synth.v
+link_design utr
+read_sdc $::env(FLOW_SDC)
+
+# die and core on the site grid
+set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_lly [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_urx [expr {$core_llx + floor(($die_width - $core_margin - $core_llx) / $site_width) * $site_width}]
+set core_ury [expr {$core_lly + floor(($die_height - $core_margin - $core_lly) / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/make_tracks.tcl
+
+# scan flops replace plain ones before any cell is grouped
+source flow/scan_replace.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# snap to the site grid
+proc snap_x {x} {
+  global core_llx site_width
+  return [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
+}
+
+# Row-aligned bottom nearest the target, at or above the floor, whose top
+# edge lies within 0.5 um of the offset above a multiple of the SRAM grid
+# step, where SRAM columns routed cleanly.
+proc sram_y {target floor height} {
+  global core_lly row_height sram_top_step sram_top_offset
+  set first [expr {int(ceil(($floor - $core_lly) / $row_height - 1e-6))}]
+  set best ""
+  set best_cost 1e9
+  for {set row $first} {$row < $first + 60} {incr row} {
+    set y [expr {$core_lly + $row * $row_height}]
+    set top [expr {$y + $height - $sram_top_offset}]
+    set miss [expr {abs($top - round($top / $sram_top_step) * $sram_top_step)}]
+    set cost [expr {abs($y - $target) + ($miss > 0.5 ? 1000.0 + $miss : 0.0)}]
+    if {$cost < $best_cost} {
+      set best $y
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# macros by kind, from their masters and hierarchy
+proc macros_of {master_pattern name_pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]] \
+        && [regexp $name_pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+set echo_banks [macros_of sky130_sram_2kbyte* {^u_tap_engine.*echo}]
+set dfe_banks [macros_of sky130_sram_2kbyte* {^u_tap_engine.*dfe}]
+set symbol_memories [macros_of sky130_sram_1kbyte* {^u_tap_engine}]
+set fir_memories [macros_of sky130_sram_1kbyte* {^u_rx_fir}]
+puts "floorplan: [llength $echo_banks] echo banks, [llength $dfe_banks] DFE banks,\
+  [llength $symbol_memories] symbol memory, [llength $fir_memories] FIR memories"
+
+# Columns of macros, placed from the south with at least a channel between
+# them. The east column stands at x 2,437 and the north band has two rows of
+# three from x 75 and y 1,152, each with 60 um channels.
+proc place_column {x insts target} {
+  global dbu channel
+  set x [snap_x $x]
+  set floor [expr {$target - 25.0}]
+  foreach inst $insts {
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [sram_y $target $floor $height]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-45s at %8.2f %8.2f top %8.2f" [$inst getName] $x $y [expr {$y + $height}]]
+    set target [expr {$y + $height + $channel}]
+    set floor $target
+  }
+}
+
+set bank_width 683.1
+set east_x 2437.0
+set band_x {75.0 818.1 1561.2}
+set band_y 1152.0
+set south_y [expr {$core_lly + $channel}]
+
+# Echo banks fill the north band from the west, top row first, then the top
+# of the east column, so the echo lanes and their adder tree run along the
+# band. DFE bank 0 holds taps 1 and 2, which the slicer takes, so it sits in
+# the slot nearest the centre at the southeast corner of the core, west of
+# the east column; DFE banks 1 and 2 take the bottom of the east column
+# beside it.
+foreach x $band_x top [lrange $echo_banks 0 2] bottom [lrange $echo_banks 3 5] {
+  place_column $x [list $bottom $top] $band_y
+}
+place_column $east_x [list [lindex $dfe_banks 1] [lindex $dfe_banks 2] [lindex $echo_banks 7] [lindex $echo_banks 6]] $south_y
+place_column [expr {$east_x - $channel - $bank_width}] [list [lindex $dfe_banks 0]] $south_y
+
+# the symbol memory near the centre, the FIR memories north of the AFE pins
+place_column 1400.0 $symbol_memories 620.0
+place_column 75.0 [lrange $fir_memories 0 0] 330.0
+place_column 614.78 [lrange $fir_memories 1 1] 330.0
+
+# pin registers fenced next to their pins
+# Each flop that drives a macro input or captures a macro output is fenced in
+# the half of the channel on that pin's side, so the read data capture keeps
+# within the 27.6 fF of the dout1 pins. The other halves of the channels get
+# soft blockages, which keep other logic out during global placement.
+proc pin_side {inst iterm} {
+  global dbu
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set near [expr {2 * $dbu}]
+  if {[$pin yMax] >= [$box yMax] - $near} {
+    return top
+  }
+  if {[$pin xMax] >= [$box xMax] - $near} {
+    return right
+  }
+  if {[$pin xMin] <= [$box xMin] + $near} {
+    return left
+  }
+  if {[$pin xMin] - [$box xMin] > 0.85 * $width} {
+    return right
+  }
+  return bottom
+}
+
+proc is_flop {inst} {
+  return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc pin_flops {iterm} {
+  set net [$iterm getNet]
+  set found {}
+  if {$net eq "NULL" || $net eq ""} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    if {![is_flop $inst]} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+      lappend found $inst
+    }
+    if {[$iterm isOutputSignal] && [[$other getMTerm] getName] in {D SCD}} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set core_box [list [expr {round($core_llx * $dbu)}] [expr {round($core_lly * $dbu)}] \
+  [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]]
+
+proc clip_to_core {box} {
+  global core_box
+  lassign $box x0 y0 x1 y1
+  lassign $core_box cx0 cy0 cx1 cy1
+  return [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
+}
+
+# strip of channel on one side of a macro, and the stretch of it along the pins
+proc side_strip {box side depth} {
+  global dbu macro_halo
+  set gap [expr {round($macro_halo * $dbu)}]
+  set depth [expr {round($depth * $dbu)}]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  switch $side {
+    top {return [list [expr {$x0 - $depth}] [expr {$y1 + $gap}] [expr {$x1 + $depth}] [expr {$y1 + $depth}]]}
+    bottom {return [list [expr {$x0 - $depth}] [expr {$y0 - $depth}] [expr {$x1 + $depth}] [expr {$y0 - $gap}]]}
+    left {return [list [expr {$x0 - $depth}] [expr {$y0 - $gap}] [expr {$x0 - $gap}] [expr {$y1 + $gap}]]}
+    right {return [list [expr {$x1 + $gap}] [expr {$y0 - $gap}] [expr {$x1 + $depth}] [expr {$y1 + $gap}]]}
+  }
+}
+
+proc soft_blockage {box} {
+  global block
+  lassign [clip_to_core $box] x0 y0 x1 y1
+  if {$x1 - $x0 > 0 && $y1 - $y0 > 0} {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
+}
+
+set fence_margin [expr {round(10.0 * $dbu)}]
+set half_channel [expr {$channel / 2.0}]
+set fenced 0
+foreach inst [concat $echo_banks $dfe_banks $symbol_memories $fir_memories] {
+  set box [$inst getBBox]
+
+  # flops and pin stretch on each side
+  foreach side {top bottom left right} {
+    set side_flops($side) {}
+    set side_low($side) ""
+    set side_high($side) ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set flops [pin_flops $iterm]
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set side [pin_side $inst $iterm]
+    set pin [$iterm getBBox]
+    if {$side in {top bottom}} {
+      set low [$pin xMin]
+      set high [$pin xMax]
+    } else {
+      set low [$pin yMin]
+      set high [$pin yMax]
+    }
+    if {$side_low($side) eq "" || $low < $side_low($side)} {
+      set side_low($side) $low
+    }
+    if {$side_high($side) eq "" || $high > $side_high($side)} {
+      set side_high($side) $high
+    }
+    lappend side_flops($side) {*}$flops
+  }
+
+  # a fence along the pins, soft blockages on the rest of the strip
+  foreach side {top bottom left right} {
+    set strip [side_strip $box $side $half_channel]
+    lassign $strip x0 y0 x1 y1
+    set members [lsort -unique $side_flops($side)]
+    if {[llength $members] == 0} {
+      soft_blockage $strip
+      continue
+    }
+    set low [expr {$side_low($side) - $fence_margin}]
+    set high [expr {$side_high($side) + $fence_margin}]
+    if {$side in {top bottom}} {
+      set fence [clip_to_core [list $low $y0 $high $y1]]
+      soft_blockage [list $x0 $y0 $low $y1]
+      soft_blockage [list $high $y0 $x1 $y1]
+    } else {
+      set fence [clip_to_core [list $x0 $low $x1 $high]]
+      soft_blockage [list $x0 $y0 $x1 $low]
+      soft_blockage [list $x0 $high $x1 $y1]
+    }
+    set name "[$inst getName]_$side"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$fence
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      $group addInst $member
+    }
+    incr fenced [llength $members]
+  }
+}
+puts "floorplan: $fenced pin registers fenced at their macros"
+
+# taps, with rows cut around the macros and their halos
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/pins.tcl
+source flow/pdn.tcl
+
+# report and save
+report_design_area
+write_db $build_dir/floorplan.odb
