@@ -1,0 +1,46 @@
+# Chain lengths of a netlist
+
+set script_dir [file dirname [info script]]
+source [file join $script_dir chains.tcl]
+
+set netlist $::env(CHECK_NETLIST)
+set output $::env(CHECK_OUTPUT)
+set chain_count 8
+
+# read the netlist on the kit's views
+puts "scan chains: reading $netlist"
+if {![file readable $netlist]} {
+  puts "scan chains: cannot read $netlist"
+  puts "SCAN CHAINS FAIL"
+  exit 1
+}
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+foreach lef [glob $kit/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef] {
+  read_lef $lef
+}
+read_verilog $netlist
+link_design utr
+set block [ord::get_db_block]
+
+# trace each chain and write its length and polarity as plusargs
+set handle [open $output w]
+set faults 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [trace_chain $block "scan_in\[$index\]" 100000]
+  set length [llength [dict get $chain flops]]
+  set end [dict get $chain end]
+  set inverted [dict get $chain inverted]
+  puts [format "scan chains: chain %d %5d flops to %s%s" $index $length $end [expr {$inverted ? ", inverted" : ""}]]
+  if {$end ne "scan_out\[$index\]" || $length == 0} {
+    incr faults
+  }
+  puts $handle "+length$index=$length +inverted$index=$inverted"
+}
+close $handle
+if {$faults > 0} {
+  puts "SCAN CHAINS FAIL ($faults chains do not reach their scan output)"
+  exit 1
+}
+puts "SCAN CHAINS PASS"

@@ -1,0 +1,296 @@
+Project checks
+==============
+
+Sign-off judges timing, layout, equivalence and the testbench. Five short checks
+of the project cover what it does not measure: the floorplan and scan targets,
+a scan shift through every chain, the clock controllers in the final netlist,
+unknown outputs after reset, and the clock trees. Each check prints its
+progress, ends with a PASS or FAIL line and exits non-zero when it fails or
+when its input is missing. A check that cannot run fails.
+
+Running the checks
+------------------
+
+The make targets stand in ``checks/checks.mk``, which the top Makefile
+includes. They read the layout build folder and never rebuild it, so you run
+the flow first. Logs go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input (make variable, default)
+     - tool
+   * - ``check-floorplan``
+     - ``FLOORPLAN_DEF``, the placed DEF
+     - OpenROAD with the kit's LEF views
+   * - ``check-scan``
+     - ``SCAN_NETLIST``, the final netlist, else the placed one
+     - OpenROAD to trace the chains, Icarus Verilog to shift them
+   * - ``check-occ``
+     - ``OCC_NETLIST``, the final netlist
+     - Icarus Verilog
+   * - ``check-xprop``
+     - the RTL and ``XPROP_NETLIST``, the synthesized netlist
+     - the simulator, in four states
+   * - ``check-clocks``
+     - ``CLOCKS_DEF``, the final DEF, else the one after clock tree
+       synthesis, else the placed one; ``CLOCKS_SPEF_ss`` and
+       ``CLOCKS_SPEF_ff`` where extracted parasitics exist
+     - OpenROAD
+   * - ``checks``
+     - all of the above
+     -
+
+Every gate-level simulation uses the kit's cell models with ``FUNCTIONAL``
+defined and no unit delay, and run-time copies of the kit's SRAM models. The
+copies are quiet, and their memory array is declared ahead of its first use so
+that Icarus Verilog accepts them.
+
+Floorplan and scan
+------------------
+
+``checks/floorplan.tcl`` reads a DEF on the kit's LEF views and the flow's
+settings (``flow/config.tcl``, read as text). It checks the items below
+against the specification (sections Floorplan and Test). Where a layout has
+no chains yet, ``CHECK_CHAINS=0`` leaves the chain items out and the output
+says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - die
+     - under 7 mm2, 1.5:1 within 1%, long side east-west, origin at 0,0
+   * - macros
+     - 14, each fixed, orientation R0, inside the core, its origin on the
+       site and row grid
+   * - channels
+     - at least 60 um between any two macros and from the north, south and
+       west edges, 45 um from the east edge
+   * - pin sides
+     - ``afe_*`` south edge, west half; ``clk_dsp`` and ``clk_cnv`` within
+       200 um of the southwest corner along the south or west edge;
+       ``net_*`` north; ``reg_*``, ``clk_host`` and ``rst_host_n`` east;
+       ``scan_*`` and ``test_*`` west
+   * - pin layers
+     - every signal pin shape on met1 to met4
+   * - keep-outs
+     - no standard cell overlaps a macro grown by the flow's halo
+   * - utilization
+     - 45% to 68%, the floorplan's range
+   * - chains
+     - eight, each traced from ``scan_in[i]`` through the SCD pins (across
+       buffers, inverters and the output gate) to ``scan_out[i]``, every scan
+       flop on exactly one chain
+   * - chain length
+     - at most 3,000 flops
+   * - chain domains
+     - every flop of a chain in one domain, six chains in clk_dsp, one in
+       clk_cnv, one in clk_host
+   * - chain ends
+     - the last flop is no synchronizer's first stage
+   * - balance
+     - within a domain, the longest and shortest chain differ by at most 1%
+       of the longest (at least one flop)
+   * - flow settings
+     - routing layers met1 to met4, pin layers within them, chains 6, 1 and
+       1 with a limit of at most 3,000, channels of 60 and 45 um
+
+Utilization is the standard-cell area with taps and without fill, over the
+core area that the macros and their channels leave free. Each macro is grown
+by half a channel (30 um) on every side, the union of these boxes is clipped to
+the core, and the rest of the core is the free area.
+
+A flop's domain is found by tracing its clock pin back through buffers,
+inverters, clock gates and muxes until an instance of ``u_occ_dsp``,
+``u_occ_cnv`` or ``u_host_clock_mux`` drives it. A synchronizer's first stage
+is the register ``meta`` of a ``sync_cell``, which keeps that name in the
+netlist.
+
+Scan shift
+----------
+
+``checks/scan_chains.tcl`` traces the eight chains in the netlist and writes
+their lengths and polarity. ``checks/scan_shift_tb.sv`` then holds
+``test_mode`` and ``scan_en`` at 1 and the resets released, and shifts a
+different pseudo-random stream into each chain on scan_clk (40 ns) for the
+longest chain plus 256 shifts. A chain passes when its ``scan_out`` shows its
+stream after exactly the traced number of shifts, in every later shift. A chain
+that is shorter, longer, broken or that loses a bit shows the stream at
+another delay, or never, and the bench reports which.
+
+Clock controllers
+-----------------
+
+``checks/occ_tb.sv`` simulates the final netlist at zero delay with clk_dsp
+(10 ns), clk_cnv (16.276 ns) and clk_host (40 ns) running. It counts the
+rising edges at the three tree roots inside the netlist, the outputs of
+``u_occ_dsp.u_scan_mux``, ``u_occ_cnv.u_scan_mux`` and ``u_host_clock_mux``,
+and flags any high or low phase shorter than 4 ns as a glitch. Each capture is
+four scan_clk pulses of shift, ``scan_en`` falling with scan_clk low, a 600 ns
+window, and ``scan_en`` rising again before four more shift pulses. Each
+``test_cap_sel`` value runs at three phases of ``scan_en`` against the PLL
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk_dsp root
+     - clk_cnv root
+     - clk_host root
+   * - shift, before and after each capture
+     - 4
+     - 4
+     - 4
+   * - capture, ``test_cap_sel`` 1
+     - 2
+     - 0
+     - 0
+   * - capture, ``test_cap_sel`` 2
+     - 0
+     - 2
+     - 0
+   * - capture, ``test_cap_sel`` 0, one scan_clk pulse from the tester
+     - 0
+     - 0
+     - 1
+   * - functional mode, 400 ns
+     - as clk_dsp
+     - as clk_cnv
+     - as clk_host
+
+Unknown outputs after reset
+---------------------------
+
+``checks/xprop_tb.sv`` runs the RTL and the synthesized netlist in four
+states, from unknown flops and memories. All three resets are held for 1 us
+with the clocks running and then released together. The bench reads ``ID`` and
+``STATUS``, activates every line, reads a coefficient after the memory clear,
+and runs 30 us more. From the release on, it samples the outputs at the
+falling edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - judged
+   * - ``afe_tx_valid``, ``net_btx_ready``, ``net_dtx_ready``,
+       ``net_brx_valid``, ``net_drx_valid``, ``reg_ack``, ``scan_out``
+     - always
+   * - ``afe_tx_line``, ``afe_tx_data``
+     - while ``afe_tx_valid`` is high
+   * - ``net_brx_line``, ``net_brx_data``
+     - while ``net_brx_valid`` is high
+   * - ``net_drx_line``, ``net_drx_data``
+     - while ``net_drx_valid`` is high
+   * - ``reg_rdata``
+     - while ``reg_ack`` is high
+
+The check fails on any unknown bit of a judged output, and when a register
+access gets no acknowledge within 200 clk_host cycles.
+
+Clock trees
+-----------
+
+``checks/clocks.tcl`` reads a DEF, the Liberty of one corner (ss 100 C 1.60 V
+or ff -40 C 1.95 V, the SRAMs' typical view at both) and the mode's
+constraints, with propagated clocks. Parasitics come from the SPEF where one
+is given, else from placement estimates. ``check-clocks`` runs func and
+capture at the slow corner, and adds shift and the fast corner when a
+constraint file sets ``set_max_transition -clock_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - tree
+     - below each of the three roots at least one buffer, and no net of the
+       tree with more than 100 loads
+   * - skew, clk_dsp and clk_cnv
+     - 0.6 ns between the latest and earliest late arrival of a rising edge
+       at the domain's register and SRAM clock pins, func and capture, ss
+   * - insertion delay, clk_dsp and clk_cnv
+     - 4.5 ns from the clock pin through the controller to the latest of
+       those pins, func and capture, ss
+   * - clock-path slew
+     - the constraints' ``-clock_path`` limit at every pin of the controllers
+       and the trees, at each corner and mode; reported only where no such
+       limit is set
+
+The controllers' own flops run on the PLL clock ahead of the controller, and
+the clock gates are no sinks, so both are left out of skew and insertion.
+
+Seen to fail
+------------
+
+``tests/cases/make_check_cases.tcl`` (target ``check-cases``) writes a faulty
+copy of each input into ``build/checks/cases`` from the placed DEF, the placed
+netlist and the synthesized netlist. Each check was run on its faulty input
+and failed as the table shows. Every target also failed with its input
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - faulty input
+     - result
+   * - floorplan
+     - echo bank 0 turned to FS, echo bank 1 moved 10.12 um west, pin
+       ``net_btx_valid`` on met5, the last flop of chain 7 renamed as a
+       synchronizer's first stage
+     - FAIL on macro orientation (MX), channels (49.7 um), pin layers,
+       keep-outs (19 cells in the moved bank's halo) and chain ends
+   * - scan
+     - the first flop of chain 7 with its scan enable tied low, which the
+       chain trace cannot see
+     - FAIL on chain 7, whose ``scan_out`` stays unknown and never shows its
+       stream. The other seven chains passed
+   * - clock controllers
+     - the clk_dsp pulse gate's enable tied high
+     - FAIL, 60 pulses on the clk_dsp root in every capture where 2 or 0
+       are due, and clipped pulses of 1.8 and 3.2 ns
+   * - unknown outputs
+     - the ``reg_ack`` register without reset, holding its own value
+     - FAIL, ``reg_ack`` unknown in 2,908 of 71,669 samples, no acknowledge
+   * - clock trees
+     - the placed layout, which has no tree
+     - FAIL on the tree items, skew and insertion in func and capture
+
+Results
+-------
+
+The checks ran on the placed layout and the synthesized netlist of the first
+full build. No clock tree, routing or final netlist existed yet, so
+``check-occ`` ran on the placed netlist in place of the final one (by default it
+fails for the missing final netlist), and the clock figures rest on a layout
+without a tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - floorplan
+     - placed DEF
+     - FAIL: channels of 59.8 um between the FIR memories and between the
+       north band's first two columns, utilization 87.8%, six clk_dsp chains
+       of 5,704 and 5,705 flops. Every other item passed
+   * - scan
+     - placed netlist
+     - PASS, eight chains of 5,704 to 5,705 (clk_dsp), 1,919 (clk_cnv) and 86
+       (clk_host) flops, in 9.5 minutes
+   * - clock controllers
+     - placed netlist
+     - PASS
+   * - unknown outputs
+     - RTL and synthesized netlist
+     - PASS, no unknown sample in either
+   * - clock trees
+     - placed DEF, func and capture, ss
+     - FAIL, no tree: largest fanout 9,802 (clk_dsp) and 1,187 (clk_cnv)
