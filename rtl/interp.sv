@@ -26,8 +26,6 @@ module interp #(
     logic [17:0]        quality;
     logic [1:0]         symbol;
     logic [15:0]        sample;
-    logic [11:0]        weight1;
-    logic [12:0]        weight2;
     logic [11:0]        weight3;
   } loop_state_t;
 
@@ -38,8 +36,6 @@ module interp #(
     quality:  '0,
     symbol:   '0,
     sample:   '0,
-    weight1:  '0,
-    weight2:  '0,
     weight3:  '0
   };
 
@@ -132,8 +128,6 @@ module interp #(
     if (!written) begin
       guarded.symbol  = LOOP_RESET.symbol;
       guarded.sample  = LOOP_RESET.sample;
-      guarded.weight1 = LOOP_RESET.weight1;
-      guarded.weight2 = LOOP_RESET.weight2;
       guarded.weight3 = LOOP_RESET.weight3;
     end
   endfunction
@@ -152,8 +146,7 @@ module interp #(
     .line          (echo_line),
     .window        ({echo_residual, echo_history}),
     .integer_phase (echo_state.phase[21:20]),
-    .weight1       (echo_state.weight1),
-    .weight2       (echo_state.weight2),
+    .fraction      (echo_state.phase[19:10]),
     .weight3       (echo_state.weight3),
     .interp_valid  (interp_valid),
     .interp_line   (interp_line),
@@ -163,7 +156,7 @@ module interp #(
   // timing loop update
   loop_state_t dec_state;
 
-  assign dec_state = guarded(loop_state[dec_line], loop_written[dec_line]);
+  assign dec_state = guarded(loop_state[loop_write_line], loop_written[loop_write_line]);
 
   interp_loop u_loop (
     .clk            (clk),
@@ -186,8 +179,6 @@ module interp #(
     .quality_next   (loop_write_state.quality),
     .symbol_next    (loop_write_state.symbol),
     .sample_next    (loop_write_state.sample),
-    .weight1_next   (loop_write_state.weight1),
-    .weight2_next   (loop_write_state.weight2),
     .weight3_next   (loop_write_state.weight3)
   );
 

@@ -7,8 +7,7 @@ module interp_farrow (
   input  logic [4:0]   line,
   input  logic [175:0] window,
   input  logic [1:0]   integer_phase,
-  input  logic [11:0]  weight1,
-  input  logic [12:0]  weight2,
+  input  logic [9:0]   fraction,
   input  logic [11:0]  weight3,
   output logic         interp_valid,
   output logic [4:0]   interp_line,
@@ -18,8 +17,7 @@ module interp_farrow (
   // captured visit
   logic signed [15:0] window_sample [11];
   logic [1:0]         ip;
-  logic [11:0]        m1;
-  logic [12:0]        m2;
+  logic [9:0]         mu;
   logic [11:0]        m3;
   logic [4:0]         visit_line;
 
@@ -29,8 +27,7 @@ module interp_farrow (
         window_sample[index] <= '0;
       end
       ip         <= '0;
-      m1         <= '0;
-      m2         <= '0;
+      mu         <= '0;
       m3         <= '0;
       visit_line <= '0;
     end else if (start) begin
@@ -38,10 +35,46 @@ module interp_farrow (
         window_sample[index] <= window[16*index +: 16];
       end
       ip         <= integer_phase;
-      m1         <= weight1;
-      m2         <= weight2;
+      mu         <= fraction;
       m3         <= weight3;
       visit_line <= line;
+    end
+  end
+
+  // Weights m1 = floor(8 mu / 3) and m2 = floor(mu^2 / 128) follow from mu
+  // in two stages and are ready for the products of symbol 0. They settle
+  // on the captured mu, which holds until the next start.
+  logic [12:0] mu_times8;
+  logic [20:0] third_low;
+  logic [20:0] third_high;
+  logic [14:0] square_low;
+  logic [14:0] square_high;
+  logic [11:0] m1;
+  logic [12:0] m2;
+
+  assign mu_times8 = {mu, 3'b000};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      third_low   <= '0;
+      third_high  <= '0;
+      square_low  <= '0;
+      square_high <= '0;
+    end else begin
+      third_low   <= 21'(mu_times8) * 21'd171;
+      third_high  <= 21'(mu_times8) * 21'd170;
+      square_low  <= 15'(mu) * 15'(mu[4:0]);
+      square_high <= 15'(mu) * 15'(mu[9:5]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1 <= '0;
+      m2 <= '0;
+    end else begin
+      m1 <= 12'((29'(third_low) + (29'(third_high) << 8)) >> 17);
+      m2 <= 13'((20'(square_low) + (20'(square_high) << 5)) >> 7);
     end
   end
 

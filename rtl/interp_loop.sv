@@ -21,14 +21,13 @@ module interp_loop (
   output logic [17:0]        quality_next,
   output logic [1:0]         symbol_next,
   output logic [15:0]        sample_next,
-  output logic [11:0]        weight1_next,
-  output logic [12:0]        weight2_next,
   output logic [11:0]        weight3_next
 );
 
   // Only one update is in flight, so the stages after the capture run
   // without enables and settle on the captured visit; write_enable picks
-  // the result when the last stage has settled.
+  // the result when the last stage has settled. The line's loop state is
+  // read through write_line and stays unchanged until the write.
 
   // captured visit
   logic [4:0]         line;
@@ -41,29 +40,26 @@ module interp_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line     <= '0;
-      phase    <= '0;
-      integral <= '0;
-      count    <= '0;
-      quality  <= '0;
-      for (int index = 0; index < 4; index++) begin
+      line <= '0;
+      for (int index = 1; index < 4; index++) begin
         symbol[index] <= '0;
         sample[index] <= '0;
       end
     end else if (dec_valid) begin
-      line      <= dec_line;
-      phase     <= state_phase;
-      integral  <= state_integral;
-      count     <= state_count;
-      quality   <= state_quality;
-      symbol[0] <= state_symbol;
-      sample[0] <= state_sample;
+      line <= dec_line;
       for (int index = 1; index < 4; index++) begin
         symbol[index] <= dec_symbols[2*index-2 +: 2];
         sample[index] <= slicer_input[16*index-16 +: 16];
       end
     end
   end
+
+  assign phase     = state_phase;
+  assign integral  = state_integral;
+  assign count     = state_count;
+  assign quality   = state_quality;
+  assign symbol[0] = state_symbol;
+  assign sample[0] = state_sample;
 
   // Mueller-Muller terms
   logic signed [17:0] term [3];
@@ -233,34 +229,12 @@ module interp_loop (
     end
   end
 
-  // weight m1 = floor(8 mu / 3), by 43691 / 2^17
-  logic [9:0]  mu;
-  logic [12:0] mu_times8;
-  logic [20:0] third1_low;
-  logic [20:0] third1_high;
+  // mu of the new phase
+  logic [9:0] mu;
 
-  assign mu        = phase_next[19:10];
-  assign mu_times8 = {mu, 3'b000};
+  assign mu = phase_next[19:10];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      third1_low  <= '0;
-      third1_high <= '0;
-    end else begin
-      third1_low  <= 21'(mu_times8) * 21'd171;
-      third1_high <= 21'(mu_times8) * 21'd170;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight1_next <= '0;
-    end else begin
-      weight1_next <= 12'((29'(third1_low) + (29'(third1_high) << 8)) >> 17);
-    end
-  end
-
-  // mu squared and m2
+  // mu squared
   logic [14:0] square_low;
   logic [14:0] square_high;
   logic [19:0] square;
@@ -286,25 +260,20 @@ module interp_loop (
     end
   end
 
-  assign weight2_next = square[19:7];
-
   // mu cubed and m3 = floor(floor(mu^3 / 2^17) / 3)
   logic [24:0] cube_low;
   logic [24:0] cube_high;
   logic [12:0] cube_scaled;
   logic [20:0] third3_low;
   logic [20:0] third3_high;
-  logic [9:0]  mu_square_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu_square_delayed <= '0;
-      cube_low          <= '0;
-      cube_high         <= '0;
+      cube_low  <= '0;
+      cube_high <= '0;
     end else begin
-      mu_square_delayed <= mu_delayed;
-      cube_low          <= 25'(square) * 25'(mu_square_delayed[4:0]);
-      cube_high         <= 25'(square) * 25'(mu_square_delayed[9:5]);
+      cube_low  <= 25'(square) * 25'(mu_delayed[4:0]);
+      cube_high <= 25'(square) * 25'(mu_delayed[9:5]);
     end
   end
 

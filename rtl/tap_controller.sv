@@ -99,9 +99,9 @@ module tap_controller (
   end
 
   // pass schedule
-  assign pass_read_next  = cycle_next >= 7'd11 && cycle_next <= 7'd26;
+  assign pass_read_next  = cycle_next >= 7'd12 && cycle_next <= 7'd27;
   assign pass_write_next = cycle_next >= 7'd16 && cycle_next <= 7'd31 && visit_adapt;
-  assign read_index      = cycle_next - 7'd11;
+  assign read_index      = cycle_next - 7'd12;
   assign write_index     = cycle_next - 7'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,8 +121,8 @@ module tap_controller (
       slice_load      <= cycle_next == 7'd12;
       echo_shift      <= cycle_next >= 7'd14 && cycle_next <= 7'd28 && !cycle_next[0];
       dfe_shift       <= cycle_next >= 7'd13 && cycle_next <= 7'd29;
-      echo_accumulate <= cycle_next >= 7'd20 && cycle_next <= 7'd35;
-      echo_first      <= cycle_next == 7'd20 || cycle_next == 7'd21;
+      echo_accumulate <= cycle_next >= 7'd19 && cycle_next <= 7'd34;
+      echo_first      <= cycle_next == 7'd19 || cycle_next == 7'd20;
       dfe_accumulate  <= cycle_next >= 7'd18 && cycle_next <= 7'd33;
       dfe_first       <= cycle_next == 7'd18;
       tap1_load       <= cycle_next == 7'd16;
@@ -134,7 +134,7 @@ module tap_controller (
 
   // phases of the error fan-out and of the echo accumulators
   assign error_phase = !visit_cycle[0];
-  assign echo_phase  = visit_cycle[0];
+  assign echo_phase  = !visit_cycle[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

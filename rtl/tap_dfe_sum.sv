@@ -3,8 +3,7 @@
 module tap_dfe_sum (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [152:0] lane_terms,
-  input  logic [15:0]  first_tap,
+  input  logic [65:0]  lane_terms,
   input  logic         accumulate,
   input  logic         first,
   input  logic         tap1_load,
@@ -15,16 +14,26 @@ module tap_dfe_sum (
   output logic [15:0]  dfe_tap2
 );
 
-  logic [152:0] arrived;
+  logic [65:0]  arrived;
   logic [18:0]  lane_sum [3];
   logic [22:0]  feedback [3];
-  logic [15:0]  tap_stage;
 
-  // sign extension of one lane term
-  function automatic logic [18:0] term(input logic [152:0] terms, input int lane, input int symbol);
-    logic [16:0] value;
-    value = terms[51*lane + 17*symbol +: 17];
-    term = {{2{value[16]}}, value};
+  // Ternary product of one lane, sign extended and inverted for a -1, with
+  // the +1 of the negation added as a carry
+  function automatic logic [18:0] term(input logic [65:0] terms, input int lane, input int symbol);
+    logic [15:0] value;
+    logic [1:0]  code;
+    value = terms[22*lane +: 16];
+    code  = terms[22*lane + 16 + 2*(2-symbol) +: 2];
+    case (code)
+      2'b01:   term = {{3{value[15]}}, value};
+      2'b11:   term = ~{{3{value[15]}}, value};
+      default: term = 19'd0;
+    endcase
+  endfunction
+
+  function automatic logic [18:0] negated(input logic [65:0] terms, input int lane, input int symbol);
+    negated = 19'(terms[22*lane + 16 + 2*(2-symbol) +: 2] == 2'b11);
   endfunction
 
   // saturation to 16 bits
@@ -46,7 +55,7 @@ module tap_dfe_sum (
   // three-lane sum and accumulation per symbol
   for (genvar s = 0; s < 3; s++) begin : g_symbol
     always_ff @(posedge clk) begin
-      lane_sum[s] <= term(arrived, 0, s) + term(arrived, 1, s) + term(arrived, 2, s);
+      lane_sum[s] <= term(arrived, 0, s) + term(arrived, 1, s) + term(arrived, 2, s) + negated(arrived, 0, s) + negated(arrived, 1, s) + negated(arrived, 2, s);
     end
 
     always_ff @(posedge clk) begin
@@ -58,21 +67,18 @@ module tap_dfe_sum (
     end
   end
 
-  // in-block taps for the slicer
-  always_ff @(posedge clk) begin
-    tap_stage <= first_tap;
-  end
-
+  // In-block taps for the slicer. The upper half of the first lane's
+  // coefficient is its terms output, one cycle after the bank capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dfe_tap1 <= 16'd0;
       dfe_tap2 <= 16'd0;
     end else begin
       if (tap1_load) begin
-        dfe_tap1 <= tap_stage;
+        dfe_tap1 <= lane_terms[15:0];
       end
       if (tap2_load) begin
-        dfe_tap2 <= tap_stage;
+        dfe_tap2 <= lane_terms[15:0];
       end
     end
   end

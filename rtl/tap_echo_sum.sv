@@ -3,7 +3,7 @@
 module tap_echo_sum (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [407:0] lane_terms,
+  input  logic [175:0] lane_terms,
   input  logic         accumulate,
   input  logic         first,
   input  logic         phase,
@@ -12,17 +12,28 @@ module tap_echo_sum (
   output logic [95:0]  echo_residual
 );
 
-  logic [407:0] arrived;
+  logic [175:0] arrived;
   logic [17:0]  level1 [3][4];
-  logic [18:0]  level2 [3][2];
   logic [19:0]  level3 [3];
   logic [22:0]  estimate [6];
 
-  // sign extension of one lane term
-  function automatic logic [17:0] term(input logic [407:0] terms, input int lane, input int symbol);
-    logic [16:0] value;
-    value = terms[51*lane + 17*symbol +: 17];
-    term = {value[16], value};
+  // Ternary product of one lane, sign extended and inverted for a -1. The
+  // missing +1 of the negation enters the adder as a carry, so that the
+  // first tree level stays one adder deep.
+  function automatic logic [17:0] term(input logic [175:0] terms, input int lane, input int symbol);
+    logic [15:0] value;
+    logic [1:0]  code;
+    value = terms[22*lane +: 16];
+    code  = terms[22*lane + 16 + 2*(2-symbol) +: 2];
+    case (code)
+      2'b01:   term = {{2{value[15]}}, value};
+      2'b11:   term = ~{{2{value[15]}}, value};
+      default: term = 18'd0;
+    endcase
+  endfunction
+
+  function automatic logic [17:0] negated(input logic [175:0] terms, input int lane, input int symbol);
+    negated = 18'(terms[22*lane + 16 + 2*(2-symbol) +: 2] == 2'b11);
   endfunction
 
   // saturation to 16 bits
@@ -45,12 +56,9 @@ module tap_echo_sum (
   for (genvar s = 0; s < 3; s++) begin : g_tree
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++) begin
-        level1[s][i] <= term(arrived, 2*i, s) + term(arrived, 2*i+1, s);
+        level1[s][i] <= term(arrived, 2*i, s) + term(arrived, 2*i+1, s) + negated(arrived, 2*i, s) + negated(arrived, 2*i+1, s);
       end
-      for (int i = 0; i < 2; i++) begin
-        level2[s][i] <= {level1[s][2*i][17], level1[s][2*i]} + {level1[s][2*i+1][17], level1[s][2*i+1]};
-      end
-      level3[s] <= {level2[s][0][18], level2[s][0]} + {level2[s][1][18], level2[s][1]};
+      level3[s] <= {{2{level1[s][0][17]}}, level1[s][0]} + {{2{level1[s][1][17]}}, level1[s][1]} + {{2{level1[s][2][17]}}, level1[s][2]} + {{2{level1[s][3][17]}}, level1[s][3]};
     end
 
     // accumulators of the two T/2 phases

@@ -73,9 +73,8 @@ module tap_engine #(
   logic [47:0]  dfe_error_stage;
   logic [351:0] bank_read_data;
   logic [351:0] bank_write_data;
-  logic [351:0] bank_coefficients;
-  logic [407:0] echo_terms;
-  logic [152:0] dfe_terms;
+  logic [175:0] echo_terms;
+  logic [65:0]  dfe_terms;
   logic [125:0] dfe_slices;
 
   // visit and host control
@@ -99,7 +98,7 @@ module tap_engine #(
     .coef_rdata        (coef_rdata),
     .writeback_pending (writeback_pending),
     .symbol_read_data  (symbol_read_data),
-    .bank_coefficients (bank_coefficients),
+    .bank_coefficients (bank_read_data),
     .visit_cycle       (visit_cycle),
     .line              (line),
     .visit_echo_step   (visit_echo_step),
@@ -323,8 +322,7 @@ module tap_engine #(
       .slice        (history[14+16*b +: 26]),
       .error_in     (echo_error_stage),
       .step         (visit_echo_step),
-      .coefficient  (bank_coefficients[32*b +: 32]),
-      .terms        (echo_terms[51*b +: 51])
+      .terms        (echo_terms[22*b +: 22])
     );
   end
 
@@ -348,8 +346,7 @@ module tap_engine #(
       .slice        (dfe_slices[42*b +: 42]),
       .error_in     (dfe_error_stage),
       .step         (visit_dfe_step),
-      .coefficient  (bank_coefficients[32*(8+b) +: 32]),
-      .terms        (dfe_terms[51*b +: 51])
+      .terms        (dfe_terms[22*b +: 22])
     );
   end
 
@@ -370,7 +367,6 @@ module tap_engine #(
     .clk         (clk),
     .rst_n       (rst_n),
     .lane_terms  (dfe_terms),
-    .first_tap   (bank_coefficients[8*32+16 +: 16]),
     .accumulate  (dfe_accumulate),
     .first       (dfe_first),
     .tap1_load   (tap1_load),

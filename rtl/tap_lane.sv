@@ -16,8 +16,7 @@ module tap_lane #(
   input  logic [2*SLICE-1:0] slice,
   input  logic [47:0]        error_in,
   input  logic [3:0]         step,
-  output logic [31:0]        coefficient,
-  output logic [50:0]        terms
+  output logic [21:0]        terms
 );
 
   localparam int DEPTH = SLICE + LEAD;
@@ -26,12 +25,11 @@ module tap_lane #(
   logic [47:0]        error;
   logic [17:0]        error_sum;
   logic [17:0]        error_sum_next;
-  logic [33:0]        step_delta;
-  logic [33:0]        delta_wide;
-  logic [4:0]         shift_amount;
+  logic [32:0]        step_delta;
+  logic [32:0]        delta_wide;
+  logic [3:0]         shift_amount;
   logic [34:0]        update_sum;
   logic [31:0]        saturated;
-  logic [50:0]        terms_next;
 
   // ternary product, exact in 17 bits
   function automatic logic [16:0] ternary(input logic [15:0] value, input logic [1:0] symbol);
@@ -72,16 +70,18 @@ module tap_lane #(
     error_sum <= error_sum_next;
   end
 
-  // step-size shift
-  assign shift_amount = 5'd16 - {1'b0, step};
-  assign delta_wide   = {{16{error_sum[17]}}, error_sum};
+  // Step-size shift. The shift by 16 - step is at least 1, so the register
+  // keeps bits 33:1 of the shifted sum and leaves out the constant zero.
+  assign shift_amount = 4'd15 - step;
+  assign delta_wide   = {{15{error_sum[17]}}, error_sum};
 
   always_ff @(posedge clk) begin
     step_delta <= delta_wide << shift_amount;
   end
 
-  // saturating coefficient update
-  assign update_sum = {{3{coefficient[31]}}, coefficient} + {step_delta[33], step_delta};
+  // Saturating coefficient update. The bank wrapper's capture register holds
+  // the coefficient, so the lane keeps no copy of its own.
+  assign update_sum = {{3{read_data[31]}}, read_data} + {step_delta[32], step_delta, 1'b0};
 
   always_comb begin
     if (update_sum[34:31] == 4'b0000 || update_sum[34:31] == 4'b1111) begin
@@ -104,20 +104,11 @@ module tap_lane #(
     end
   end
 
-  // coefficient capture beside the bank
+  // Filter terms leave as the upper coefficient half and the three block
+  // symbols, and the accumulators form the ternary products, so that 22
+  // rather than 51 bits a lane cross the die.
   always_ff @(posedge clk) begin
-    coefficient <= read_data;
-  end
-
-  // filter terms of the current block
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      terms_next[17*s +: 17] = ternary(coefficient[31:16], history[2*(2-s) +: 2]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    terms <= terms_next;
+    terms <= {history[5:0], read_data[31:16]};
   end
 
 endmodule

@@ -210,8 +210,8 @@ The branches are exact integers:
      - -a + 3b - 3c + d
      - 19
 
-The weights of the branches are derived from ``mu`` and stored per line, in
-units of 2^-14:
+The weights of the branches are derived from the line's ``mu`` at each visit,
+in units of 2^-14:
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +293,7 @@ Then, in this order:
      line acquires again. Otherwise ``phase_new`` is ``raw`` and
      ``acq_count`` stays 127.
 
-5. ``mu`` of ``phase_new`` gives the new m1, m2 and m3.
-6. a_2 and s_2 become the stored a_-1 and s_-1.
+5. a_2 and s_2 become the stored a_-1 and s_-1.
 
 The Mueller-Muller detector with ternary decisions has a second stable point
 half a symbol from the eye centre, where most decisions are wrong. A line that
@@ -353,12 +352,8 @@ Per-line state
      - 16
      - 0
      - at the loop update
-   * - m1, m2, m3
-     - 12, 13, 12
-     - 0
-     - at the loop update
 
-That makes 120 bits of loop state and 80 bits of residuals per line.
+That makes 83 bits of loop state and 80 bits of residuals per line.
 
 Timeline
 ~~~~~~~~
@@ -389,7 +384,7 @@ Let E be the cycle of ``echo_valid`` and D the cycle of ``dec_valid``.
      - the new loop state of ``dec_line`` is written, and read from cycle
        D + 12
 
-The unit takes one visit at a time. ``echo_valid`` pulses must be at least 3
+The unit takes one visit at a time. ``echo_valid`` pulses must be at least 5
 cycles apart and ``dec_valid`` pulses at least 12 cycles apart, and a line's
 ``echo_valid`` must not come between its ``dec_valid`` and cycle D + 11.
 Visits 78 cycles apart meet all three.

@@ -173,7 +173,7 @@ at least 78 cycles apart. In cycle ``t`` of the coefficient pass (``t`` = 0 to
      - symbol memory reads of words 0 to 7 of the line
    * - 12
      - each lane takes its part of ``H``
-   * - 11 + t
+   * - 12 + t
      - bank read of pass cycle ``t`` at the memory port
    * - 13 + t
      - three-term error sum of coefficient ``t``, with the errors fanned out
