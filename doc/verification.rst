@@ -1,0 +1,309 @@
+Verification
+============
+
+The core is verified at its ports by one self-checking testbench, ``utr_tb``,
+written from the specification and not from the RTL. It drives only the ports
+of ``utr`` (instance ``dut``, ``LINES`` at its default of 32) and reaches
+nothing inside it. Every run ends with the line ``BENCH PASS``, or prints
+``BENCH FAIL`` with the reason for each failed check.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/utr_tb.sv``
+     - clocks, resets, the core, the port checks, the register helpers and the
+       result report
+   * - ``tb/utr_tb_tests.svh``
+     - the runs, selected with ``+test=NAME``
+   * - ``tb/utr_tb_pkg.sv``
+     - the MMS43 table, the sync words and the octet patterns
+   * - ``tb/afe_model.sv``
+     - the AFE and the far-end transmitter of every line
+   * - ``tb/far_end_rx.sv``
+     - the far-end receiver of the transmit direction
+   * - ``tb/net_tx_driver.sv``
+     - a source for ``net_btx`` or ``net_dtx``
+   * - ``tb/net_rx_monitor.sv``
+     - a sink and checker for ``net_brx`` or ``net_drx``
+   * - ``tb/reg_master.sv``
+     - the four-phase register port master
+
+The clocks run at 10.0 ns (clk_dsp, or ``+period_ns``), 16.276 ns (clk_cnv, or
+``+cnv_period_ns``), 40 ns (clk_host) and 40 ns (scan_clk). A run may change
+the clk_cnv period while it runs.
+
+The AFE model answers each DAC code with the same line's receive sample in the
+same clk_cnv cycle, as the AFE timing contract requires. The sample is the far
+end's signal through a raised-cosine channel (roll-off 0.5, peak 4,096 after
+the FIR) plus the echo of the line's own DAC codes through a sparse echo path.
+The far end of each line sends frames with its sync word, MMS43 with running
+digital sum, the scrambler x\ :sup:`23` + x\ :sup:`18` + 1 and an M symbol
+that cycles through -1, 0 and +1. It is loop-timed, so each block carries
+exactly three symbols. Line L starts its first frame after 12 + (L mod 3)
+silent symbols, so the lines lie at all three code-word phases in every run.
+
+The far-end receiver decodes the DAC codes of every line. It knows the clk_cnv
+grid from the reset, solves each new symbol from the code at its first phase
+and predicts the other three codes of the symbol exactly from the pulse shaper
+taps. It then finds the transmit sync word, checks that each frame starts on
+symbol 0 of a transmit block and stays at one place of the grid, checks the M
+symbol, checks each code word against the MMS43 table for the running digital
+sum, descrambles with x\ :sup:`23` + x\ :sup:`5` + 1 and compares every B pair
+and D octet with what the network side sent for that line.
+
+The network side numbers the octets of each line and stream and fills them
+from a pattern, so a checker can tell the place of any octet in its stream.
+The transmit sources interleave the lines octet by octet, pace each line so
+that its buffers never hold more than two pairs and two D octets beyond what
+the far end has decoded, and insert random gaps. The receive sinks stall at
+random, align on four (B) or two (D) octets among the far end's newest ones, and
+from then on check every octet in order. A sink also checks that a B stream
+realigns only on a B1 and counts the octets lost in every gap.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - kind
+     - where
+   * - DAC codes against the pulse shaper and the block schedule
+     - bit-exact, every code of every line
+     - far-end receiver
+   * - transmit frame position on the clk_cnv grid, sync word, M symbol 0
+     - exact
+     - far-end receiver
+   * - transmit code words against the MMS43 table and running digital sum
+     - exact
+     - far-end receiver
+   * - transmit B pairs and D octets, order, fill pattern 0xFF, drops
+     - end to end
+     - far-end receiver
+   * - received B and D octets, order, pairing, losses
+     - end to end
+     - receive sinks
+   * - line tags on the AFE bus and the receive streams, DAC code spacing
+     - exact
+     - testbench
+   * - no ready or valid while the domain behind a port is in reset
+     - exact
+     - testbench
+   * - register reset values, field masks, unlisted addresses, counters
+     - exact
+     - register master
+   * - event counters against the fills, drops and losses seen
+     - exact
+     - ``octets`` run
+   * - echo coefficients read through the coefficient window
+     - within a tolerance of the echo path
+     - ``echo`` run
+
+The receive chain (FIR, echo canceller, interpolator, AGC, DFE and slicer) is
+checked end to end only: a line delivers its octets in order only if every
+decision of the line is right. The reference model gives the same decisions
+bit for bit, but the testbench sees no decision at the ports.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it covers
+     - review finding
+   * - ``+test=workload +cnv_period_ns=16.25``
+     - every line active in both directions for a frame after lock, the
+       throughput figure, all three code-word phases, no event counted
+     - R3, R12
+   * - ``+test=resets``
+     - clk_host reset during an access and an access in its first cycle,
+       clk_cnv reset alone in traffic, clk_dsp reset alone with a register
+       read and an octet waiting through it, all resets together at the
+       specification's minimum length, recovery to strict checking after each
+     - R4
+   * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11``
+     - from a random start state: clk_cnv reset at each cycle around a receive
+       FIFO transfer, clk_dsp reset at every second cycle of a visit slot
+       (coefficient pass, transmit FIFO write), clk_host and clk_dsp reset at
+       each clk_dsp cycle of a register write, then recovery
+     - R4
+   * - ``+test=drift``
+     - clk_cnv 0.9% slow for 2.3 ms, so every line sees its block drift
+       through the whole visit round, then 1,000 ppm fast, with every octet
+       and DAC code checked and idle slots on the way
+     - R1, R2
+   * - ``+test=echo``
+     - echo path whose tail lies on coefficients 122 to 127, far end silent,
+       main part loaded through the coefficient window, the tail learnt by
+       the block LMS
+     - R7
+   * - ``+test=octets``
+     - transmit underrun with a lone B1, with no octet, across the frame
+       boundary, overrun of a full buffer and of one with a lone B1, receive
+       overrun of both streams, absent transmit streams, every count exact
+     - R8
+   * - ``+test=host``
+     - coefficient window reads 0 right after the memory clear, writes and
+       reads of every memory during the passes of the other lines, field
+       masks, unlisted addresses, memories 12 to 15, tags at or above
+       ``LINES`` when built with fewer lines
+     - R4
+   * - ``+test=capture``
+     - a capture with ``test_cap_sel`` 0, 1 and 2: only clk_dsp with 1 takes
+       the pulses that release ``net_btx_ready``; back in the functional mode
+       the core sends every line's frames and octets again
+     - R9
+
+The design review's findings R5, R6, R10 and R11 concern the layout and the
+constraints and are covered by sign-off, not by this testbench.
+
+``LINES`` = 16 needs its own build, because the testbench may not change the
+parameter of the core in its sign-off runs. Define ``UTR_BENCH_LINES=16`` for
+the build, and run ``+test=host`` and ``+test=workload``. That build sends
+AFE samples in the empty slots with tags 16 to 31 and octets with such tags
+on both transmit streams. With 32 lines no tag can reach ``LINES``.
+
+Throughput figure
+-----------------
+
+The ``workload`` run prints ``FIGURE visit_cycles N``. After every line is in
+frame sync, it counts the clk_dsp cycles of a window of one frame (``+frames``
+changes it) and the receive blocks that the AFE delivered in that window
+(twelve samples a block).
+A line's blocks count as visits only if the line received every octet of the
+window in order, and as many B octets as its blocks carry. The figure is the
+cycles divided by the visits.
+
+At the nominal clocks the AFE delivers a block for each line every 2,500
+clk_dsp cycles, so the figure would be 78.1 whatever the schedule does. The run
+therefore sets clk_cnv to 16.25 ns, 0.16% fast, where the blocks arrive exactly
+as fast as the 2,496-cycle round of the schedule can take them. The figure then
+shows the rate that the core sustains. It reads 78.0, and every line delivers
+all its octets.
+
+Reference model
+---------------
+
+``model/`` holds a Python model of the datapath from the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``line_code.py``
+     - MMS43 table, scramblers, frame builder and decoder
+   * - ``front_end.py``
+     - decimating FIR, pulse shaper, clk_cnv grid, raised-cosine pulse
+   * - ``tap_engine.py``
+     - echo canceller, DFE, block LMS and slicer with the running digital sum
+   * - ``receive.py``
+     - Farrow interpolator, timing loop and AGC
+   * - ``line_model.py``
+     - one line in a closed loop with the testbench's far end and AFE
+   * - ``gen_cases.py``
+     - writes the testbench inputs into ``tests/cases``
+   * - ``check_model.py``
+     - checks the model against the specification's own properties (table
+       bounds, round trips, coefficient sums)
+
+Run ``python3 model/gen_cases.py`` after a change to the model; each file it
+writes begins with a line that says so. ``python3 model/line_model.py`` runs
+one line and prints when it locks and where its coefficients end.
+
+The model sets the adaptation steps of the runs with traffic. With the
+testbench's channel a line locks 2.27 ms after reset when ``echo_step`` is 11 or
+more, and not at all with the reset value 5, because the echo canceller then
+adapts on the far end's signal. A line whose far end lies half a symbol from the
+interpolator's starting phase never locks with ``dfe_step`` 5, because the DFE
+adapts on the wrong decisions of the acquisition, and locks after 5.3 to
+10.3 ms with ``dfe_step`` 8 or more (``line_model.py --offset 2``). The runs
+with traffic therefore write ``CONTROL`` with ``echo_step`` 13, ``dfe_step`` 10
+and adaptation on.
+
+The far end runs in real time. While the core sends no DAC code in a line's
+slot (during its clk_cnv reset) the far end's sample is skipped, so its symbol
+timing keeps its place against clk_cnv. After a clk_cnv reset of the core the
+far end moves on to its next symbol start, so every line starts its timing
+loop at the phase that the run chose and locks in about 2.3 ms, as at
+power-up.
+
+Results
+-------
+
+The runs below were made against the RTL of the checkout with Verilator 5.046
+on a machine shared with other jobs. The RTL simulates at 0.1 to 0.25 ms of
+core time per second, and a line needs three sync words (at least 2 ms) to
+lock, so the whole set takes about eleven minutes, far more than the 40 s that
+sign-off allows for all runs of a bench together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - core time
+     - wall time
+   * - ``workload``
+     - pass, ``FIGURE visit_cycles 78.0``
+     - 11 ms
+     - 118 s
+   * - ``resets``
+     - pass
+     - 27 ms
+     - 240 s
+   * - ``reset_sweep``
+     - fail: from the random start state the DAC codes of the first 12 rounds
+       after reset are not those of a cleared shaper history
+     - 8 ms
+     - 80 s
+   * - ``drift``
+     - pass
+     - 14 ms
+     - 102 s
+   * - ``echo``
+     - pass
+     - 1.1 ms
+     - 13 s
+   * - ``octets``
+     - fail: after the receive stall ``net_brx`` sent the B1 of one pair and
+       then the B2 of a later pair of the same line
+     - 18 ms
+     - 143 s
+   * - ``host``
+     - pass
+     - 0.2 ms
+     - 2 s
+   * - ``capture``
+     - pass
+     - 1.6 ms
+     - 13 s
+
+A line of the RTL takes about 10 ms to lock after power-up where the
+reference model takes 2.3 ms, because the AGC output starts at about 1/15 of
+its input instead of at unity gain. The ``LINES`` = 16 build passed ``host``
+and ``workload``. The four-state reset simulation and the gate-level runs are
+not part of this testbench.
+
+How to run
+----------
+
+Build with Verilator from the project's root::
+
+   verilator --binary --timing -j 4 -DFUNCTIONAL -DUNIT_DELAY= --top-module utr_tb -Itb \
+     CELLS/primitives.v CELLS/sky130_fd_sc_hd.v SRAMS/*32x512_8.v SRAMS/*32x256_8.v \
+     rtl/*.sv tb/utr_tb_pkg.sv tb/afe_model.sv tb/far_end_rx.sv tb/net_tx_driver.sv \
+     tb/net_rx_monitor.sv tb/reg_master.sv tb/utr_tb.sv
+
+where ``CELLS`` and ``SRAMS`` are the kit's cell and SRAM model folders. Then
+run ``obj_dir/Vutr_tb +test=NAME`` for each line of the table. ``+verbose``
+prints the line sync register while a run waits, and ``+watchdog_us=N``
+changes the time limit of 30 ms.

@@ -1,0 +1,729 @@
+// Testbench runs
+
+task automatic wait_us(real time_us);
+  #(time_us * 1000.0);
+endtask
+
+// bring every line of the mask up from power-up to strict checking
+task automatic bring_up(logic [31:0] mask, real timeout_us);
+  power_up();
+  line_mask = mask;
+  configure();
+  start_traffic(mask);
+  expect_restart(mask);
+  wait_sync(mask, timeout_us, "bring-up");
+  wait_us(150.0);
+  expect_clean(mask);
+endtask
+
+// counters of every line must match the expected values
+task automatic expect_counts(int expected [32][4], string what);
+  int count;
+  for (int line = 0; line < LINES; line++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      read_count(line, kind, count);
+      if (count != expected[line][kind]) begin
+        fail($sformatf("%s: line %0d counter %0d reads %0d, expected %0d", what, line, kind, count, expected[line][kind]));
+      end
+    end
+  end
+endtask
+
+function automatic void zero_counts(output int counts [32][4]);
+  for (int line = 0; line < 32; line++) begin
+    for (int kind = 0; kind < 4; kind++) counts[line][kind] = 0;
+  end
+endfunction
+
+// ---------------------------------------------------------------------------
+// sustained traffic on every line, with the throughput figure
+
+task automatic test_workload();
+  int frames;
+  longint cycles_start;
+  longint samples_start [32];
+  int faults_start [32];
+  int checked_start [32];
+  real visits;
+  int good_lines;
+  int counts [32][4];
+
+  frames = 1;
+  void'($value$plusargs("frames=%d", frames));
+  bring_up(line_mask, 12000.0);
+  clear_counts();
+
+  // The figure counts clk_dsp cycles in a window of whole frames and divides them by the receive
+  // blocks that the AFE delivered in that window (12 samples a block). A line's blocks count as
+  // visits only if every received octet of the line in the window arrived in order and its octet
+  // count matches its blocks (16 B octets per 40 blocks, within a pair and a half).
+  mark_progress();
+  cycles_start = dsp_cycles;
+  for (int line = 0; line < 32; line++) begin
+    samples_start[line] = u_afe.sample_count[line];
+    faults_start[line] = u_brx.window_faults[line] + u_drx.window_faults[line];
+    checked_start[line] = u_brx.checked[line];
+  end
+  wait_us(frames * 1000.0);
+
+  visits = 0.0;
+  good_lines = 0;
+  for (int line = 0; line < LINES; line++) begin
+    real blocks;
+    real expected_octets;
+    int octets;
+    blocks = real'(u_afe.sample_count[line] - samples_start[line]) / 12.0;
+    expected_octets = blocks * 16.0 / 40.0;
+    octets = u_brx.checked[line] - checked_start[line];
+    if (u_brx.window_faults[line] + u_drx.window_faults[line] == faults_start[line] && u_brx.aligned[line]
+        && real'(octets) > expected_octets - 3.0 && real'(octets) < expected_octets + 3.0) begin
+      visits += blocks;
+      good_lines++;
+    end else begin
+      fail($sformatf("workload: line %0d received %0d B octets in the window, expected %0.1f", line, octets,
+                     expected_octets));
+    end
+  end
+  if (visits > 0.0) begin
+    $display("FIGURE visit_cycles %0.1f", real'(dsp_cycles - cycles_start) / visits);
+  end else begin
+    fail("workload: no visits counted");
+  end
+  $display("workload: %0d of %0d lines complete over %0d frames", good_lines, LINES, frames);
+
+  // no event during steady traffic
+  zero_counts(counts);
+  expect_counts(counts, "workload");
+  expect_progress(line_mask, 16 * frames, "workload");
+endtask
+
+// ---------------------------------------------------------------------------
+// each reset alone in mid-traffic, then all together
+
+// reset of clk_host during an access, an access in its first cycle after
+task automatic host_reset_mid_access();
+  logic [31:0] value;
+  bit ok;
+
+  // a write withdrawn by the reset still lands or is dropped as a whole
+  fork
+    begin
+      @(posedge clk_host);
+      u_reg.access(1'b1, COEF_ADDR, 32'h0003_0055, value, ok);
+    end
+    begin
+      repeat (3) @(posedge clk_host);
+      #(3.0);
+      rst_host_n = 0;
+      u_reg.abort = 1;
+    end
+  join
+  u_reg.abort = 0;
+  #(RESET_NS);
+  @(posedge clk_host);
+  #(1.0);
+  rst_host_n = 1;
+
+  // first cycle after the release: a new request, taken normally
+  @(posedge clk_host);
+  u_reg.access(1'b0, ID, 32'h0, value, ok);
+  if (ok && value != {16'h5554, 8'h01, 3'b0, 5'(LINES)}) fail($sformatf("ID reads 0x%08x after the clk_host reset", value));
+  u_reg.read_register(COEF_ADDR, value);
+  if (value != 32'h0 && value != 32'h0003_0055) fail($sformatf("COEF_ADDR reads 0x%08x after a withdrawn write", value));
+endtask
+
+// reset of clk_dsp with a register access waiting and an octet offered through the reset
+task automatic dsp_reset_mid_traffic();
+  logic [31:0] value;
+  bit ok;
+  int count;
+
+  // quiet transmit streams, then one B octet for line 0 offered through the reset
+  for (int line = 0; line < 32; line++) begin
+    u_btx.serve[line] = 0;
+    u_dtx.serve[line] = 0;
+  end
+  wait_us(2.0);
+  expect_restart(line_mask);
+  fork
+    pulse_reset(1, 0, 0, RESET_NS);
+    begin
+      repeat (4) @(posedge clk_dsp);
+      u_btx.inject_line = 5'd0;
+      u_btx.inject_data = 8'h5A;
+      u_btx.inject_request = 1;
+    end
+    begin
+      // a request raised during the reset is made after it and reads the reset value
+      #(RESET_NS / 2.0);
+      @(posedge clk_host);
+      u_reg.access(1'b0, CONTROL, 32'h0, value, ok);
+      if (ok && value != 32'h0000_0155) fail($sformatf("CONTROL read through a clk_dsp reset gives 0x%08x", value));
+    end
+  join
+  wait (u_btx.injected == 1);
+
+  // every line is inactive after the reset, so that octet is dropped and counted
+  wait_us(1.0);
+  read_count(0, 1, count);
+  if (count != 1) fail($sformatf("line 0 drop counter reads %0d after an octet for the inactive line", count));
+  wait_clear_done();
+  configure();
+  start_traffic(line_mask);
+endtask
+
+task automatic test_resets();
+  int counts [32][4];
+  logic [31:0] value;
+
+  bring_up(line_mask, 12000.0);
+
+  // clk_host alone: traffic goes on with no gap
+  mark_progress();
+  host_reset_mid_access();
+  wait_us(600.0);
+  expect_progress(line_mask, 6, "after the clk_host reset");
+
+  // clk_cnv alone: the receive and transmit frames restart, the register port is not affected
+  expect_restart(line_mask);
+  fork
+    pulse_reset(0, 1, 0, RESET_NS);
+    begin
+      #(RESET_NS / 3.0);
+      u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, line_mask, "LINE_ENABLE during the clk_cnv reset");
+    end
+  join
+  wait_sync(line_mask, 8000.0, "after the clk_cnv reset");
+  wait_us(150.0);
+  expect_clean(line_mask);
+  clear_counts();
+  wait_us(300.0);
+  zero_counts(counts);
+  expect_counts(counts, "after the clk_cnv reset");
+
+  // clk_dsp alone
+  dsp_reset_mid_traffic();
+  wait_sync(line_mask, 8000.0, "after the clk_dsp reset");
+  wait_us(150.0);
+  expect_clean(line_mask);
+
+  // all three together at the minimum length
+  expect_restart(line_mask);
+  pulse_reset(1, 1, 1, RESET_NS);
+  wait_clear_done();
+  u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, 32'h0, "LINE_ENABLE after all resets");
+  configure();
+  wait_sync(line_mask, 8000.0, "after all resets");
+  wait_us(150.0);
+  expect_clean(line_mask);
+  mark_progress();
+  wait_us(400.0);
+  expect_progress(line_mask, 4, "after all resets");
+endtask
+
+// ---------------------------------------------------------------------------
+// resets at each cycle of a transfer between clocks
+
+// the cycle of a DAC code of line 1, as a reference on the clk_cnv grid
+task automatic wait_code_of_line_one();
+  do @(posedge clk_cnv); while (!(afe_tx_valid && afe_tx_line == 5'd1));
+endtask
+
+task automatic test_reset_sweep();
+  logic [31:0] value;
+  bit ok;
+  int points;
+
+  bring_up(line_mask, 12000.0);
+  expect_restart(line_mask);
+  points = 0;
+
+  // clk_cnv reset asserted at each cycle around a receive FIFO write and its read
+  for (int offset = 0; offset < 28; offset++) begin
+    wait_code_of_line_one();
+    repeat (offset) @(posedge clk_cnv);
+    #(1.0);
+    pulse_reset(0, 1, 0, RESET_NS + 0.7 * offset);
+    wait_us(6.0);
+    points++;
+  end
+
+  // clk_dsp reset asserted at each second cycle of a visit slot, covering the coefficient pass,
+  // the transmit FIFO write and the register handshake
+  for (int offset = 0; offset < 78; offset += 2) begin
+    wait_code_of_line_one();
+    repeat (offset) @(posedge clk_dsp);
+    #(0.5);
+    pulse_reset(1, 0, 0, RESET_NS + 0.3 * offset);
+    wait_clear_done();
+    points++;
+  end
+
+  // clk_host and clk_dsp resets at each clk_dsp cycle of a register access
+  for (int offset = 0; offset < 40; offset++) begin
+    fork
+      begin
+        @(posedge clk_host);
+        u_reg.access(1'b1, CONTROL, 32'h0000_01A7, value, ok);
+      end
+      begin
+        @(posedge clk_host);
+        repeat (offset) @(posedge clk_dsp);
+        #(0.3);
+        if (offset % 2 == 0) pulse_reset(0, 0, 1, RESET_NS);
+        else pulse_reset(1, 0, 0, RESET_NS);
+      end
+    join
+    repeat (8) @(posedge clk_host);
+    wait_clear_done();
+    u_reg.read_register(CONTROL, value);
+    if (value != 32'h0000_01A7 && value != 32'h0000_0155) begin
+      fail($sformatf("CONTROL reads 0x%08x after a reset at clk_dsp cycle %0d of a write", value, offset));
+    end
+    u_reg.expect_register(ID, 32'hFFFF_FFFF, {16'h5554, 8'h01, 3'b0, 5'(LINES)}, "ID after a reset during an access");
+    points++;
+  end
+  $display("reset sweep: %0d reset points", points);
+
+  // the core must come back to clean traffic
+  configure();
+  wait_sync(line_mask, 8000.0, "after the reset sweep");
+  wait_us(150.0);
+  expect_clean(line_mask);
+  mark_progress();
+  wait_us(400.0);
+  expect_progress(line_mask, 4, "after the reset sweep");
+endtask
+
+// ---------------------------------------------------------------------------
+// clk_cnv drift against clk_dsp
+
+task automatic test_drift();
+  real slow_us;
+  int counts [32][4];
+
+  bring_up(line_mask, 12000.0);
+  clear_counts();
+  mark_progress();
+
+  // A clk_cnv 0.9% slow moves every line's block 22 clk_dsp cycles a round against its slot,
+  // so each line sweeps the whole round of 2,496 cycles in about 2.2 ms.
+  slow_us = 2300.0;
+  void'($value$plusargs("slow_us=%f", slow_us));
+  cnv_period = 16.276 * 1.009;
+  $display("drift: clk_cnv at %0.3f ns for %0.0f us", cnv_period, slow_us);
+  wait_us(slow_us);
+
+  // 1000 ppm fast: the blocks gain on the slots, within the margin of the schedule
+  cnv_period = 16.276 * 0.999;
+  $display("drift: clk_cnv at %0.3f ns", cnv_period);
+  wait_us(800.0);
+  cnv_period = 16.276;
+  wait_us(100.0);
+
+  zero_counts(counts);
+  expect_counts(counts, "drift");
+  expect_progress(line_mask, 40, "drift");
+endtask
+
+// ---------------------------------------------------------------------------
+// echo tail up to coefficient 127, far end silent
+
+// The echo path has a main part and a tail whose response lies on coefficients 122 to 127.
+// The main part is loaded through the coefficient window, the tail starts from zero, and the
+// block LMS must learn it, which needs the transmit history up to T[75]. The reference model
+// reaches 6, 13, 13, 8 on coefficients 124 to 127 after 1 ms from the same start.
+task automatic test_echo();
+  int expected [128];
+  logic [31:0] word;
+  int value;
+  int worst;
+  real adapt_us;
+
+  $readmemh("tests/cases/echo_tail_coefficients.hex", expected);
+  load_echo("tests/cases/echo_tail.hex");
+  for (int line = 0; line < 32; line++) u_afe.far_end_on[line] = 0;
+  power_up();
+  control_value = 32'h0000_0055;
+  configure();
+  start_traffic(line_mask);
+  expect_restart(line_mask);
+
+  // load the main part of the echo path with adaptation off
+  for (int line = 0; line < 2; line++) begin
+    for (int k = 0; k < 112; k++) coef_write(k / 16, 16 * line + k % 16, expected[k] << 16);
+  end
+  u_reg.write_register(CONTROL, 32'h0000_0155);
+  adapt_us = 1000.0;
+  void'($value$plusargs("adapt_us=%f", adapt_us));
+  wait_us(adapt_us);
+  u_reg.write_register(CONTROL, 32'h0000_0055);
+
+  for (int line = 0; line < 2; line++) begin
+    worst = 0;
+    for (int k = 0; k < 128; k++) begin
+      coef_read(k / 16, 16 * line + k % 16, word);
+      value = int'($signed(word[31:16]));
+      if (k < 112) begin
+        if (value - expected[k] > worst) worst = value - expected[k];
+        if (expected[k] - value > worst) worst = expected[k] - value;
+      end else if (k >= 124 || verbose) begin
+        $display("echo: line %0d coefficient %0d reads %0d, path %0d", line, k, value, expected[k]);
+      end
+      if (k >= 125 && (value < 3 || value > 40)) begin
+        fail($sformatf("echo: line %0d coefficient %0d reads %0d, the tail was not learnt", line, k, value));
+      end
+    end
+    if (worst > 8) fail($sformatf("echo: line %0d main coefficients moved by up to %0d", line, worst));
+    else $display("echo: line %0d main coefficients within %0d of the path", line, worst);
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// transmit underrun and overrun at each pair position and at the frame boundary,
+// receive overrun, stalled and absent streams
+
+// wait until no line's far end has seen a new fill pair for 300 us
+task automatic wait_fills_settled();
+  int previous [32];
+  bit moved;
+  for (int round = 0; round < 8; round++) begin
+    for (int line = 0; line < 32; line++) previous[line] = u_far_rx.fills[line] + u_far_rx.drops[line];
+    wait_us(300.0);
+    moved = 0;
+    for (int line = 0; line < 32; line++) if (u_far_rx.fills[line] + u_far_rx.drops[line] != previous[line]) moved = 1;
+    if (!moved) return;
+  end
+  fail("octets: fill pairs still arriving");
+endtask
+
+// wait until both receive sinks have checked new octets of every line after their gaps,
+// so that every gap has been seen
+task automatic wait_sinks_aligned(logic [31:0] mask);
+  int b_start [32];
+  int d_start [32];
+  bit done;
+  for (int line = 0; line < 32; line++) begin
+    b_start[line] = u_brx.checked[line];
+    d_start[line] = u_drx.checked[line];
+  end
+  for (int round = 0; round < 40; round++) begin
+    done = 1;
+    for (int line = 0; line < 32; line++) begin
+      if (mask[line] && (!u_brx.aligned[line] || !u_drx.aligned[line] || u_brx.checked[line] < b_start[line] + 4
+                         || u_drx.checked[line] < d_start[line] + 2)) done = 0;
+    end
+    if (done) return;
+    wait_us(100.0);
+  end
+  fail("octets: receive sinks not aligned after the stall");
+endtask
+
+// wait until the far end has aligned on every line's transmit B pairs
+task automatic wait_transmit(logic [31:0] mask, real timeout_us);
+  bit done;
+  real start;
+  start = $realtime;
+  do begin
+    wait_us(50.0);
+    done = 1;
+    for (int line = 0; line < 32; line++) if (mask[line] && !u_far_rx.b_aligned[line]) done = 0;
+  end while (!done && $realtime - start < timeout_us * 1000.0);
+  if (!done) fail($sformatf("transmit frames not aligned after %0.0f us", timeout_us));
+  else $display("transmit aligned on every line after %0.1f us", ($realtime - start) / 1000.0);
+endtask
+
+task automatic wait_far_end_position(int line, int position);
+  while (u_far_rx.position[line] != position) @(posedge clk_cnv);
+endtask
+
+task automatic test_octets();
+  int counts [32][4];
+  int fills_start [32];
+  int drops_start [32];
+  int brx_start [32];
+  int drx_start [32];
+
+  bring_up(line_mask, 12000.0);
+  for (int line = 0; line < 5; line++) begin
+    u_far_rx.fill_ok[line] = 1;
+    u_far_rx.drop_ok[line] = 1;
+  end
+  clear_counts();
+  for (int line = 0; line < 32; line++) begin
+    fills_start[line] = u_far_rx.fills[line];
+    drops_start[line] = u_far_rx.drops[line];
+  end
+
+  // Two pairs stay buffered when a line stops, so 500 us (four pair slots) give fills.
+  // line 0: B2 held back after its B1, so a lone B1 waits through the pair slots;
+  // line 1: no octets; line 4: a lone B1 that the flood below then completes
+  u_btx.hold_after_first[0] = 1;
+  u_btx.serve[1] = 0;
+  u_btx.hold_after_first[4] = 1;
+  wait_us(500.0);
+  u_btx.hold_after_first[0] = 0;
+  u_btx.serve[1] = 1;
+
+  // line 2: starved from group 5 to group 1 of the next frame, so the frame boundary falls
+  // inside the underrun (positions are frame symbols seen by the far end)
+  wait_far_end_position(2, 77);
+  u_btx.serve[2] = 0;
+  u_dtx.serve[2] = 0;
+  wait_far_end_position(2, 0);
+  wait_far_end_position(2, 23);
+  u_btx.serve[2] = 1;
+  u_dtx.serve[2] = 1;
+
+  // line 3: flooded, extra pairs and D octets dropped as a whole
+  flood_line(3, 20.0);
+
+  // line 4: the lone B1 completed by the flood
+  u_btx.hold_after_first[4] = 0;
+  flood_line(4, 20.0);
+
+  // every event has reached the far end once the flooded lines are paced normally again
+  wait (!flood_tail[3] && !flood_tail[4]);
+  wait_fills_settled();
+
+  // every fill pair was counted as an underrun, every dropped pair as two dropped octets
+  zero_counts(counts);
+  for (int line = 0; line < 5; line++) begin
+    counts[line][0] = u_far_rx.fills[line] - fills_start[line];
+    counts[line][1] = 2 * (u_far_rx.drops[line] - drops_start[line]) + u_far_rx.d_drops[line];
+  end
+  expect_counts(counts, "transmit underrun and overrun");
+  for (int line = 0; line < 5; line++) begin
+    $display("octets: line %0d fills %0d dropped pairs %0d", line, counts[line][0], u_far_rx.drops[line] - drops_start[line]);
+    if (line != 3 && counts[line][0] == 0) fail($sformatf("octets: line %0d never underran", line));
+  end
+
+  // receive streams stalled: line buffers fill, whole pairs and octets are dropped
+  expect_clean(line_mask);
+  clear_counts();
+  for (int line = 0; line < 32; line++) begin
+    u_brx.gap_ok[line] = 1;
+    u_drx.gap_ok[line] = 1;
+    brx_start[line] = u_brx.lost[line];
+    drx_start[line] = u_drx.lost[line];
+  end
+  u_brx.stall = 1;
+  u_drx.stall = 1;
+  wait_us(400.0);
+  u_brx.stall = 0;
+  wait_us(200.0);
+  u_drx.stall = 0;
+  wait_sinks_aligned(line_mask);
+  zero_counts(counts);
+  for (int line = 0; line < LINES; line++) begin
+    counts[line][2] = (u_brx.lost[line] - brx_start[line]) + (u_drx.lost[line] - drx_start[line]);
+    if (u_brx.lost[line] == brx_start[line]) fail($sformatf("octets: line %0d lost no B octet in the stall", line));
+  end
+  expect_counts(counts, "receive overrun");
+
+  // transmit streams absent: every line fills
+  expect_clean(line_mask);
+  for (int line = 0; line < 32; line++) begin
+    u_far_rx.fill_ok[line] = 1;
+    fills_start[line] = u_far_rx.fills[line];
+  end
+  clear_counts();
+  for (int line = 0; line < 32; line++) begin
+    u_btx.serve[line] = 0;
+    u_dtx.serve[line] = 0;
+  end
+  wait_us(500.0);
+  for (int line = 0; line < 32; line++) begin
+    u_btx.serve[line] = line_mask[line];
+    u_dtx.serve[line] = line_mask[line];
+  end
+  mark_progress();
+  wait_fills_settled();
+  zero_counts(counts);
+  for (int line = 0; line < LINES; line++) counts[line][0] = u_far_rx.fills[line] - fills_start[line];
+  expect_counts(counts, "absent transmit streams");
+  expect_progress(line_mask, 4, "octets");
+endtask
+
+// ---------------------------------------------------------------------------
+// register file, coefficient window during passes, capture modes
+
+task automatic test_host();
+  logic [31:0] value;
+  logic [31:0] pattern;
+  logic [31:0] idle_mask;
+  int idle_line;
+
+  // the last line stays inactive with a silent far end, so its coefficients never change
+  idle_line = LINES - 1;
+  u_afe.far_end_on[idle_line] = 0;
+  idle_mask = line_mask & ~(32'h1 << idle_line);
+  line_mask = idle_mask;
+  power_up();
+
+  // a coefficient access in the first cycles after the memory clear reads 0
+  coef_read(0, 0, value);
+  if (value != 32'h0) fail($sformatf("echo bank 0 word 0 reads 0x%08x after the memory clear", value));
+  coef_read(11, 8 * idle_line, value);
+  if (value != 32'h0) fail($sformatf("symbol memory reads 0x%08x after the memory clear", value));
+
+  configure();
+  start_traffic(idle_mask);
+  expect_restart(idle_mask);
+
+  // tags at or above LINES on the AFE bus and the transmit streams are dropped and never counted
+  if (LINES < 32) begin
+    u_afe.inject_bad_tags = 1;
+    u_btx.send_bad_tags = 1;
+    u_dtx.send_bad_tags = 1;
+  end
+  clear_counts();
+
+  // field masks and unlisted addresses
+  u_reg.write_register(CONTROL, 32'hFFFF_FFFF);
+  u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0000_01FF, "CONTROL field mask");
+  u_reg.write_register(CONTROL, control_value);
+  u_reg.write_register(COEF_ADDR, 32'hFFFF_FFFF);
+  u_reg.expect_register(COEF_ADDR, 32'hFFFF_FFFF, 32'h000F_01FF, "COEF_ADDR field mask");
+  u_reg.write_register(12'h003, 32'h1234_5678);
+  u_reg.expect_register(12'h003, 32'hFFFF_FFFF, 32'h0, "unlisted address 0x003");
+  u_reg.expect_register(12'h012, 32'hFFFF_FFFF, 32'h0, "unlisted address 0x012");
+  u_reg.expect_register(12'hFFF, 32'hFFFF_FFFF, 32'h0, "unlisted address 0xFFF");
+  u_reg.expect_register(12'(12'h100 + 4 * LINES), 32'hFFFF_FFFF, 32'h0, "COUNT address of line LINES");
+  u_reg.write_register(STATUS, 32'h0);
+  u_reg.expect_register(STATUS, 32'h1, 32'h1, "STATUS after a write");
+  u_reg.write_register(LINE_ENABLE, 32'hFFFF_FFFF);
+  u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, LINES == 32 ? 32'hFFFF_FFFF : (32'h1 << LINES) - 1, "LINE_ENABLE bits");
+  u_reg.write_register(LINE_ENABLE, idle_mask);
+
+  // memories 12 to 15 read 0 and ignore writes
+  coef_write(12, 5, 32'hDEAD_BEEF);
+  coef_read(12, 5, value);
+  if (value != 32'h0) fail($sformatf("memory 12 reads 0x%08x", value));
+
+  // coefficient words of the idle line, written and read while the other lines' passes run;
+  // a visit of the idle line shifts its transmit history by three zero symbols (six bits), so a
+  // symbol memory word (word 3, transmit symbols only) may read shifted by one or two visits
+  for (int round = 0; round < 3; round++) begin
+    for (int bank = 0; bank < 12; bank++) begin
+      int address;
+      address = bank == 11 ? 8 * idle_line + 3 : 16 * idle_line + (3 * round + bank) % 16;
+      pattern = 32'(octet_value(bank, round, 1)) << 24 | 32'(octet_value(bank, round, 2)) << 8 | 32'(bank);
+      coef_write(bank, address, pattern);
+      #(real'($urandom_range(780)));
+      coef_read(bank, address, value);
+      if (value != pattern && !(bank == 11 && (value == pattern << 6 || value == pattern << 12))) begin
+        fail($sformatf("memory %0d word %0d reads 0x%08x after writing 0x%08x", bank, address, value, pattern));
+      end
+      if (bank == 11) coef_write(bank, address, 32'h0);
+    end
+  end
+
+  // reads of active lines' coefficients during their passes are acknowledged
+  for (int index = 0; index < 24; index++) begin
+    coef_read(index % 11, 16 * (index % 4) + index % 16, value);
+    #(real'($urandom_range(400)));
+  end
+  $display("host: %0d register accesses", u_reg.accesses);
+
+  // the paced streams never overflow a buffer, so no line counted a dropped octet
+  for (int line = 0; line < LINES; line++) begin
+    int count;
+    read_count(line, 1, count);
+    if (count != 0) fail($sformatf("host: line %0d counted %0d dropped octets", line, count));
+  end
+  if (LINES < 32) begin
+    $display("host: %0d AFE samples and %0d octets with tags from LINES up", u_afe.bad_tags_sent,
+             u_btx.bad_tags_sent + u_dtx.bad_tags_sent);
+    if (u_afe.bad_tags_sent == 0 || u_btx.bad_tags_sent == 0) fail("host: no tag at or above LINES was sent");
+  end
+endtask
+
+// capture with each test_cap_sel setting, then back to the functional mode
+task automatic capture(int select);
+  scan_clock_run = 1;
+
+  // test mode is changed only while every domain is in reset
+  rst_dsp_n = 0;
+  rst_cnv_n = 0;
+  rst_host_n = 0;
+  #(RESET_NS);
+  test_mode = 1;
+  #(50.0);
+
+  // shift with the resets held, then release them with scan_clk stopped
+  @(negedge scan_clk);
+  scan_en = 1;
+  test_cap_sel = 2'(select);
+  repeat (8) @(posedge scan_clk);
+  @(negedge scan_clk);
+  scan_clock_run = 0;
+  #(30.0);
+  rst_dsp_n = 1;
+  rst_cnv_n = 1;
+  rst_host_n = 1;
+  #(50.0);
+  if (net_btx_ready) fail("capture: net_btx_ready high before the capture pulses");
+
+  // capture window: only the selected domain pulses
+  scan_en = 0;
+  #(100.0);
+  if (select == 0) begin
+    scan_clk = 1;
+    #(20.0);
+    scan_clk = 0;
+  end
+  #(150.0);
+  if (select == 1 && !net_btx_ready) fail("capture: clk_dsp took no capture pulse with test_cap_sel 1");
+  if (select != 1 && net_btx_ready) fail($sformatf("capture: clk_dsp pulsed with test_cap_sel %0d", select));
+  scan_en = 1;
+  #(30.0);
+
+  // back to the functional mode through reset
+  rst_dsp_n = 0;
+  rst_cnv_n = 0;
+  rst_host_n = 0;
+  #(50.0);
+  test_mode = 0;
+  scan_en = 0;
+  test_cap_sel = 0;
+  scan_clock_run = 1;
+endtask
+
+task automatic test_capture();
+  logic [31:0] value;
+  for (int select = 0; select < 3; select++) begin
+    capture(select);
+    for (int line = 0; line < 32; line++) u_far_rx.restart(line);
+    power_up();
+    u_reg.read_register(CONTROL, value);
+  end
+
+  // the core resumes in the functional mode: every line's transmit frames reach the far end
+  // with the network side's octets in order
+  power_up();
+  configure();
+  start_traffic(line_mask);
+  expect_restart(line_mask);
+  wait_transmit(line_mask, 3000.0);
+  for (int line = 0; line < 32; line++) u_far_rx.expect_traffic[line] = line_mask[line];
+  mark_progress();
+  wait_us(300.0);
+  for (int line = 0; line < LINES; line++) begin
+    if (u_far_rx.pairs[line] - mark_pairs[line] < 2) fail($sformatf("after capture: line %0d sent no B pair", line));
+  end
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload": test_workload();
+    "resets": test_resets();
+    "reset_sweep": test_reset_sweep();
+    "drift": test_drift();
+    "echo": test_echo();
+    "octets": test_octets();
+    "host": test_host();
+    "capture": test_capture();
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask
