@@ -93,18 +93,27 @@
       "tb/utr_tb_pkg.sv",
       "tb/afe_model.sv",
       "tb/far_end_rx.sv",
-      "tb/net_rx_monitor.sv",
       "tb/net_tx_driver.sv",
+      "tb/net_rx_monitor.sv",
       "tb/reg_master.sv",
       "tb/utr_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +dsp_slow_ppm=1600",
+      "+test=resets",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=drift",
+      "+test=echo",
+      "+test=octets",
+      "+test=host",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,7 +119,7 @@ Runs
    * - plusargs
      - what it covers
      - review finding
-   * - ``+test=workload +cnv_period_ns=16.25``
+   * - ``+test=workload +dsp_slow_ppm=1600``
      - every line active in both directions for a frame after lock, the
        throughput figure, all three code-word phases, no event counted
      - R3, R12
@@ -184,9 +184,11 @@ cycles divided by the visits.
 
 At the nominal clocks the AFE delivers a block for each line every 2,500
 clk_dsp cycles, so the figure would be 78.1 whatever the schedule does. The run
-therefore sets clk_cnv to 16.25 ns, 0.16% fast, where the blocks arrive exactly
-as fast as the 2,496-cycle round of the schedule can take them. The figure then
-shows the rate that the core sustains. It reads 78.0, and every line delivers
+therefore runs clk_dsp 1,600 ppm slow (10.016 ns, the margin that the round
+leaves for the two PLLs), where the blocks arrive exactly as fast as the
+2,496-cycle round of the schedule can take them. clk_cnv stays at its nominal
+period, and clk_dsp stays within 1% of its own, as the power analysis needs.
+The figure then shows the rate that the core sustains. It reads 78.0, and every line delivers
 all its octets.
 
 Reference model

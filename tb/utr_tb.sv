@@ -585,6 +585,9 @@ module utr_tb;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", period)) dsp_period = period;
     if ($value$plusargs("cnv_period_ns=%f", period)) cnv_period = period;
+
+    // slow clk_dsp by the PLL margin, so that blocks arrive as fast as the round takes them
+    if ($value$plusargs("dsp_slow_ppm=%f", period)) dsp_period = dsp_period * (1.0 + period * 1.0e-6);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     line_mask = LINES == 32 ? 32'hFFFF_FFFF : (32'h1 << LINES) - 1;
     control_value = 32'h0000_01AD;
