@@ -490,9 +490,10 @@ are acknowledged like any other. Every register is reset by ``rst_dsp_n``.
    * - 0x001
      - ``CONTROL``
      - read/write
-     - 0x0000_0155
+     - 0x0000_01AD
      - [3:0] ``echo_step``, [7:4] ``dfe_step``, [8] ``adapt_enable``. The
-       reset value gives both steps 5 with adaptation on
+       reset value gives an echo step of 13 and a DFE step of 10 with
+       adaptation on
    * - 0x002
      - ``STATUS``
      - read
@@ -697,8 +698,11 @@ Reset of one domain
        clk_cnv cycles (4.17 us)
      - clk_dsp sees the receive FIFO flushed and discards every partial receive
        block. Complete blocks stay. Visits pause once a line has no complete
-       block and resume with blocks of the new grid. The register port is not
-       affected
+       block and resume with blocks of the new grid. With the flush every
+       line's frame sync restarts, so ``sync_status`` goes to 0 and no octet
+       is delivered from a code-word phase of the old grid until the line has
+       locked again, and every line's timing loop restarts acquisition from
+       its reset phase. The register port is not affected
    * - ``rst_host_n``
      - The clk_host side of the register handshake. ``reg_ack`` and
        ``reg_rdata`` go to 0 and a request in progress is withdrawn

@@ -205,7 +205,8 @@ is in flight in each unit at a time.
    At ``echo_valid`` takes the six residuals of ``echo_line`` and gives
    ``interp_valid``, ``interp_line``, ``interp_sample[47:0]``, the three
    symbol-spaced samples. Its timing loop for the line is updated when
-   ``dec_valid`` comes back for the same visit.
+   ``dec_valid`` comes back for the same visit. A ``rx_flush`` pulse (the
+   receive FIFO's ``read_flush``) returns every line to the reset loop state.
 
 ``agc``
    At ``interp_valid`` scales the three samples by the line's gain:
@@ -226,7 +227,8 @@ is in flight in each unit at a time.
    code-word phase, decodes MMS43, descrambles, and hands octets to
    ``net_if``. For ``visit_line`` it gives, from cycle 1 of a visit,
    ``frame_skip[2:0]`` (the symbols of the coming block that are sync or M
-   symbols) and ``frame_locked``.
+   symbols) and ``frame_locked``. The line coder takes ``rx_flush`` (the
+   receive FIFO's ``read_flush``), on which every line's frame sync restarts.
 
 ``net_if``
    The four octet streams and the per-line octet buffers; its interface to

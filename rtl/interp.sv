@@ -6,6 +6,7 @@ module interp #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        rx_flush,
   input  logic        echo_valid,
   input  logic [4:0]  echo_line,
   input  logic [95:0] echo_residual,
@@ -50,6 +51,25 @@ module interp #(
   loop_state_t loop_write_state;
   logic        loop_write_enable;
   logic [4:0]  loop_write_line;
+  loop_state_t bank_value;
+  logic [3:0]  flush_count;
+  logic        flush_window;
+
+  // A receive flush leaves every line's phase on the old block grid, so every
+  // bank takes the reset state and the loop writes of the visits still in
+  // flight (state read up to 11 cycles before) are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= '0;
+    end else if (rx_flush) begin
+      flush_count <= 4'd11;
+    end else if (flush_window) begin
+      flush_count <= flush_count - 4'd1;
+    end
+  end
+
+  assign flush_window = (flush_count != 4'd0);
+  assign bank_value = rx_flush ? LOOP_RESET : loop_write_state;
 
   // per-line banks
   for (genvar line = 0; line < LINES; line++) begin : g_line
@@ -63,8 +83,12 @@ module interp #(
     logic [CONTROL_BITS-1:0] control_bank;
     logic [DATA_BITS-1:0]    data_bank;
 
-    assign history_enable = echo_valid && (echo_line == 5'(line));
-    assign loop_enable    = loop_write_enable && (loop_write_line == 5'(line));
+    // Keep the gates open during reset as well, so that the flags and the
+    // control bank take their reset values on clock edges and not only on a
+    // falling reset edge, which a reset held low from power-up never shows in
+    // simulation.
+    assign history_enable = !rst_n || rx_flush || (echo_valid && (echo_line == 5'(line)));
+    assign loop_enable    = !rst_n || rx_flush || (loop_write_enable && !flush_window && (loop_write_line == 5'(line)));
 
     clock_gate u_history_gate (
       .clk         (clk),
@@ -85,7 +109,7 @@ module interp #(
       if (!rst_n) begin
         history_flag <= 1'b0;
       end else begin
-        history_flag <= 1'b1;
+        history_flag <= !rx_flush;
       end
     end
 
@@ -99,13 +123,13 @@ module interp #(
         loop_flag    <= 1'b0;
         control_bank <= LOOP_RESET[DATA_BITS +: CONTROL_BITS];
       end else begin
-        loop_flag    <= 1'b1;
-        control_bank <= loop_write_state[DATA_BITS +: CONTROL_BITS];
+        loop_flag    <= !rx_flush;
+        control_bank <= bank_value[DATA_BITS +: CONTROL_BITS];
       end
     end
 
     always_ff @(posedge loop_clk) begin
-      data_bank <= loop_write_state[DATA_BITS-1:0];
+      data_bank <= bank_value[DATA_BITS-1:0];
     end
 
     assign history[line]         = history_bank;

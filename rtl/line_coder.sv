@@ -6,6 +6,7 @@ module line_coder #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             rx_flush,
   input  logic [LINES-1:0] line_enable,
   input  logic             visit_start,
   input  logic [4:0]       visit_line,
@@ -65,6 +66,26 @@ module line_coder #(
   logic        d_drop_valid;
   logic [4:0]  d_drop_line;
 
+  // A receive flush restarts the block grid, so every line's code-word phase
+  // is stale. Frame sync takes every line as inactive for five cycles, which
+  // marks it for restart and outlasts the blocks already in its pipeline.
+  logic [2:0]       flush_count;
+  logic             flush_window;
+  logic [LINES-1:0] rx_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= '0;
+    end else if (rx_flush) begin
+      flush_count <= 3'd4;
+    end else if (flush_count != 3'd0) begin
+      flush_count <= flush_count - 3'd1;
+    end
+  end
+
+  assign flush_window = rx_flush || (flush_count != 3'd0);
+  assign rx_enable = line_enable & ~{LINES{flush_window}};
+
   line_tx #(.LINES(LINES)) u_line_tx (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -91,7 +112,7 @@ module line_coder #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .line_enable  (line_enable),
+    .line_enable  (rx_enable),
     .visit_start  (visit_start),
     .visit_line   (visit_line),
     .dec_valid    (dec_valid),
@@ -115,6 +136,7 @@ module line_coder #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .rx_flush      (rx_flush),
     .line_enable   (line_enable),
     .net_btx_valid (net_btx_valid),
     .net_btx_line  (net_btx_line),

@@ -6,6 +6,7 @@ module net_if #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             rx_flush,
   input  logic [LINES-1:0] line_enable,
 
   // B and D octets to the lines
@@ -260,44 +261,71 @@ module net_if #(
       rx_d_shift = 1'b0;
       b_overrun  = 1'b0;
       d_overrun  = 1'b0;
+      // Bits are stored only into a pair that B1 opened, so that a FULL pair
+      // is never overwritten and a pair missing its first bits never becomes
+      // FULL. A pair left FILLING by a break in the bits is replaced by the
+      // next B1 and its stored octet counted.
       if (rx_here && !bit_is_d) begin
         if (bit_first && !bit_second) begin
-          if (rx_b_state[line] == EMPTY) begin
-            rx_next[5:3] = {FILLING, 1'b0};
-            rx_b_shift   = 1'b1;
-          end else begin
+          if (rx_b_state[line] == FULL) begin
             rx_next[3] = 1'b1;
             b_overrun  = 1'b1;
+          end else begin
+            rx_next[5:3] = {FILLING, 1'b0};
+            rx_b_shift   = 1'b1;
+            b_overrun    = (rx_b_state[line] == FILLING);
           end
+        end else if (bit_first) begin
+          if (rx_b_state[line] != FILLING) begin
+            rx_next[3] = 1'b1;
+          end
+          rx_b_shift = !rx_b_drop[line] && (rx_b_state[line] == FILLING);
+          b_overrun  = rx_b_drop[line] || (rx_b_state[line] != FILLING);
         end else begin
-          rx_b_shift = !rx_b_drop[line];
-          b_overrun  = bit_first && rx_b_drop[line];
+          rx_b_shift = !rx_b_drop[line] && (rx_b_state[line] == FILLING);
         end
         if (bit_last) begin
           rx_next[3] = 1'b0;
-          if (!rx_b_drop[line]) begin
+          if (!rx_b_drop[line] && (rx_b_state[line] == FILLING)) begin
             rx_next[5:4] = FULL;
           end
         end
       end
       if (rx_here && bit_is_d) begin
         if (bit_first) begin
-          if (rx_d_state[line] == EMPTY) begin
-            rx_next[2:0] = {FILLING, 1'b0};
-            rx_d_shift   = 1'b1;
-          end else begin
+          if (rx_d_state[line] == FULL) begin
             rx_next[0] = 1'b1;
             d_overrun  = 1'b1;
+          end else begin
+            rx_next[2:0] = {FILLING, 1'b0};
+            rx_d_shift   = 1'b1;
+            d_overrun    = (rx_d_state[line] == FILLING);
           end
         end else begin
-          rx_d_shift = !rx_d_drop[line];
+          rx_d_shift = !rx_d_drop[line] && (rx_d_state[line] == FILLING);
         end
         if (bit_last) begin
           rx_next[0] = 1'b0;
-          if (!rx_d_drop[line]) begin
+          if (!rx_d_drop[line] && (rx_d_state[line] == FILLING)) begin
             rx_next[2:1] = FULL;
           end
         end
+      end
+
+      // a flush ends every partial pair and octet without an event
+      if (rx_flush) begin
+        if (rx_next[5:4] == FILLING) begin
+          rx_next[5:4] = EMPTY;
+        end
+        if (rx_next[2:1] == FILLING) begin
+          rx_next[2:1] = EMPTY;
+        end
+        rx_next[3] = 1'b0;
+        rx_next[0] = 1'b0;
+        rx_b_shift = 1'b0;
+        rx_d_shift = 1'b0;
+        b_overrun  = 1'b0;
+        d_overrun  = 1'b0;
       end
 
       // a pair or octet moved to the output stage
@@ -313,7 +341,7 @@ module net_if #(
     end
 
     assign overrun[line]   = b_overrun || d_overrun;
-    assign rx_write        = rx_here || b_load || d_load || !active;
+    assign rx_write        = rx_here || b_load || d_load || rx_flush || !active;
     assign rx_b_full[line] = (rx_b_state[line] == FULL);
     assign rx_d_full[line] = (rx_d_state[line] == FULL);
 

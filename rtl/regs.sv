@@ -149,7 +149,7 @@ module regs #(
   // control registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control <= 9'h155;
+      control <= 9'h1ad;
       coef_word <= '0;
       coef_memory <= '0;
       line_enable <= '0;

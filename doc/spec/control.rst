@@ -339,7 +339,7 @@ acknowledged like any other.
      - ignored
    * - 0x001
      - ``CONTROL``
-     - 0x0000_0155
+     - 0x0000_01AD
      - ``echo_step`` [3:0], ``dfe_step`` [7:4], ``adapt_enable`` [8]
      - sets the three fields, which the tap engine sees from the next cycle
    * - 0x002

@@ -249,6 +249,13 @@ Each line keeps, in one clock-gated register bank:
      - the last block into an empty queue arrived less than 96 cycles before
        the line's next block start
 
+The clock gates of every line's bank are held open while ``cnv_rst_n`` is
+low, so the bank takes its reset values on every clk_cnv edge of the reset as
+well as on the reset's falling edge. A reset that is low from power-up and
+therefore has no falling edge in simulation still clears the bank. Every DAC
+code after a reset is then formed from a cleared history, and the codes of a
+line stay 0 until its first block is taken.
+
 ``shaper_block_ready`` is high in every cycle except the slot steps (cycles
 ``c`` with ``c mod 4 = 0``) and during reset. A block accepted for line ``L``
 (``L < LINES``) is handled in the same cycle:

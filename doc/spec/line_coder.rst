@@ -516,7 +516,18 @@ Receive timing
        cycle
 
 If ``restart`` is 1 in cycle d + 1, the block is processed from the reset
-values. If ``line_enable`` is low in cycle d + 1, the state is written with its
+values.
+
+A ``rx_flush`` pulse (the receive FIFO was flushed after a clk_cnv reset, so
+the block grid restarted and every line's code-word phase is stale) makes
+frame sync take every line as inactive in the cycle of the pulse and the four
+cycles after it. Every line is then marked for restart, drops LOCKED (its
+``sync_status`` bit goes to 0 without a loss of frame sync event) and hunts
+again on the blocks of the new grid, and the writes of the blocks still in the
+pipeline leave it marked. No bits are delivered from the old phase. In the
+cycle of the pulse every receive B and D buffer that is FILLING becomes EMPTY
+with its drop flag 0, without an event, while FULL buffers and the output
+stages keep their pairs and octets. The transmit direction is not affected. If ``line_enable`` is low in cycle d + 1, the state is written with its
 reset values, and no bits are delivered and no event is counted. ``restart`` is set and cleared as
 in the transmit direction, with the write in cycle d + 5.
 
@@ -548,33 +559,46 @@ reset to EMPTY and 0. A delivered bit is handled as follows:
      - B buffer EMPTY
      - buffer FILLING, drop flag 0, bit stored
    * - first bit of B1
-     - otherwise
+     - B buffer FILLING
+     - the partial pair is discarded and receive overrun counted (kind 2),
+       then as for an EMPTY buffer
+   * - first bit of B1
+     - B buffer FULL
      - drop flag 1, receive overrun counted (kind 2)
    * - first bit of B2
-     - drop flag 1
-     - receive overrun counted (kind 2)
+     - drop flag 1, or buffer not FILLING
+     - drop flag 1, receive overrun counted (kind 2)
    * - other B bits
-     - drop flag 0
+     - drop flag 0 and buffer FILLING
      - bit stored
    * - last bit of B2
      - 
-     - drop flag 0, buffer FULL if the flag was 0
+     - drop flag 0, buffer FULL if the flag was 0 and the buffer FILLING
    * - first bit of the D octet
      - D buffer EMPTY
      - buffer FILLING, drop flag 0, bit stored
    * - first bit of the D octet
-     - otherwise
+     - D buffer FILLING
+     - the partial octet is discarded and receive overrun counted (kind 2),
+       then as for an EMPTY buffer
+   * - first bit of the D octet
+     - D buffer FULL
      - drop flag 1, receive overrun counted (kind 2)
    * - other D bits
-     - drop flag 0
+     - drop flag 0 and buffer FILLING
      - bit stored
    * - last bit of the D octet
      - 
-     - drop flag 0, buffer FULL if the flag was 0
+     - drop flag 0, buffer FULL if the flag was 0 and the buffer FILLING
 
-The bits of a B pair are stored only if B1 found the buffer empty, and a pair
+B octets move only in B1/B2 pairs. The bits of a B pair are stored only into
+a buffer that its own B1 opened, so a FULL pair is never changed by later bits
+and a pair whose first bits were not stored never becomes FULL. A pair
 dropped for lack of room counts two events, one at the first bit of each
-octet. A drop event enters the queue in the cycle in which its bit is handled.
+octet, and a B2 whose B1 was not stored counts one. A partial pair or octet
+is left FILLING only when the line's bits stop in its middle (loss of frame
+sync or a flush); the next first bit replaces it and counts one event. A
+drop event enters the queue in the cycle in which its bit is handled.
 
 Each receive stream has an output stage that holds one pair (``net_brx``) or
 one octet (``net_drx``) and works in these states:

@@ -355,6 +355,13 @@ Per-line state
 
 That makes 83 bits of loop state and 80 bits of residuals per line.
 
+A ``rx_flush`` pulse (the receive FIFO was flushed after a clk_cnv reset)
+writes the reset values above into the loop state of every line and marks
+every line's residuals as unwritten, because the block grid restarts and the
+stored phases belong to the old grid. Every line therefore acquires again
+from the middle of the range. Loop writes in the 11 cycles after the pulse
+are dropped, since their state was read before it.
+
 Timeline
 ~~~~~~~~
 
@@ -402,6 +409,12 @@ Gain format
 The gain ``g`` of each line is an unsigned 22-bit number in units of 2^-16
 (0 to just under 64). It resets to 65536 (unity). The multiplier uses its
 upper 16 bits, ``g16 = g[21:6]`` (units of 2^-10).
+
+The clock gates of the gain banks are held open while ``rst_n`` is low, so
+every gain takes its reset value on each clk_dsp edge of the reset as well as
+on the reset's falling edge. The first visit of every line after a reset is
+therefore made at unity gain, also where the reset is low from power-up and
+has no falling edge in simulation.
 
 Output
 ~~~~~~
