@@ -527,9 +527,17 @@ again on the blocks of the new grid, and the writes of the blocks still in the
 pipeline leave it marked. No bits are delivered from the old phase. In the
 cycle of the pulse every receive B and D buffer that is FILLING becomes EMPTY
 with its drop flag 0, without an event, while FULL buffers and the output
-stages keep their pairs and octets. The transmit direction is not affected. If ``line_enable`` is low in cycle d + 1, the state is written with its
-reset values, and no bits are delivered and no event is counted. ``restart`` is set and cleared as
-in the transmit direction, with the write in cycle d + 5.
+stages keep their pairs and octets. The transmit direction is not affected.
+
+The octets that the far end sends between the flush and the new lock are lost
+without an event, so each receive stream shows a gap in the far end's
+sequence. Because delivery starts again at bit 0 of a frame, the first pair
+and the first D octet after the gap are whole ones of that frame, and no
+octet is assembled from bits of both sides of the gap.
+
+If ``line_enable`` is low in cycle d + 1, the state is written with its
+reset values, and no bits are delivered and no event is counted. ``restart``
+is set and cleared as in the transmit direction, with the write in cycle d + 5.
 
 Frame information for the slicer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,6 +645,12 @@ buffers behind it fill, and each new octet for a full buffer is dropped and
 counted as above. The other stream and the transmit direction go on. A pair
 or octet in the output stage is always sent, even if its line becomes
 inactive, while the line buffers of an inactive line are emptied.
+
+After a stall a stream resumes with the next pair (or D octet) that found
+room, so the octets in between are missing as whole pairs and each of them is
+counted once. A single octet value does not show where the stream resumed in
+the far end's sequence, because octet values recur in the traffic. Compare at
+least a whole pair to find that place.
 
 Event queue
 -----------
