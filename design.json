@@ -113,7 +113,8 @@
       "+test=echo",
       "+test=octets",
       "+test=host",
-      "+test=capture"
+      "+test=capture",
+      "+test=power"
     ]
   },
   "spec": "doc/specification.rst",

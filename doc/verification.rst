@@ -37,6 +37,11 @@ The clocks run at 10.0 ns (clk_dsp, or ``+period_ns``), 16.276 ns (clk_cnv, or
 ``+cnv_period_ns``), 40 ns (clk_host) and 40 ns (scan_clk). A run may change
 the clk_cnv period while it runs.
 
+The three reset pins are high at time 0 and are first asserted 1 ns later. An
+asynchronous reset that is low from time 0 has no falling edge in simulation,
+so flops behind a closed clock gate would keep their random start values and
+the run would not show what a reset does on silicon.
+
 The AFE model answers each DAC code with the same line's receive sample in the
 same clk_cnv cycle, as the AFE timing contract requires. The sample is the far
 end's signal through a raised-cosine channel (roll-off 0.5, peak 4,096 after
@@ -62,8 +67,10 @@ The transmit sources interleave the lines octet by octet, pace each line so
 that its buffers never hold more than two pairs and two D octets beyond what
 the far end has decoded, and insert random gaps. The receive sinks stall at
 random, align on four (B) or two (D) octets among the far end's newest ones, and
-from then on check every octet in order. A sink also checks that a B stream
-realigns only on a B1 and counts the octets lost in every gap.
+from then on check every octet in order, a B stream a whole pair at a time,
+because octet values recur and a single B1 could match the wrong place. A sink
+also checks that a B stream realigns only on a B1 and counts the octets lost
+in every gap.
 
 Checks
 ------
@@ -95,6 +102,10 @@ Checks
    * - no ready or valid while the domain behind a port is in reset
      - exact
      - testbench
+   * - transmit ready high in every cycle outside the clk_dsp reset, no unknown
+       value on a handshake or on an output whose valid is high
+     - exact, from eight cycles after each reset
+     - testbench
    * - register reset values, field masks, unlisted addresses, counters
      - exact
      - register master
@@ -125,15 +136,20 @@ Runs
      - R3, R12
    * - ``+test=resets``
      - clk_host reset during an access and an access in its first cycle,
-       clk_cnv reset alone in traffic, clk_dsp reset alone with a register
-       read and an octet waiting through it, all resets together at the
-       specification's minimum length, recovery to strict checking after each
+       clk_cnv reset alone in traffic (``LINE_SYNC`` reads 0 after it, each
+       receive stream of a line may lose octets once but deliver no wrong
+       one, and no receive overrun or loss of frame sync is counted), clk_dsp
+       reset alone with a register read and an octet waiting through it, all
+       resets together at the specification's minimum length, recovery to
+       strict checking after each
      - R4
    * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11``
      - from a random start state: clk_cnv reset at each cycle around a receive
        FIFO transfer, clk_dsp reset at every second cycle of a visit slot
        (coefficient pass, transmit FIFO write), clk_host and clk_dsp reset at
-       each clk_dsp cycle of a register write, then recovery
+       each clk_dsp cycle of a register write (the write lands after a clk_host
+       reset, and after a clk_dsp reset it lands or ``CONTROL`` reads its reset
+       value), then recovery
      - R4
    * - ``+test=drift``
      - clk_cnv 0.9% slow for 2.3 ms, so every line sees its block drift
@@ -161,6 +177,10 @@ Runs
        the pulses that release ``net_btx_ready``; back in the functional mode
        the core sends every line's frames and octets again
      - R9
+   * - ``+test=power``
+     - every line active in both directions for 300 us at the nominal clocks,
+       the activity for the power analysis (see Power workload)
+     - R4, R12
 
 The design review's findings R5, R6, R10 and R11 concern the layout and the
 constraints and are covered by sign-off, not by this testbench.
@@ -187,9 +207,47 @@ clk_dsp cycles, so the figure would be 78.1 whatever the schedule does. The run
 therefore runs clk_dsp 1,600 ppm slow (10.016 ns, the margin that the round
 leaves for the two PLLs), where the blocks arrive exactly as fast as the
 2,496-cycle round of the schedule can take them. clk_cnv stays at its nominal
-period, and clk_dsp stays within 1% of its own, as the power analysis needs.
-The figure then shows the rate that the core sustains. It reads 78.0, and every line delivers
+period, and clk_dsp stays within 1% of its own. The figure then shows the rate
+that the core sustains. It reads 78.0, and every line delivers
 all its octets.
+
+Power workload
+--------------
+
+The power analysis simulates the final netlist at gate level with the
+``power`` run and takes the activity of every pin from it. The ``workload``
+run cannot serve there, because its lines need about 3 ms of core time to reach
+frame sync before its window starts, and a gate-level simulation of the whole
+core does not get through that in the time that sign-off allows.
+
+The ``power`` run therefore keeps every line busy from power-up without waiting
+for frame sync. It runs clk_dsp at the period that sign-off passes with
+``+period_ns`` and clk_cnv at 16.276 ns. After the reset and the memory clear it
+writes ``CONTROL`` and activates every line, and for 300 us each line has:
+
+* a receive sample in each of its AFE slots, with the far end's frames through
+  the channel and the echo of its own DAC codes, so the FIR, echo canceller,
+  DFE, interpolator, AGC, slicer, block LMS and frame sync all work,
+* a DAC code in each of its slots from the pulse shaper, with its transmit
+  frames from the first visit after its activation,
+* one B pair and two D octets at the start and then a pair every 125 us and a
+  D octet every 500 us, the average rate of a frame,
+* both receive streams ready in every cycle,
+* register accesses in the middle of the window, one of them to a
+  coefficient bank that the passes use.
+
+No line can lock in 300 us, because lock needs the third sync word in a row,
+two frames after the first. The run checks what stands without frame sync.
+Every DAC code matches the pulse shaper, the AFE bus carries one code every
+four cycles in line order and one per line slot over the window, every line
+sends the sync word of its first frame, the transmit streams are ready in
+every cycle and take every octet offered, and no output whose valid is high
+is unknown. ``ID``, ``STATUS``, ``CONTROL``, ``LINE_ENABLE`` and
+``COEF_ADDR`` read as written or specified, ``LINE_SYNC`` reads 0, no receive
+octet is delivered, and every event counter reads 0, because the pacing never
+overfills a transmit buffer and each group of the window finds a pair. The
+receive path is active in the window but its decisions are checked only in
+the runs that reach frame sync.
 
 Reference model
 ---------------
@@ -221,15 +279,16 @@ Run ``python3 model/gen_cases.py`` after a change to the model; each file it
 writes begins with a line that says so. ``python3 model/line_model.py`` runs
 one line and prints when it locks and where its coefficients end.
 
-The model sets the adaptation steps of the runs with traffic. With the
+The model sets the adaptation steps of the ``CONTROL`` reset value. With the
 testbench's channel a line locks 2.27 ms after reset when ``echo_step`` is 11 or
-more, and not at all with the reset value 5, because the echo canceller then
-adapts on the far end's signal. A line whose far end lies half a symbol from the
+more, and not at all with a step of 5, because the echo canceller then adapts
+on the far end's signal. A line whose far end lies half a symbol from the
 interpolator's starting phase never locks with ``dfe_step`` 5, because the DFE
 adapts on the wrong decisions of the acquisition, and locks after 5.3 to
-10.3 ms with ``dfe_step`` 8 or more (``line_model.py --offset 2``). The runs
-with traffic therefore write ``CONTROL`` with ``echo_step`` 13, ``dfe_step`` 10
-and adaptation on.
+10.3 ms with ``dfe_step`` 8 or more (``line_model.py --offset 2``). The reset
+value 0x0000_01AD gives ``echo_step`` 13, ``dfe_step`` 10 and adaptation on,
+and the runs with traffic write that value again after every reset. Only the
+``echo`` run uses steps of 5, as its reference figures do.
 
 The far end runs in real time. While the core sends no DAC code in a line's
 slot (during its clk_cnv reset) the far end's sample is skipped, so its symbol
@@ -242,9 +301,9 @@ Results
 -------
 
 The runs below were made against the RTL of the checkout with Verilator 5.046
-on a machine shared with other jobs. The RTL simulates at 0.1 to 0.25 ms of
+on a machine shared with other jobs. The RTL simulates at about 0.11 ms of
 core time per second, and a line needs three sync words (at least 2 ms) to
-lock, so the whole set takes about eleven minutes, far more than the 40 s that
+lock, so the whole set takes about eight minutes, far more than the 40 s that
 sign-off allows for all runs of a bench together.
 
 .. list-table::
@@ -256,30 +315,30 @@ sign-off allows for all runs of a bench together.
      - wall time
    * - ``workload``
      - pass, ``FIGURE visit_cycles 78.0``
-     - 11 ms
-     - 118 s
+     - 4 ms
+     - 45 s
    * - ``resets``
-     - pass
-     - 27 ms
-     - 240 s
+     - fail: about 860 us after the clk_cnv reset alone, line 7 sends three 0
+       symbols in the middle of a frame (a code word 000), and the frame
+       continues one block late
+     - 17 ms
+     - 163 s
    * - ``reset_sweep``
-     - fail: from the random start state the DAC codes of the first 12 rounds
-       after reset are not those of a cleared shaper history
+     - pass
      - 8 ms
-     - 80 s
+     - 75 s
    * - ``drift``
      - pass
-     - 14 ms
-     - 102 s
+     - 7 ms
+     - 64 s
    * - ``echo``
      - pass
      - 1.1 ms
      - 13 s
    * - ``octets``
-     - fail: after the receive stall ``net_brx`` sent the B1 of one pair and
-       then the B2 of a later pair of the same line
-     - 18 ms
-     - 143 s
+     - pass
+     - 11 ms
+     - 102 s
    * - ``host``
      - pass
      - 0.2 ms
@@ -287,13 +346,18 @@ sign-off allows for all runs of a bench together.
    * - ``capture``
      - pass
      - 1.6 ms
-     - 13 s
+     - 14 s
+   * - ``power``
+     - pass, 4,636 DAC codes in 18,543 clk_cnv cycles
+     - 0.36 ms
+     - 3 s
 
-A line of the RTL takes about 10 ms to lock after power-up where the
-reference model takes 2.3 ms, because the AGC output starts at about 1/15 of
-its input instead of at unity gain. The ``LINES`` = 16 build passed ``host``
-and ``workload``. The four-state reset simulation and the gate-level runs are
-not part of this testbench.
+Every line and every checker of the testbench is in sync 3.2 ms after
+power-up, and again 2.3 ms after a clk_cnv reset alone. After that reset each
+receive stream of a line loses the octets of the frames in between and then
+continues in order. The ``LINES`` = 16 build passed ``host``, ``power`` and
+``workload``. The four-state reset simulation and the gate-level runs are not
+part of this testbench.
 
 How to run
 ----------

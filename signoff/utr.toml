@@ -63,7 +63,7 @@ stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after placement; the scan ports stand in the RTL with the outputs tied low."
 
 [power]
-workload = "test=workload"
+workload = "test=power"
 
 # Crossings
 # Each is bounded in the constraints by set_max_delay without clock latency,

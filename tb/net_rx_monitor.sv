@@ -42,6 +42,8 @@ module net_rx_monitor
 
   logic [7:0] recent [32][4];
   int recent_count [32];
+  bit first_held [32];
+  logic [7:0] first_octet [32];
   bit fault_pending [32];
   int fault_index [32];
   int since_fault [32];
@@ -82,6 +84,7 @@ module net_rx_monitor
     aligned[index] = 0;
     recent_count[index] = 0;
     fault_pending[index] = 0;
+    first_held[index] = 0;
   endfunction
 
   // octets before strict checking starts are not held against a line that is still aligning
@@ -134,8 +137,24 @@ module net_rx_monitor
       return;
     end
 
+    // A B stream is checked a pair at a time: octet values recur, so a B1 that resumes the
+    // stream after a gap can equal the B1 that was due.
+    if (aligned[index] && PAIRS && !first_held[index]) begin
+      first_held[index] = 1;
+      first_octet[index] = value;
+      return;
+    end
+
     if (aligned[index]) begin
-      if (value == octet_value(index, STREAM, expect_index[index])) begin
+      if (PAIRS) begin
+        first_held[index] = 0;
+        if (first_octet[index] == octet_value(index, STREAM, expect_index[index])
+            && value == octet_value(index, STREAM, expect_index[index] + 1)) begin
+          expect_index[index] += 2;
+          checked[index] += 2;
+          return;
+        end
+      end else if (value == octet_value(index, STREAM, expect_index[index])) begin
         expect_index[index]++;
         checked[index]++;
         return;
@@ -145,7 +164,7 @@ module net_rx_monitor
       if (trace) $display("%0t receive stream %0d line %0d octet %02x where far-end octet %0d (%02x) was due", $time,
                           STREAM, index, value, expect_index[index], octet_value(index, STREAM, expect_index[index]));
       if (!gap_ok[index] && !any_ok[index]) begin
-        fail($sformatf("line %0d octet %02x, expected far-end octet %0d (%02x)", index, value,
+        fail($sformatf("line %0d octet %02x, expected far-end octet %0d (%02x)", index, PAIRS ? first_octet[index] : value,
                        expect_index[index], octet_value(index, STREAM, expect_index[index])));
       end
       aligned[index] = 0;
@@ -153,10 +172,14 @@ module net_rx_monitor
       fault_pending[index] = 1;
       fault_index[index] = expect_index[index];
       since_fault[index] = 0;
+      if (PAIRS) collect(index, first_octet[index]);
     end
-    if (fault_pending[index]) since_fault[index]++;
+    collect(index, value);
+  endfunction
 
-    // collect octets until they match the far end's sequence
+  // collect octets until they match the far end's sequence
+  function automatic void collect(int index, logic [7:0] value);
+    if (fault_pending[index]) since_fault[index]++;
     if (recent_count[index] == MATCH) begin
       for (int k = 0; k < MATCH - 1; k++) recent[index][k] = recent[index][k + 1];
       recent_count[index] = MATCH - 1;

@@ -26,10 +26,10 @@ module utr_tb;
   real scan_period = 40.0;
   bit scan_clock_run = 1;
 
-  // resets and test pins
-  logic rst_dsp_n = 0;
-  logic rst_cnv_n = 0;
-  logic rst_host_n = 0;
+  // resets and test pins; the resets start high so that their first assertion is an edge
+  logic rst_dsp_n = 1;
+  logic rst_cnv_n = 1;
+  logic rst_host_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [1:0] test_cap_sel = 0;
@@ -198,8 +198,19 @@ module utr_tb;
     flood[line] = 0;
   endtask
 
+  // A run too short for the far end to align paces by time alone: one pair and two D octets at
+  // the start, then a pair every 125 us and a D octet every 500 us, a frame's average rate. A
+  // line is offered at most three pairs and two D octets in the first 375 us, so none is dropped.
+  bit time_paced = 0;
+  real pace_start = 0.0;
+
   always @(posedge clk_dsp) begin
     if (dsp_cycles % 16 == 0) for (int line = 0; line < 32; line++) begin
+      if (time_paced) begin
+        btx_limit[line] = 2 + 2 * int'($floor(($realtime - pace_start) / 125000.0));
+        dtx_limit[line] = 2 + int'($floor(($realtime - pace_start) / 500000.0));
+        continue;
+      end
       btx_limit[line] = u_far_rx.b_aligned[line] ? u_far_rx.b_expect[line] + 4 : b_slow[line];
       dtx_limit[line] = u_far_rx.d_aligned[line] ? u_far_rx.d_expect[line] + 2 : d_slow[line];
       if (flood_tail[line] && !flood[line] && u_far_rx.b_expect[line] >= flood_mark_b[line]
@@ -276,6 +287,57 @@ module utr_tb;
     if (!rst_cnv_n && test_mode == 0 && port_checks && afe_tx_valid) fail("DAC code during the clk_cnv reset");
   end
 
+  // Transmit ready is high from the first cycle after the clk_dsp reset, whatever the lines do.
+  // The release cycle in pin terms is an open point of the specification, so the checks below
+  // start a few cycles after the synchronized reset has risen.
+  localparam int SETTLE_CYCLES = 8;
+  int dsp_released = 0;
+  always @(posedge clk_dsp) begin
+    if (!rst_dsp_n || test_mode) begin
+      dsp_released = 0;
+    end else begin
+      if (dsp_released < SETTLE_CYCLES) dsp_released++;
+      if (dsp_released >= SETTLE_CYCLES && port_checks && !(net_btx_ready === 1'b1 && net_dtx_ready === 1'b1)) begin
+        fail($sformatf("transmit stream ready low (B %b, D %b) outside the clk_dsp reset", net_btx_ready, net_dtx_ready));
+      end
+    end
+  end
+
+  // no unknown value on a handshake or on an output whose valid is high
+  always @(posedge clk_dsp) begin
+    if (rst_dsp_n && test_mode == 0 && port_checks && dsp_released >= SETTLE_CYCLES) begin
+      if ($isunknown({net_btx_ready, net_dtx_ready, net_brx_valid, net_drx_valid})) fail("unknown net_* valid or ready");
+      if (net_brx_valid === 1'b1 && $isunknown({net_brx_line, net_brx_data})) fail("unknown net_brx line or data");
+      if (net_drx_valid === 1'b1 && $isunknown({net_drx_line, net_drx_data})) fail("unknown net_drx line or data");
+    end
+  end
+
+  int cnv_released = 0;
+  always @(posedge clk_cnv) begin
+    if (!rst_cnv_n || test_mode) begin
+      cnv_released = 0;
+    end else begin
+      if (cnv_released < SETTLE_CYCLES) cnv_released++;
+      if (cnv_released >= SETTLE_CYCLES && port_checks) begin
+        if ($isunknown(afe_tx_valid)) fail("unknown afe_tx_valid");
+        if (afe_tx_valid === 1'b1 && $isunknown({afe_tx_line, afe_tx_data})) fail("unknown afe_tx line or data");
+      end
+    end
+  end
+
+  int host_released = 0;
+  always @(posedge clk_host) begin
+    if (!rst_host_n || test_mode) begin
+      host_released = 0;
+    end else begin
+      if (host_released < SETTLE_CYCLES) host_released++;
+      if (host_released >= SETTLE_CYCLES && port_checks) begin
+        if ($isunknown(reg_ack)) fail("unknown reg_ack");
+        if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("unknown reg_rdata with reg_ack");
+      end
+    end
+  end
+
   // scan outputs stay 0 in the functional mode
   always @(posedge clk_dsp) begin
     if (test_mode == 0 && scan_out != 8'h00) fail("scan_out not 0 in the functional mode");
@@ -284,13 +346,17 @@ module utr_tb;
   // AFE bus: one code every fourth cycle, in line order
   int last_tx_line = -1;
   int cnv_since_code = 0;
+  longint cnv_active_cycles = 0;
+  longint dac_codes = 0;
   always @(posedge clk_cnv) begin
     if (!rst_cnv_n || test_mode) begin
       last_tx_line = -1;
       cnv_since_code = 0;
     end else begin
       cnv_since_code++;
+      cnv_active_cycles++;
       if (afe_tx_valid) begin
+        dac_codes++;
         if (afe_tx_line >= LINES) fail($sformatf("DAC code for line %0d", afe_tx_line));
         if (last_tx_line >= 0) begin
           if (int'(afe_tx_line) != (last_tx_line + 1) % LINES) begin
@@ -316,6 +382,9 @@ module utr_tb;
   localparam logic [11:0] COEF_DATA = 12'h005;
   localparam logic [11:0] LINE_ENABLE = 12'h010;
   localparam logic [11:0] LINE_SYNC = 12'h011;
+
+  // echo step 13, DFE step 10, adaptation on
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_01AD;
 
   logic [31:0] line_mask;
   logic [31:0] control_value;
@@ -456,11 +525,18 @@ module utr_tb;
     if (host) rst_host_n = 1;
   endtask
 
-  // power-up: every reset low, then released at the minimum length
-  task automatic power_up();
+  // Assert every reset no earlier than 1 ns. A reset that is low from time 0 has no falling edge
+  // in simulation, so flops behind a closed clock gate would keep their random start values.
+  task automatic assert_all_resets();
+    if ($realtime < 1.0) #(1.0 - $realtime);
     rst_dsp_n = 0;
     rst_cnv_n = 0;
     rst_host_n = 0;
+  endtask
+
+  // power-up: every reset low, then released at the minimum length
+  task automatic power_up();
+    assert_all_resets();
     #(RESET_NS + 20.0);
     rst_cnv_n = 1;
     #(7.0);
@@ -468,7 +544,7 @@ module utr_tb;
     #(11.0);
     rst_host_n = 1;
     u_reg.expect_register(ID, 32'hFFFF_FFFF, {16'h5554, 8'h01, 3'b0, 5'(LINES)}, "ID after reset");
-    u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0000_0155, "CONTROL reset value");
+    u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, CONTROL_RESET, "CONTROL reset value");
     u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, 32'h0, "LINE_ENABLE reset value");
     wait_clear_done();
   endtask
@@ -590,7 +666,7 @@ module utr_tb;
     if ($value$plusargs("dsp_slow_ppm=%f", period)) dsp_period = dsp_period * (1.0 + period * 1.0e-6);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     line_mask = LINES == 32 ? 32'hFFFF_FFFF : (32'h1 << LINES) - 1;
-    control_value = 32'h0000_01AD;
+    control_value = CONTROL_RESET;
     load_channel();
     load_echo("tests/cases/echo_short.hex");
     if (u_afe.check_far_end("tests/cases/far_end_frames.hex") != 0) fail("far-end symbols differ from the reference model");

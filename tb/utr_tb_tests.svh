@@ -158,7 +158,7 @@ task automatic dsp_reset_mid_traffic();
       #(RESET_NS / 2.0);
       @(posedge clk_host);
       u_reg.access(1'b0, CONTROL, 32'h0, value, ok);
-      if (ok && value != 32'h0000_0155) fail($sformatf("CONTROL read through a clk_dsp reset gives 0x%08x", value));
+      if (ok && value != CONTROL_RESET) fail($sformatf("CONTROL read through a clk_dsp reset gives 0x%08x", value));
     end
   join
   wait (u_btx.injected == 1);
@@ -170,6 +170,64 @@ task automatic dsp_reset_mid_traffic();
   wait_clear_done();
   configure();
   start_traffic(line_mask);
+endtask
+
+// Relaxed transmit checking, and receive sinks that accept one gap per line but no octet that
+// the far end never sent; the gap counts at the start are kept for wait_receive_gap.
+int gap_start_b [32];
+int gap_start_d [32];
+
+task automatic expect_receive_gap(logic [31:0] mask);
+  for (int line = 0; line < 32; line++) begin
+    gap_start_b[line] = u_brx.gaps[line];
+    gap_start_d[line] = u_drx.gaps[line];
+    if (mask[line]) begin
+      u_far_rx.expect_traffic[line] = 0;
+      u_far_rx.fill_ok[line] = 1;
+      u_far_rx.drop_ok[line] = 1;
+      u_brx.gap_ok[line] = 1;
+      u_drx.gap_ok[line] = 1;
+      u_brx.any_ok[line] = 0;
+      u_drx.any_ok[line] = 0;
+    end
+  end
+endtask
+
+// wait until both sinks of every line have passed their gap and aligned again after it
+task automatic wait_receive_gap(logic [31:0] mask, real timeout_us, string what);
+  bit done;
+  real start;
+  start = $realtime;
+  do begin
+    done = 1;
+    for (int line = 0; line < 32; line++) begin
+      if (mask[line] && !(u_brx.gaps[line] > gap_start_b[line] && u_brx.aligned[line]
+                          && u_drx.gaps[line] > gap_start_d[line] && u_drx.aligned[line])) done = 0;
+    end
+    if (!done) wait_us(50.0);
+  end while (!done && $realtime - start < timeout_us * 1000.0);
+  if (!done) begin
+    fail($sformatf("%s: receive sinks not aligned after the gap within %0.0f us", what, timeout_us));
+    for (int line = 0; line < 32; line++) begin
+      if (mask[line]) begin
+        $display("  line %0d: B gaps %0d aligned %0d, D gaps %0d aligned %0d", line, u_brx.gaps[line] - gap_start_b[line],
+                 u_brx.aligned[line], u_drx.gaps[line] - gap_start_d[line], u_drx.aligned[line]);
+      end
+    end
+  end else begin
+    $display("%s: receive sinks aligned after the gap, %0.1f us after sync", what, ($realtime - start) / 1000.0);
+  end
+endtask
+
+// no receive overrun and no loss of frame sync counted on any line
+task automatic expect_receive_counts_zero(string what);
+  int count;
+  for (int line = 0; line < LINES; line++) begin
+    for (int kind = 2; kind < 4; kind++) begin
+      read_count(line, kind, count);
+      if (count != 0) fail($sformatf("%s: line %0d counter %0d reads %0d, expected 0", what, line, kind, count));
+    end
+  end
 endtask
 
 task automatic test_resets();
@@ -184,8 +242,11 @@ task automatic test_resets();
   wait_us(600.0);
   expect_progress(line_mask, 6, "after the clk_host reset");
 
-  // clk_cnv alone: the receive and transmit frames restart, the register port is not affected
-  expect_restart(line_mask);
+  // clk_cnv alone: the receive and transmit frames restart, the register port is not affected.
+  // Every line drops frame sync without a loss event and delivers no octet until it has locked
+  // again, so the receive streams may lose octets but never deliver a wrong one.
+  clear_counts();
+  expect_receive_gap(line_mask);
   fork
     pulse_reset(0, 1, 0, RESET_NS);
     begin
@@ -193,7 +254,11 @@ task automatic test_resets();
       u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, line_mask, "LINE_ENABLE during the clk_cnv reset");
     end
   join
+  wait_us(5.0);
+  u_reg.expect_register(LINE_SYNC, 32'hFFFF_FFFF, 32'h0, "LINE_SYNC after the clk_cnv reset");
   wait_sync(line_mask, 8000.0, "after the clk_cnv reset");
+  wait_receive_gap(line_mask, 3000.0, "after the clk_cnv reset");
+  expect_receive_counts_zero("across the clk_cnv reset");
   wait_us(150.0);
   expect_clean(line_mask);
   clear_counts();
@@ -276,9 +341,16 @@ task automatic test_reset_sweep();
     join
     repeat (8) @(posedge clk_host);
     wait_clear_done();
+
+    // A clk_host reset withdraws the write, and the request still held when the reset ends is made
+    // again, so the write lands. After a clk_dsp reset the write is made again, or it had been
+    // acknowledged before the reset and the reset cleared it.
     u_reg.read_register(CONTROL, value);
-    if (value != 32'h0000_01A7 && value != 32'h0000_0155) begin
-      fail($sformatf("CONTROL reads 0x%08x after a reset at clk_dsp cycle %0d of a write", value, offset));
+    if (offset % 2 == 0 && value != 32'h0000_01A7) begin
+      fail($sformatf("CONTROL reads 0x%08x after a clk_host reset at clk_dsp cycle %0d of a write", value, offset));
+    end
+    if (offset % 2 == 1 && value != 32'h0000_01A7 && value != CONTROL_RESET) begin
+      fail($sformatf("CONTROL reads 0x%08x after a clk_dsp reset at clk_dsp cycle %0d of a write", value, offset));
     end
     u_reg.expect_register(ID, 32'hFFFF_FFFF, {16'h5554, 8'h01, 3'b0, 5'(LINES)}, "ID after a reset during an access");
     points++;
@@ -644,9 +716,7 @@ task automatic capture(int select);
   scan_clock_run = 1;
 
   // test mode is changed only while every domain is in reset
-  rst_dsp_n = 0;
-  rst_cnv_n = 0;
-  rst_host_n = 0;
+  assert_all_resets();
   #(RESET_NS);
   test_mode = 1;
   #(50.0);
@@ -714,6 +784,98 @@ task automatic test_capture();
   end
 endtask
 
+// ---------------------------------------------------------------------------
+// power activity: every line in full traffic at the nominal clocks for 300 us
+
+// No line can lock in this window, because lock needs the third sync word in a row, two frames
+// after the first. The run checks what stands without frame sync: every DAC code against the
+// pulse shaper, the AFE bus cadence and line order, ready and valid, the registers and counters.
+task automatic test_power();
+  logic [31:0] value;
+  bit ok;
+  real window_us;
+  longint cycles_start;
+  longint codes_start;
+  real expected_codes;
+  int octets_start [32];
+  int counts [32][4];
+  int b_due;
+  int d_due;
+
+  // the pacing keeps every buffer within its depth for 375 us, which the window and the reads after it fit in
+  window_us = 300.0;
+  void'($value$plusargs("window_us=%f", window_us));
+  if (window_us > 300.0) window_us = 300.0;
+  u_brx.stall_percent = 0;
+  u_drx.stall_percent = 0;
+  power_up();
+  configure();
+  u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, control_value, "CONTROL after configuration");
+  u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, line_mask, "LINE_ENABLE after configuration");
+
+  // octets only after the lines are active, so that none is dropped
+  wait_us(2.0);
+  pace_start = $realtime;
+  time_paced = 1;
+  start_traffic(line_mask);
+  expect_restart(line_mask);
+  for (int line = 0; line < 32; line++) octets_start[line] = u_brx.octets[line] + u_drx.octets[line];
+  cycles_start = cnv_active_cycles;
+  codes_start = dac_codes;
+  $display("power: traffic on every line for %0.0f us from %0.1f us", window_us, $realtime / 1000.0);
+
+  // register accesses in the middle of the window, one of them to a coefficient bank in use
+  wait_us(window_us / 2.0);
+  u_reg.expect_register(ID, 32'hFFFF_FFFF, {16'h5554, 8'h01, 3'b0, 5'(LINES)}, "ID in traffic");
+  u_reg.expect_register(STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS in traffic");
+  u_reg.write_register(COEF_ADDR, {12'h0, 4'd8, 7'h0, 9'(16 * 5 + 3)});
+  u_reg.expect_register(COEF_ADDR, 32'hFFFF_FFFF, {12'h0, 4'd8, 7'h0, 9'(16 * 5 + 3)}, "COEF_ADDR in traffic");
+  u_reg.access(1'b0, COEF_DATA, 32'h0, value, ok);
+  if (!ok) fail("power: coefficient read in traffic not acknowledged");
+  wait_us(window_us / 2.0);
+
+  // one DAC code per line slot, every slot below LINES
+  expected_codes = real'(cnv_active_cycles - cycles_start) * real'(LINES) / 128.0;
+  $display("power: %0d DAC codes in %0d clk_cnv cycles, %0d checked against the pulse shaper",
+           dac_codes - codes_start, cnv_active_cycles - cycles_start, u_far_rx.codes_checked);
+  if (real'(dac_codes - codes_start) < expected_codes - real'(LINES)
+      || real'(dac_codes - codes_start) > expected_codes + real'(LINES)) begin
+    fail($sformatf("power: %0d DAC codes, expected %0.0f", dac_codes - codes_start, expected_codes));
+  end
+
+  // every octet offered up to a few microseconds ago was taken
+  for (int line = 0; line < 32; line++) begin
+    u_btx.serve[line] = 0;
+    u_dtx.serve[line] = 0;
+  end
+  b_due = 2 + 2 * int'($floor(($realtime - pace_start - 5000.0) / 125000.0));
+  d_due = 2 + int'($floor(($realtime - pace_start - 5000.0) / 500000.0));
+  for (int line = 0; line < LINES; line++) begin
+    if (btx_accepted[line] < b_due || dtx_accepted[line] < d_due) begin
+      fail($sformatf("power: line %0d took %0d B and %0d D octets, offered %0d and %0d", line, btx_accepted[line],
+                     dtx_accepted[line], b_due, d_due));
+    end
+  end
+
+  // no line is in sync, so none delivered a receive octet
+  for (int line = 0; line < LINES; line++) begin
+    if (u_brx.octets[line] + u_drx.octets[line] != octets_start[line]) begin
+      fail($sformatf("power: line %0d delivered receive octets before frame sync", line));
+    end
+  end
+  u_reg.expect_register(LINE_SYNC, 32'hFFFF_FFFF, 32'h0, "LINE_SYNC two frames before any lock");
+
+  // every line sent the sync word of its first frame after activation
+  for (int line = 0; line < LINES; line++) begin
+    if (u_far_rx.sync_state[line] == 0) fail($sformatf("power: line %0d sent no transmit sync word", line));
+  end
+
+  // paced within the buffers and delivering nothing, so no line counted an event
+  zero_counts(counts);
+  expect_counts(counts, "power");
+  $display("power: %0d register accesses, window ended at %0.1f us", u_reg.accesses, $realtime / 1000.0);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -724,6 +886,7 @@ task automatic run_test(string name);
     "octets": test_octets();
     "host": test_host();
     "capture": test_capture();
+    "power": test_power();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -373,8 +373,9 @@ acknowledged like any other.
      - [7:0] event counter k of line L
      - clears the counter, whatever the data
 
-The reset values of ``CONTROL`` give an ``echo_step`` and a ``dfe_step`` of 5
-with adaptation on.
+The reset value of ``CONTROL`` gives an ``echo_step`` of 13 and a
+``dfe_step`` of 10 with adaptation on. With larger updates the echo canceller
+adapts on the far-end signal and a line does not lock.
 
 A ``COEF_DATA`` access with memory 0 to 11 raises ``coef_req`` to the tap
 engine and is acknowledged after ``coef_ack``. Memory 12 to 15 is answered by
