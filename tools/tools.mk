@@ -14,5 +14,8 @@ LAYOUT := $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD := openroad
 IMAGE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -no_init -no_splash -exit
 
+# GDS edits
+KLAYOUT := klayout -zz
+
 # views and small scripts
 TCLSH := tclsh
