@@ -15,11 +15,17 @@ SRAM_KIT := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)
 SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib)
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan place clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route finish ci-flow clean FORCE
+all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+
+# through detailed routing, as far as it goes
+ci-flow: route
 
 # Content stamps
 # A stamp holds the hash of a step's command and the contents of its inputs,
@@ -66,7 +72,37 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.stamp
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 	$(IMAGE) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 
+# clock trees and timing repair at both corners
+CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/cts.stamp: FORCE $(BUILD)/placed.odb
+	$(call stamp,$(LAYOUT),$(CTS_INPUTS))
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
+	@mkdir -p $(BUILD)/logs
+	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+# global route, repair, antennas and detailed route
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
+	$(call stamp,$(LAYOUT),$(ROUTE_INPUTS))
+$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
+	@mkdir -p $(BUILD)/logs
+	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+# fill, final database, netlist, GDS and picture
+FINISH_INPUTS := $(BUILD)/route.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
+  flow/final_image.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/finish.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/finish.stamp
+	@mkdir -p $(BUILD)/logs
+	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	$(KLAYOUT) -rd gds=$(BUILD)/final.gds -r flow/pin_shapes.py 2>&1 | tee $(BUILD)/logs/pin_shapes.log
+	$(IMAGE) flow/final_image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the project's own checks, where present
+-include checks/checks.mk

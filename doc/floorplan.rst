@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-The block is a rectangle of 3,180 x 2,120 um (6.74 mm2) with its origin at
-the southwest corner. Eleven coefficient banks line the north and east edges,
-the symbol memory sits near the centre and the two FIR memories stand north
-of the AFE pins. The logic fills the core between them. This page gives the
+The block is a rectangle of 3,234 x 2,156 um (6.97 mm2, an aspect ratio of
+1.5) with its origin at the southwest corner. Eleven coefficient banks line
+the north and east edges, the symbol memory sits near the centre and the two
+FIR memories stand north of the AFE pins. The logic fills the core between them. This page gives the
 places and sizes that ``flow/floorplan.tcl``, ``flow/pins.tcl`` and
 ``flow/pdn.tcl`` build, and how they follow from the data flow.
 
@@ -23,12 +23,12 @@ placement grid of the ``unithd`` site (0.46 x 2.72 um), so every row is whole.
      - area (mm2)
    * - die
      - 0, 0
-     - 3,180.00, 2,120.00
-     - 6.742
+     - 3,234.00, 2,156.00
+     - 6.973
    * - core
      - 15.18, 16.32
-     - 3,164.80, 2,102.56
-     - 6.571
+     - 3,218.62, 2,140.64
+     - 6.805
 
 Macros
 ------
@@ -61,36 +61,36 @@ memory of ``u_tap_engine`` (symbol memory) and the two of ``u_rx_fir``.
      - top edge (um)
    * - echo banks 0, 1, 2
      - north band, top row, west to east
-     - (74.98, 817.88, 1,561.24), 1,640.16
-     - 2,056.70
+     - (74.98, 878.14, 1,681.30), 1,653.76
+     - 2,070.30
    * - echo banks 3, 4, 5
      - north band, bottom row, west to east
-     - (74.98, 817.88, 1,561.24), 1,150.56
-     - 1,567.10
+     - (74.98, 878.14, 1,681.30), 1,164.16
+     - 1,580.70
    * - echo bank 6
      - east column, top
-     - 2,437.08, 1,585.76
+     - 2,490.44, 1,585.76
      - 2,002.30
    * - echo bank 7
      - east column, third from the south
-     - 2,437.08, 1,074.40
+     - 2,490.44, 1,074.40
      - 1,490.94
    * - DFE bank 2
      - east column, second from the south
-     - 2,437.08, 584.80
+     - 2,490.44, 584.80
      - 1,001.34
    * - DFE bank 1
      - east column, south
-     - 2,437.08, 95.20
+     - 2,490.44, 95.20
      - 511.74
    * - DFE bank 0
      - southeast corner of the core, west of the east column
-     - 1,693.72, 95.20
+     - 1,747.54, 95.20
      - 511.74
    * - symbol memory
-     - centre
-     - 1,399.78, 617.44
-     - 1,014.94
+     - centre, a channel west of DFE bank 0
+     - 1,207.50, 590.24
+     - 987.74
    * - FIR memory, even phase
      - west, north of the AFE pins
      - 74.98, 334.56
@@ -100,6 +100,14 @@ memory of ``u_tap_engine`` (symbol memory) and the two of ``u_rx_fir``.
      - 614.56, 334.56
      - 732.06
 
+The east column stands 45 um inside the core's east edge. The band's top
+row ends 70 um under the core's top edge, where the north pins and their
+wires run. The band's columns stand 120 um apart, two channels, and its
+rows 60 um. A top row bank gives its read data out of its top edge and
+takes its write data in at its bottom edge, so the nets of each top row
+lane cross the bottom row twice. With 60 um between the columns, global
+routing sent many of them round the band.
+
 The assignment follows the data flow. The eight echo lanes add into one
 adder tree whose result the interpolator takes, so the echo banks fill the
 north band and the top of the east column in order, and the tree runs along
@@ -107,8 +115,11 @@ the band towards the centre. DFE bank 0 holds taps 1 and 2, which the slicer
 uses in its one-cycle decision loop, so it takes the slot nearest the centre.
 DFE banks 1 and 2 stand beside it at the south end of the east column, where
 the decisions and DFE errors from the slicer have the shortest way. The symbol
-memory feeds every lane at the start of a pass and sits at the centre, next
-to the slicer and the accumulators. The FIR memories belong to the clk_cnv
+memory feeds every lane at the start of a pass and sits near the centre,
+next to the slicer and the accumulators. It stands clear of DFE bank 0 in
+x: stacked over that bank, as first planned, the two left the logic between
+the west half and the east column two ways of about 120 um, and global
+routing overflowed there. The FIR memories belong to the clk_cnv
 front end, which lies between them and the AFE pins on the south edge.
 
 Channels and pin registers
@@ -127,7 +138,9 @@ each end. The flow fenced 1,142 registers.
 
 The rest of each channel half is covered by a soft placement blockage, which
 keeps other logic out during global placement and leaves room for the wires
-into the macro. The halo around each macro is 2 um, and rows are cut there.
+into the macro. Between the band's columns, 120 um apart, the fences and
+blockages take 30 um along each macro and leave the middle 60 um to the
+logic. The halo around each macro is 2 um, and rows are cut there.
 
 Pins
 ----
@@ -213,6 +226,8 @@ Utilization
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area left free by the macros with their halos and the channels.
+The cell areas below are measured on the layout of the current RTL, whose
+synthesis gives 94,376 cells with 34,373 registers.
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +235,28 @@ the core area left free by the macros with their halos and the channels.
    * - item
      - area (mm2)
    * - core
-     - 6.571
+     - 6.805
    * - macros with 2 um halos
      - 3.761
    * - channels (fences and blockages)
      - 0.878
    * - free core
-     - 1.932
-   * - cells and taps after placement (first full-size run)
-     - 2.188
-   * - utilization
-     - 113%
+     - 2.166
+   * - cells and taps after placement
+     - 1.520 (70.2%)
+   * - cells and taps after the clock trees and timing repair
+     - 1.635 (75.5%)
+   * - cells and taps after routing
+     - 1.698 (78.4%)
 
-The plan starts at 55%, which would hold about 1.06 mm2 of cells and taps.
-The first synthesis of the complete RTL gave 101,973 cells with 36,367
-registers, against 80,000 and 21,500 planned. Placement then added 36,433
-buffers to meet the constraints' 0.4 ns slew limit at the slow corner, and
-the detailed placer filled the channels. The outline must therefore be
-derived again from the measured cell area, or the cell count brought down,
-before the outline is fixed at RTL freeze.
+The plan's 55% cannot be met under the specification's 7 mm2. At 55%, the
+routed cell area of 1.698 mm2 needs 3.09 mm2 of free core, 0.92 mm2 more
+than this outline gives, which with the same macros and channels makes a die
+of about 7.89 mm2. Even the placed cell area of 1.520 mm2 would need a die
+of about 7.57 mm2. A die of 7 mm2 adds at most 0.03 mm2 of free core to this
+one, which leaves the routed design at about 77%.
+
+The layout routes at this utilization with no router violations. The
+first full-size layout needed 36,433 buffers for a design-wide slew limit of
+0.4 ns. With the kit's 1.5 ns limit, and 0.4 ns kept on the SRAM address,
+mask and chip select pins alone, placement adds about 600.

@@ -5,26 +5,60 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set sram_gds [glob $sram_dir/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds]
+set klayout_tech $platform_dir/sky130hd.lyt
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # The macro views are run-time copies in the build folder, because the
-# kit's 40 ps slew limit on the address pins stops repair at the slow corner
-# and the LEFs carry no antenna gate area.
+# kit's 40 ps slew limit on the address and mask pins stops repair at the
+# slow corner and the LEFs carry no antenna gate area. The copies hold those
+# pins and the chip selects to 0.4 ns instead.
 set build_dir build/utr
 set macro_lefs [glob $build_dir/views/sky130_sram_*.lef]
 set macro_libs [glob $build_dir/views/sky130_sram_*.lib]
 
-# read views and netlist
-proc read_views {} {
+# read views, at the slow corner alone or at both
+# The SRAMs have a typical view only, which both corners take.
+proc read_views {{corners slow}} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  read_liberty $::slow_lib
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    read_liberty $::slow_lib
+    foreach lib $::macro_libs {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners slow fast
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner fast $::fast_lib
+  foreach lib $::macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+# constraints of the mode
+# They hold the design to the kit's 1.5 ns slew limit. The SRAM address,
+# mask and chip select pins keep 0.4 ns from their Liberty copy, so repair
+# buffers only the nets into them.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+}
+
+# shift paths into hold repair
+# The mission constraints hold scan_en low, which leaves the scan data pins
+# untimed. Left free from the clock trees on, the short hops of the chains
+# get hold repair, which shift mode needs.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 # cells the layout must not use
@@ -38,8 +72,8 @@ set dont_use_cells {
 }
 
 # floorplan
-set die_width 3180.0
-set die_height 2120.0
+set die_width 3234.0
+set die_height 2156.0
 set site unithd
 set site_width 0.46
 set row_height 2.72
@@ -66,6 +100,15 @@ set pin_ver_layer met2
 # routing
 set min_routing_layer met1
 set max_routing_layer met4
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# clock trees
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.3
+set hold_margin 0.1
 
 # placement
 set place_density 0.62
@@ -78,3 +121,55 @@ set scan_chains_host 1
 set scan_chain_limit 3000
 set scan_output_gate sky130_fd_sc_hd__and2_4
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
+
+# utilization as the plan defines it
+# Cells and taps, fill excluded, over the core less the macros, their halos
+# and the channels.
+proc report_utilization {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + 2 * $macro_halo) \
+        * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set channel_area 0.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set channel_area [expr {$channel_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set channel_area [expr {$channel_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set free_area [expr {$core_area - $macro_area - $channel_area}]
+  puts [format "utilization: cells and taps %.0f um2, core %.0f um2, macros with halos %.0f um2, channels %.0f um2" \
+    $cell_area $core_area $macro_area $channel_area]
+  puts [format "utilization: %.1f %% of the free core of %.0f um2" [expr {100.0 * $cell_area / $free_area}] $free_area]
+}
+
+# timing, limits and area of a stage, at both corners
+proc report_stage {stage} {
+  global build_dir
+  report_design_area
+  report_tns -max
+  report_wns -max
+  report_worst_slack -max
+  report_tns -min
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/${stage}_timing.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_drv.rpt
+  report_clock_min_period
+}

@@ -4,7 +4,7 @@ source flow/config.tcl
 read_views
 read_verilog $build_dir/synth.v
 link_design utr
-read_sdc $::env(FLOW_SDC)
+read_constraints
 
 # die and core on the site grid
 set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
@@ -71,8 +71,14 @@ puts "floorplan: [llength $echo_banks] echo banks, [llength $dfe_banks] DFE bank
   [llength $symbol_memories] symbol memory, [llength $fir_memories] FIR memories"
 
 # Columns of macros, placed from the south with at least a channel between
-# them. The east column stands at x 2,437 and the north band has two rows of
-# three from x 75 and y 1,152, each with 60 um channels.
+# them. The east column stands an east channel inside the core's east edge.
+# The north band has two rows of three from x 75 and y 1,164, with 60 um
+# between its rows. The top edges snap to the SRAM grid, which takes the top
+# row up to y 1,653.76, 70 um under the core's top edge.
+# The band's columns stand two channels apart. The read data of each top
+# row bank leave by its top edge and its write data enter by its bottom
+# edge, so each top row lane crosses the bottom row twice, and 60 um
+# channels there sent its nets round the band.
 proc place_column {x insts target} {
   global dbu channel
   set x [snap_x $x]
@@ -90,9 +96,9 @@ proc place_column {x insts target} {
 }
 
 set bank_width 683.1
-set east_x 2437.0
-set band_x {75.0 818.1 1561.2}
-set band_y 1152.0
+set east_x [expr {$core_urx - $east_channel - $bank_width}]
+set band_x [list 75.0 [expr {75.0 + $bank_width + 2 * $channel}] [expr {75.0 + 2 * ($bank_width + 2 * $channel)}]]
+set band_y 1164.0
 set south_y [expr {$core_lly + $channel}]
 
 # Echo banks fill the north band from the west, top row first, then the top
@@ -108,7 +114,13 @@ place_column $east_x [list [lindex $dfe_banks 1] [lindex $dfe_banks 2] [lindex $
 place_column [expr {$east_x - $channel - $bank_width}] [list [lindex $dfe_banks 0]] $south_y
 
 # the symbol memory near the centre, the FIR memories north of the AFE pins
-place_column 1400.0 $symbol_memories 620.0
+# The symbol memory stands a channel west of DFE bank 0 and clear of it in
+# x. Stacked over that bank, the two left the logic between the west half
+# and the east column two ways of about 120 um, which global routing
+# overflowed.
+set symbol_width 479.78
+set symbol_x [expr {$east_x - 2 * $channel - $bank_width - $symbol_width}]
+place_column $symbol_x $symbol_memories 590.0
 place_column 75.0 [lrange $fir_memories 0 0] 330.0
 place_column 614.78 [lrange $fir_memories 1 1] 330.0
 

@@ -38,8 +38,10 @@ proc order_chain {members} {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
+  # Tcl's sort is stable, so the last sort gives the main order: bands, and
+  # along each band by x
   set ordered {}
-  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered

@@ -1,0 +1,114 @@
+# Clock trees of utr
+
+source flow/config.tcl
+read_views both
+read_db $build_dir/placed.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan_clk as a clock of its own
+# The mission constraints leave it out. As a clock here, its net from the
+# west edge to the two controllers and the host clock mux is buffered as a
+# clock net while the trees are built.
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+proc is_register {inst} {
+  return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins off the tree builder
+# The builder would give the SRAMs a tree of their own and clock them well
+# before the registers around them. Each clock pin is taken off here and hung
+# after the tree on the leaf net of the nearest register that shared its
+# clock net, so the SRAM is clocked with its own pin registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    lassign [pin_centre $iterm] pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {![is_register $other_inst]} {
+        continue
+      }
+      lassign [pin_centre $other] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other_inst
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "cts: [$inst getName]/$pin shares its net with no register and stays on the tree"
+      continue
+    }
+    $iterm disconnect
+    lappend sram_clock_pins [list $iterm $nearest]
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree builder"
+
+# clock trees, with a bound on skew
+# Without -max_skew the builder spends skew on data paths. 0.3 ns keeps
+# every register within the port budgets' 300 ps of the mean arrival.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
+
+# SRAM clock pins onto the register trees
+foreach item $sram_clock_pins {
+  lassign $item iterm register
+  $iterm connect [[$register findITerm CLK] getNet]
+}
+
+# clocks that got no tree
+# The builder may leave a clock with few loads unbuffered.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach port {clk_dsp clk_cnv clk_host scan_clk} {
+  set net [[$block findBTerm $port] getNet]
+  puts "cts: $port drives [llength [$net getITerms]] pins"
+}
+report_clock_skew -setup
+report_clock_skew -hold
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# setup and hold at both corners
+set_placement_padding -masters $tie_cell -left 1 -right 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+report_utilization
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage cts
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
