@@ -105,4 +105,10 @@ clean:
 FORCE:
 
 # the project's own checks, where present
--include checks/checks.mk
+include checks/checks.mk
+
+# equivalence of the last netlist with the RTL
+include tools/equiv.mk
+
+# checks of every landing and the whole sign-off
+include ci.mk

@@ -1,0 +1,56 @@
+# Checks of every landing
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/utr.toml
+SIGNOFF_OUT := build/signoff
+CI_CORES := 8
+
+.PHONY: ci ci-function ci-layout ci-early ci-floorplan ci-equivalence
+
+ci: ci-function ci-early ci-floorplan ci-layout ci-equivalence
+	@echo "ci: every step passed"
+
+# lock, design and every bench run on the RTL; mutants join once the bench passes
+CI_FUNCTION_CHECKS := lock,design,bench
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
+
+# constraints and taps of the placed layout in every mode and corner
+ci-early: $(BUILD)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci-early -j $(CI_CORES)
+
+# floorplan and scan targets of the placed layout; a failing item passes only
+# where signoff/pending lists it under floorplan_ITEM
+ci-floorplan: $(BUILD)/placed.def
+	-$(MAKE) --no-print-directory check-floorplan
+	@result=$$(tail -1 $(CHECKS_BUILD)/floorplan.log); echo "$$result"; \
+	case "$$result" in \
+	  "FLOORPLAN PASS") exit 0 ;; \
+	  "FLOORPLAN FAIL ("*) ;; \
+	  *) echo "ci-floorplan: no verdict from the floorplan check"; exit 1 ;; \
+	esac; \
+	items=$$(echo "$$result" | sed -e 's/^.*items: //' -e 's/)$$//' -e 's/,//g'); \
+	open=0; \
+	for item in $$items; do \
+	  if grep -q "^floorplan_$$item " signoff/pending; then echo "ci-floorplan: $$item is pending"; \
+	  else echo "ci-floorplan: $$item fails and is not pending"; open=1; fi; \
+	done; \
+	exit $$open
+
+# placement, macros, supplies, routing and slack of the routed layout
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack
+ci-layout: $(BUILD)/final.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout -j $(CI_CORES)
+
+# the last netlist of the flow against the RTL
+ci-equivalence: $(BUILD)/final.def
+	$(MAKE) --no-print-directory equiv
+
+# the whole sign-off: every check of the command on a build from scratch,
+# then the project's own checks
+.PHONY: signoff
+signoff: $(BUILD)/final.def
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

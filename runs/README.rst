@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a run of the flow at full size that decided something. Slack is
+setup at ss_100C_1v60 with 5% OCV and the uncertainties, from the stage's own
+timing (ideal clocks before the tree). Hold is at the same corner unless noted.
+Utilization is standard cells and taps over the free core as the plan defines
+it. The records beside this file give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - `place-1 <place-1.rst>`_
+     - 55f8b73
+     - placement
+     - -1.11
+     - -30.7
+     - +0.18
+     - global route failed (1.07 M)
+     - not routed
+     - 101,973 synthesized, 36,367 registers
+     - 113%
+   * - `route-1 <route-1.rst>`_
+     - 870bf6c
+     - GDS, sign-off without function
+     - -1.09 (func), -2.68 (capture)
+     - see record
+     - -0.27 (func), -1.09 (shift)
+     - 0
+     - 0
+     - 93,892 synthesized, 34,366 registers
+     - 69.9% placed, 78.8% of core with macros
