@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below names the case
 that fails, its severity, the change made (or the reason for none) and the test
-or run that covers it. A second review of the plan gave the findings S1 to S5.
-The bench runs are named as in the verification plan.
+or run that covers it, with its result. A second review of the plan gave the
+findings S1 to S5. The bench runs are named as in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ The bench runs are named as in the verification plan.
        most visits.
      - high
      - ``rx_buffer`` holds two alternating blocks per line (12 samples).
-     - bench run ``test=drift`` (clk_cnv offset so every line sees the whole
-       drift range), decisions checked end to end
+     - bench run ``drift`` (clk_cnv 0.9% slow, so every line sees the whole
+       drift range), octets checked end to end; passes
    * - R2
      - Visit times drift against the shaper, which needs one symbol per line
        every 512 clk_cnv cycles. A shared FIFO cannot reorder symbols, and an
@@ -32,9 +32,9 @@ The bench runs are named as in the verification plan.
      - high
      - Per-line queue of pending symbols in ``tx_shaper``, read on a fixed
        clk_cnv schedule a fixed number of cycles after the receive block.
-     - bench runs ``test=drift`` and ``test=echo_tail`` (DAC codes decoded by
-       the far-end receiver across an idle slot, echo cancelled at a fixed
-       delay)
+     - bench runs ``drift`` (DAC codes decoded by the far-end receiver across
+       idle slots) and ``echo``; both pass. The ``resets`` run fails: after a
+       clk_cnv reset alone one idle slot costs a line a transmit block
    * - R3
      - Visit blocks lie on the local grid, so a far-end code word can start on
        the second or third symbol of a block and every triple is split.
@@ -42,7 +42,8 @@ The bench runs are named as in the verification plan.
      - ``line_rx`` finds a code-word phase per line at frame sync and carries
        up to two symbols into the next visit. The far end's running digital sum
        is tracked per symbol.
-     - bench run ``test=phases`` (one line at each of the three phases)
+     - bench run ``workload`` (lines at each of the three code-word phases);
+       passes
    * - R4
      - After reset the banks and the symbol memory hold unknown data. The first
        pass reads X, the update writes it back, and the four-state reset
@@ -51,8 +52,9 @@ The bench runs are named as in the verification plan.
      - ``mem_clear`` writes zero to every word after each reset. Visits and
        host accesses wait for it. Chip selects reset to deselected and are
        gated by the synchronized reset.
-     - bench run ``test=resets`` (reset mid-pass, host access in the first
-       cycle after the clear) and the four-state reset simulation
+     - bench runs ``reset_sweep`` (clk_dsp reset at every second cycle of a
+       slot) and ``host`` (coefficient window right after the clear), both
+       passing, and the four-state check ``check-xprop``
    * - R5
      - ``dout1`` allows 27.6 fF, about 150 to 300 um of wire, and the plan put
        the capture registers up to 1 mm away.
@@ -76,29 +78,33 @@ The bench runs are named as in the verification plan.
      - medium
      - The symbol memory keeps at least 76 transmit symbols and 51 decisions
        per line, with the offset fixed in symbols in the specification.
-     - bench run ``test=echo_tail`` (echo reaching coefficient 127)
+     - bench run ``echo`` (echo tail on coefficients 122 to 127); passes, with
+       the tail checked within a tolerance, not bit for bit
    * - R8
      - The B streams carry no channel bit, so one late octet swaps B1 and B2
        for good.
      - medium
      - B octets move only in pairs, and the first B octet after a line's reset
        or activation is B1.
-     - bench run ``test=net_errors`` (underrun and overrun at each pair
-       position and at the frame boundary)
+     - bench run ``octets`` (underrun and overrun at each pair position and at
+       the frame boundary); passes
    * - R9
      - Both controllers started on one ``scan_en`` fall, so every capture
        pulsed clk_dsp and clk_cnv at an unknown phase.
      - medium
      - ``test_cap_sel[1:0]`` selects one domain per capture.
-     - zero-delay simulation of the final netlist (two pulses to the selected
-       tree, none to the others, for each setting) and bench run ``test=capture``
+     - ``check-occ``, a zero-delay simulation of the final netlist (two pulses
+       to the selected tree, none to the others, for each setting), and bench
+       run ``capture``
    * - R10
      - With domain-pure chains and a small clk_host domain, seven chains carry
        at least 2,550 flops each.
      - medium
      - Six clk_dsp chains, one clk_cnv and one clk_host, at most 3,000 flops
        each.
-     - scan shift simulation through every chain, floorplan and scan check
+     - ``check-scan`` through every chain passes. The chains hold 5,393 flops
+       against 3,000, since the design has 34,400 flops against the plan's
+       21,500; the floorplan check lists the miss
    * - R11
      - The 5.0 ns network output delay was read as counted from the clock pin,
        which leaves -1 ns against 4.5 ns of insertion.
@@ -113,8 +119,8 @@ The bench runs are named as in the verification plan.
        during its own read burst.
      - low
      - The decimation phase alternates between lines.
-     - bench run ``test=workload`` (all lines active, FIR outputs feed the
-       checked decisions)
+     - bench run ``workload`` (all lines active, FIR outputs feed the checked
+       octets); passes
    * - S1
      - Receive samples carry only a line tag, so after ``rst_cnv_n`` alone a
        partial block in ``rx_buffer`` is completed by new samples and the
@@ -123,8 +129,8 @@ The bench runs are named as in the verification plan.
      - Each sample carries its position (0 to 5) in the block schedule through
        the FIFO. ``rx_buffer`` starts a block only at position 0 and discards
        partial blocks after either reset.
-     - bench run ``test=resets`` (each fast-domain reset alone in mid-traffic,
-       octets checked afterwards)
+     - bench run ``resets`` (each fast-domain reset alone in mid-traffic);
+       fails on the transmit block lost after an idle slot (see R2)
    * - S2
      - The sync word and the M symbol are not MMS43 coded, so a slicer that
        sums every symbol drifts by one each frame and judges valid symbols
@@ -133,7 +139,7 @@ The bench runs are named as in the verification plan.
      - ``line_rx`` gives the slicer the coming block's frame position. The
        slicer holds its sum on sync and M symbols and checks nothing until
        frame sync.
-     - bench run ``test=workload`` (many frames per line, octets checked)
+     - bench run ``workload`` (many frames per line, octets checked); passes
    * - S3
      - With ready tied to a line's buffer, one full or inactive line stops the
        shared transmit stream, and one B pair of storage cannot absorb the
@@ -142,15 +148,16 @@ The bench runs are named as in the verification plan.
      - ``net_btx_ready`` and ``net_dtx_ready`` do not depend on any line.
        Octets for a full or inactive line are dropped and counted. Three B
        pairs and two D octets are buffered per line.
-     - bench run ``test=net_errors``
+     - bench run ``octets``; passes
    * - S4
      - A line whose phase settles near the interpolator's wrap point slips a
        symbol at each wrap, which moves the frame and loses octets.
      - medium
      - The interpolator keeps earlier samples for a range of two symbols,
        starts at the middle of the range at acquisition and never wraps.
-     - bench run ``test=phases`` (far-end phase near the end of a one-symbol
-       range)
+     - bench run ``drift`` moves every line's phase through the range; no
+       run places a far end just below the old wrap point, which stays a gap
+       in the tests
    * - S5
      - An asynchronous clear of one FIFO end by the other domain's reset can
        change the valid flag in the setup window of live logic.
@@ -158,4 +165,5 @@ The bench runs are named as in the verification plan.
      - The surviving domain receives the other reset through a synchronizer,
        stops its side and clears its own pointers on its own clock. The
        minimum reset length covers that sequence.
-     - bench run ``test=resets`` (reset asserted at each cycle of a transfer)
+     - bench run ``reset_sweep`` (clk_cnv reset at each cycle around a FIFO
+       transfer, from a random start state); passes

@@ -163,3 +163,4 @@ floorplan, the pins and the power grid are derived in the floorplan section.
    interface
    design_review
    verification
+   checks
