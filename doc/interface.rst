@@ -696,9 +696,9 @@ Reset of one domain
      - Every clk_cnv register and the clk_cnv sides of both FIFOs. The grid
        restarts at cycle 0. The two FIR memories are then cleared in 256
        clk_cnv cycles (4.17 us)
-     - clk_dsp sees the receive FIFO flushed and discards every partial receive
-       block. Complete blocks stay. Visits pause once a line has no complete
-       block and resume with blocks of the new grid. With the flush every
+     - clk_dsp sees the receive FIFO flushed and discards every receive
+       block, partial or complete, because it belongs to the old grid. Visits
+       pause and resume with blocks of the new grid. With the flush every
        line's frame sync restarts, so ``sync_status`` goes to 0 and no octet
        is delivered from a code-word phase of the old grid until the line has
        locked again, and every line's timing loop restarts acquisition from

@@ -118,16 +118,19 @@ clk_cnv units
    32-tap decimating FIR, one output for every second input sample of a line.
    Out to ``cdc_rx_fifo``: ``fir_out_valid``, ``fir_out_line``,
    ``fir_out_position[2:0]`` (0 to 5, the T/2 sample's place in the line's
-   block), ``fir_out_data[15:0]``. The position counter of each line restarts
+   block), ``fir_out_block[1:0]`` (the number of the receive block, modulo 4),
+   ``fir_out_data[15:0]``. The position counter of each line restarts
    at 0 with ``cnv_rst_n`` and advances with every output of that line, so
    position 0 is tied to the transmit block schedule of ``tx_shaper``.
    Memory clear: the two FIR memories are cleared by ``u_cnv_mem_clear``.
 
 ``tx_shaper``
    Takes blocks from ``cdc_tx_fifo`` (``shaper_block_valid``,
-   ``shaper_block_line``, ``shaper_block_symbols[5:0]``, ``shaper_block_ready``
-   out) into a pending queue of six symbols per line, and sends one symbol a
-   line every 512 clk_cnv cycles into the 16-tap shaper. Drives
+   ``shaper_block_line``, ``shaper_block_symbols[5:0]``,
+   ``shaper_block_number[1:0]``, ``shaper_block_ready`` out) into a pending
+   queue of six symbols per line, places each block at the start of the
+   transmit block with its number, and sends one symbol a line every 512
+   clk_cnv cycles into the 16-tap shaper. Drives
    ``afe_tx_valid``, ``afe_tx_line``, ``afe_tx_data`` once every four cycles.
    A line whose queue is empty sends symbol 0.
 
@@ -140,14 +143,16 @@ Crossings
 ---------
 
 ``cdc_rx_fifo``
-   clk_cnv to clk_dsp, 24-bit words (line, position, sample). Write side:
+   clk_cnv to clk_dsp, 26-bit words (block number, line, position, sample). Write side:
    ``write_valid``, ``write_data``, ``write_ready``; read side: ``read_valid``,
    ``read_data``, ``read_ready``, and ``read_flush``, a one-cycle pulse in
    clk_dsp when the FIFO was emptied because clk_cnv was reset. Depth 8.
 
 ``cdc_tx_fifo``
-   clk_dsp to clk_cnv, 11-bit words (line, three symbols). Same ports, with
-   ``read_flush`` in clk_cnv. Depth 8.
+   clk_dsp to clk_cnv, 13-bit words (block number, line, three symbols). Same
+   ports, with ``read_flush`` in clk_cnv. Depth 8. The block number is
+   ``visit_block`` of ``rx_buffer``, which is written together with
+   ``tx_valid`` because ``tx_valid`` comes before the next visit.
 
 Each FIFO uses Gray pointers through ``sync_cell``. A reset of either domain
 empties the FIFO: the other domain sees it through a synchronized request,
@@ -172,11 +177,12 @@ is in flight in each unit at a time.
 ``rx_buffer``
    Two alternating blocks of six samples per line. Takes ``read_valid`` words
    from ``cdc_rx_fifo`` every cycle (``read_ready`` is always 1). A block starts
-   only at position 0; a partial block is discarded after ``read_flush`` or
-   after ``dsp_rst_n``. ``block_ready[LINES-1:0]`` is set for a line with a
-   complete block. At ``visit_start`` the oldest complete block of
-   ``visit_line`` moves to ``visit_samples[95:0]``, valid from cycle 1 until
-   the next ``visit_start``, and is freed. A seventh sample for a line whose two
+   only at position 0; every block, partial or complete, is discarded after
+   ``read_flush`` or after ``dsp_rst_n``. ``block_ready[LINES-1:0]`` is set for
+   a line with a complete block. At ``visit_start`` the oldest complete block
+   of ``visit_line`` moves to ``visit_samples[95:0]`` and its number to
+   ``visit_block[1:0]``, both valid from cycle 1 until the next
+   ``visit_start``, and the block is freed. A seventh sample for a line whose two
    blocks are full overwrites nothing and is dropped.
 
 ``line_tx``

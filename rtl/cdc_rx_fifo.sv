@@ -4,17 +4,17 @@ module cdc_rx_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
   input  logic        write_valid,
-  input  logic [23:0] write_data,
+  input  logic [25:0] write_data,
   output logic        write_ready,
   input  logic        read_clk,
   input  logic        read_rst_n,
   output logic        read_valid,
-  output logic [23:0] read_data,
+  output logic [25:0] read_data,
   input  logic        read_ready,
   output logic        read_flush
 );
 
-  cdc_fifo #(.WIDTH(24)) u_fifo (
+  cdc_fifo #(.WIDTH(26)) u_fifo (
     .write_clk   (write_clk),
     .write_rst_n (write_rst_n),
     .write_valid (write_valid),

@@ -7,21 +7,24 @@ module rx_buffer #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             read_valid,
-  input  logic [23:0]      read_data,
+  input  logic [25:0]      read_data,
   output logic             read_ready,
   input  logic             read_flush,
   output logic [LINES-1:0] block_ready,
   input  logic             visit_start,
   input  logic [4:0]       visit_line,
-  output logic [95:0]      visit_samples
+  output logic [95:0]      visit_samples,
+  output logic [1:0]       visit_block
 );
 
   logic        word_valid;
   logic [4:0]  word_line;
   logic [2:0]  word_position;
+  logic [1:0]  word_block;
   logic [15:0] word_sample;
   logic        flush;
   logic [95:0] line_block [32];
+  logic [1:0]  line_number [32];
 
   // ready from the first cycle after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,12 +41,14 @@ module rx_buffer #(
       word_valid    <= 1'b0;
       word_line     <= '0;
       word_position <= '0;
+      word_block    <= '0;
       word_sample   <= '0;
       flush         <= 1'b0;
     end else begin
       word_valid    <= read_valid && read_ready;
       word_line     <= read_data[23:19];
       word_position <= read_data[18:16];
+      word_block    <= read_data[25:24];
       word_sample   <= read_data[15:0];
       flush         <= read_flush;
     end
@@ -57,6 +62,7 @@ module rx_buffer #(
     logic [2:0]  expected;
     logic        write_buffer;
     logic [1:0]  full;
+    logic [1:0]  number [2];
     logic        both_full;
     logic        oldest;
     logic        start_block;
@@ -66,6 +72,7 @@ module rx_buffer #(
     logic [2:0]  expected_next;
     logic        write_buffer_next;
     logic [1:0]  full_next;
+    logic [1:0]  number_next [2];
     logic [1:0]  shift_enable;
     logic [1:0]  buffer_clk;
     logic [95:0] buffer [2];
@@ -86,9 +93,12 @@ module rx_buffer #(
       expected_next     = expected;
       write_buffer_next = write_buffer;
       full_next         = full;
+      number_next       = number;
 
+      // complete blocks of the old grid go as well
       if (flush) begin
         expected_next = 3'd0;
+        full_next     = 2'b00;
       end
 
       if (word_hit) begin
@@ -103,7 +113,8 @@ module rx_buffer #(
       end
 
       if (complete) begin
-        full_next[write_buffer] = 1'b1;
+        full_next[write_buffer]   = 1'b1;
+        number_next[write_buffer] = word_block;
       end
 
       if (visit_hit) begin
@@ -126,10 +137,12 @@ module rx_buffer #(
         expected     <= '0;
         write_buffer <= 1'b0;
         full         <= '0;
+        number       <= '{2'd0, 2'd0};
       end else begin
         expected     <= expected_next;
         write_buffer <= write_buffer_next;
         full         <= full_next;
+        number       <= number_next;
       end
     end
 
@@ -156,19 +169,23 @@ module rx_buffer #(
     end
 
     assign line_block[line] = buffer[oldest];
+    assign line_number[line] = number[oldest];
   end
 
   // lines beyond LINES are never visited
   for (genvar line = LINES; line < 32; line++) begin : g_unused
     assign line_block[line] = '0;
+    assign line_number[line] = '0;
   end
 
   // oldest block of the visited line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_samples <= '0;
+      visit_block   <= '0;
     end else if (visit_start) begin
       visit_samples <= line_block[visit_line];
+      visit_block   <= line_number[visit_line];
     end
   end
 

@@ -15,6 +15,7 @@ module rx_fir #(
   output logic        fir_out_valid,
   output logic [4:0]  fir_out_line,
   output logic [2:0]  fir_out_position,
+  output logic [1:0]  fir_out_block,
   output logic [15:0] fir_out_data,
   input  logic        fir_out_ready
 );
@@ -44,6 +45,7 @@ module rx_fir #(
   endfunction
 
   logic [10:0]        grid;
+  logic [1:0]         period;
   logic [2:0]         phase;
   logic [4:0]         slot;
   logic [3:0]         round;
@@ -59,12 +61,14 @@ module rx_fir #(
   logic               burst_go;
   logic [4:0]         burst_line;
   logic [2:0]         burst_position;
+  logic [1:0]         burst_block;
   logic [15:0]        burst_sample;
   logic               side_go;
   logic [4:0]         side_line;
   logic [15:0]        side_sample;
   logic [4:0]         pipe_line;
   logic [2:0]         pipe_position;
+  logic [1:0]         pipe_block;
   logic               read_enable;
   logic [2:0]         read_word;
   logic [4:0]         read_line;
@@ -92,12 +96,16 @@ module rx_fir #(
   logic signed [31:0] rounded;
   logic               out_take;
 
-  // sample grid, four cycles behind the shaper's slot steps
+  // Sample grid, four cycles behind the shaper's slot steps. The block
+  // number starts at 3 because the grid wraps into block 0 four cycles
+  // after the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid <= 11'd1532;
+      period <= 2'd3;
     end else if (grid == 11'd1535) begin
       grid <= '0;
+      period <= period + 2'd1;
     end else begin
       grid <= grid + 11'd1;
     end
@@ -135,22 +143,26 @@ module rx_fir #(
       burst_go <= 1'b0;
       burst_line <= '0;
       burst_position <= '0;
+      burst_block <= '0;
       burst_sample <= '0;
       side_go <= 1'b0;
       side_line <= '0;
       side_sample <= '0;
       pipe_line <= '0;
       pipe_position <= '0;
+      pipe_block <= '0;
     end else if (burst_start) begin
       burst_go <= due_go;
       burst_line <= due_line;
       burst_position <= 3'(round >> 1);
+      burst_block <= period;
       burst_sample <= round_odd ? sample_now : first_sample;
       side_go <= side_go_now;
       side_line <= side_line_now;
       side_sample <= round_odd ? first_sample : sample_now;
       pipe_line <= burst_line;
       pipe_position <= burst_position;
+      pipe_block <= burst_block;
     end
   end
 
@@ -299,12 +311,14 @@ module rx_fir #(
       fir_out_valid <= 1'b0;
       fir_out_line <= '0;
       fir_out_position <= '0;
+      fir_out_block <= '0;
       fir_out_data <= '0;
     end else begin
       fir_out_valid <= out_take;
       if (out_take) begin
         fir_out_line <= pipe_line;
         fir_out_position <= pipe_position;
+        fir_out_block <= pipe_block;
         if (rounded > 32'sd32767) begin
           fir_out_data <= 16'sd32767;
         end else if (rounded < -32'sd32767) begin

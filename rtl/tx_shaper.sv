@@ -9,6 +9,7 @@ module tx_shaper #(
   input  logic        shaper_block_valid,
   input  logic [4:0]  shaper_block_line,
   input  logic [5:0]  shaper_block_symbols,
+  input  logic [1:0]  shaper_block_number,
   output logic        shaper_block_ready,
   input  logic        shaper_flush,
   output logic        afe_tx_valid,
@@ -24,10 +25,6 @@ module tx_shaper #(
     12'sd272, 12'sd137, 12'sd52,  12'sd11
   };
 
-  // A first block into an empty queue that arrives this close to the line's
-  // block start is kept for the start after it.
-  localparam logic [10:0] HOLD_WINDOW = 11'd96;
-
   function automatic logic signed [11:0] term(input logic [1:0] symbol, input logic signed [11:0] weight);
     case (symbol)
       2'b01:   term = weight;
@@ -37,6 +34,7 @@ module tx_shaper #(
   endfunction
 
   logic [10:0]       grid;
+  logic [1:0]        period;
   logic [4:0]        slot;
   logic [3:0]        round;
   logic              step;
@@ -46,12 +44,10 @@ module tx_shaper #(
   logic [11:0]       pending [32];
   logic [2:0]        count [32];
   logic              hold [32];
-  logic              aligned [32];
   logic [7:0]        history_now;
   logic [11:0]       pending_now;
   logic [2:0]        count_now;
   logic              hold_now;
-  logic              aligned_now;
   logic [3:0]        block_phase;
   logic [1:0]        symbol_index;
   logic              symbol_step;
@@ -59,14 +55,16 @@ module tx_shaper #(
   logic [1:0]        symbol_new;
   logic [10:0]       start_cycle;
   logic [11:0]       start_distance;
-  logic [10:0]       start_wait;
+  logic [1:0]        start_number;
+  logic [1:0]        block_offset;
+  logic              fits;
+  logic              fits_later;
   logic              accept;
   logic              line_write;
   logic [7:0]        history_next;
   logic [11:0]       pending_next;
   logic [2:0]        count_next;
   logic              hold_next;
-  logic              aligned_next;
   logic              code_valid;
   logic [4:0]        code_line;
   logic [7:0]        code_history;
@@ -76,12 +74,14 @@ module tx_shaper #(
   logic signed [11:0] sum_near;
   logic signed [11:0] sum_far;
 
-  // slot grid from the reset
+  // slot grid and block period from the reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid <= '0;
+      period <= '0;
     end else if (grid == 11'd1535) begin
       grid <= '0;
+      period <= period + 2'd1;
     end else begin
       grid <= grid + 11'd1;
     end
@@ -101,7 +101,6 @@ module tx_shaper #(
   assign pending_now = pending[select];
   assign count_now = count[select];
   assign hold_now = hold[select];
-  assign aligned_now = aligned[select];
 
   // block phase q of the line, offset by one round for even lines
   always_comb begin
@@ -120,7 +119,7 @@ module tx_shaper #(
   // queue rules for the three symbols of a block
   always_comb begin
     case (symbol_index)
-      2'd0:    take = (count_now >= 3'd3) && (aligned_now || !hold_now);
+      2'd0:    take = (count_now >= 3'd3) && !hold_now;
       2'd1:    take = (count_now == 3'd2) || (count_now == 3'd5);
       default: take = (count_now == 3'd1) || (count_now == 3'd4);
     endcase
@@ -128,12 +127,24 @@ module tx_shaper #(
 
   assign symbol_new = take ? pending_now[1:0] : 2'b00;
 
-  // cycles from now to the line's next block start
+  // number of the line's next block start, two periods behind for odd lines
   assign start_cycle = select[0] ? {4'd0, select, 2'b00} : 11'd1408 + {4'd0, select, 2'b00};
   assign start_distance = {1'b0, start_cycle} - {1'b0, grid};
-  assign start_wait = start_distance[11] ? 11'(start_distance + 12'd1536) : start_distance[10:0];
+  assign start_number = period + {1'b0, start_distance[11]} - {1'b0, select[0]} - 2'd1;
 
-  assign accept = arrival && (count_now <= 3'd3);
+  // place the block by its number, one start ahead at most
+  assign block_offset = shaper_block_number - start_number;
+  always_comb begin
+    if (count_now == 3'd3) begin
+      fits = (block_offset == {hold_now, !hold_now});
+      fits_later = 1'b0;
+    end else begin
+      fits = (block_offset == 2'd0);
+      fits_later = (block_offset == 2'd1);
+    end
+  end
+
+  assign accept = arrival && (count_now <= 3'd3) && (fits || fits_later);
 
   // next state of the selected line
   always_comb begin
@@ -141,7 +152,6 @@ module tx_shaper #(
     pending_next = pending_now;
     count_next = count_now;
     hold_next = hold_now;
-    aligned_next = aligned_now;
 
     if (grid[1:0] == 2'd0) begin
       if (symbol_step) begin
@@ -151,7 +161,6 @@ module tx_shaper #(
           count_next = count_now - 3'd1;
         end
         if (symbol_index == 2'd0) begin
-          aligned_next = take;
           hold_next = 1'b0;
         end
       end
@@ -165,15 +174,14 @@ module tx_shaper #(
         endcase
       end
       count_next = count_now + 3'd3;
-      if (count_now == 3'd0) begin
-        hold_next = (start_wait < HOLD_WINDOW);
+      if (count_now != 3'd3) begin
+        hold_next = fits_later;
       end
     end
 
     if (shaper_flush) begin
       count_next = '0;
       hold_next = 1'b0;
-      aligned_next = 1'b0;
     end
   end
 
@@ -211,7 +219,6 @@ module tx_shaper #(
       logic [11:0] line_pending;
       logic [2:0]  line_count;
       logic        line_hold;
-      logic        line_aligned;
 
       always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,11 +234,9 @@ module tx_shaper #(
         if (!rst_n) begin
           line_count <= '0;
           line_hold <= 1'b0;
-          line_aligned <= 1'b0;
         end else begin
           line_count <= count_next;
           line_hold <= hold_next;
-          line_aligned <= aligned_next;
         end
       end
 
@@ -239,13 +244,11 @@ module tx_shaper #(
       assign pending[line] = line_pending;
       assign count[line] = line_count;
       assign hold[line] = line_hold;
-      assign aligned[line] = line_aligned;
     end else begin : g_absent
       assign history[line] = '0;
       assign pending[line] = '0;
       assign count[line] = '0;
       assign hold[line] = 1'b0;
-      assign aligned[line] = 1'b0;
     end
   end
 

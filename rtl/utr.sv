@@ -127,6 +127,7 @@ module utr #(
   logic        fir_out_valid;
   logic [4:0]  fir_out_line;
   logic [2:0]  fir_out_position;
+  logic [1:0]  fir_out_block;
   logic [15:0] fir_out_data;
   logic        fir_out_ready;
   logic        cnv_clear_active;
@@ -165,12 +166,13 @@ module utr #(
     .fir_out_valid    (fir_out_valid),
     .fir_out_line     (fir_out_line),
     .fir_out_position (fir_out_position),
+    .fir_out_block    (fir_out_block),
     .fir_out_data     (fir_out_data),
     .fir_out_ready    (fir_out_ready)
   );
 
   logic        shaper_block_valid;
-  logic [10:0] shaper_block_word;
+  logic [12:0] shaper_block_word;
   logic        shaper_block_ready;
   logic        shaper_flush;
 
@@ -181,6 +183,7 @@ module utr #(
     .shaper_block_valid   (shaper_block_valid),
     .shaper_block_line    (shaper_block_word[10:6]),
     .shaper_block_symbols (shaper_block_word[5:0]),
+    .shaper_block_number  (shaper_block_word[12:11]),
     .shaper_block_ready   (shaper_block_ready),
     .shaper_flush         (shaper_flush),
     .afe_tx_valid         (afe_tx_valid),
@@ -190,7 +193,7 @@ module utr #(
 
   // crossings
   logic        rx_word_valid;
-  logic [23:0] rx_word;
+  logic [25:0] rx_word;
   logic        rx_word_ready;
   logic        rx_flush;
 
@@ -198,7 +201,7 @@ module utr #(
     .write_clk   (cnv_clk),
     .write_rst_n (cnv_rst_n),
     .write_valid (fir_out_valid),
-    .write_data  ({fir_out_line, fir_out_position, fir_out_data}),
+    .write_data  ({fir_out_block, fir_out_line, fir_out_position, fir_out_data}),
     .write_ready (fir_out_ready),
     .read_clk    (dsp_clk),
     .read_rst_n  (dsp_rst_n),
@@ -212,12 +215,13 @@ module utr #(
   logic [4:0] tx_line;
   logic [5:0] tx_symbols;
   logic       tx_word_ready;
+  logic [1:0] visit_block;
 
   cdc_tx_fifo u_cdc_tx_fifo (
     .write_clk   (dsp_clk),
     .write_rst_n (dsp_rst_n),
     .write_valid (tx_valid),
-    .write_data  ({tx_line, tx_symbols}),
+    .write_data  ({visit_block, tx_line, tx_symbols}),
     .write_ready (tx_word_ready),
     .read_clk    (cnv_clk),
     .read_rst_n  (cnv_rst_n),
@@ -266,7 +270,8 @@ module utr #(
     .block_ready   (block_ready),
     .visit_start   (visit_start),
     .visit_line    (visit_line),
-    .visit_samples (visit_samples)
+    .visit_samples (visit_samples),
+    .visit_block   (visit_block)
   );
 
   // tap engine

@@ -100,7 +100,8 @@ Output position
 
 The output of round ``i`` has the position ``p = floor((i mod 12) / 2)``, 0 to
 5, so receive block ``m`` of a line consists of its outputs in rounds ``12m``
-to ``12m+11`` and position 0 always opens a block. The position is computed
+to ``12m+11`` and position 0 always opens a block. ``fir_out_block`` carries
+the block number ``m = floor(i / 12)`` modulo 4 with every output. The position is computed
 from the grid, which restarts only with ``cnv_rst_n``. A reset of clk_dsp alone
 therefore leaves the block grid where it was, and ``rx_buffer`` finds it again
 from the positions that travel with the samples.
@@ -239,15 +240,10 @@ Each line keeps, in one clock-gated register bank:
      - 4 x 2
      - 0
      - ``S[0]`` to ``S[3]``
-   * - ``aligned``
-     - 1
-     - 0
-     - the line's last block start took a block
    * - ``hold``
      - 1
      - 0
-     - the last block into an empty queue arrived less than 96 cycles before
-       the line's next block start
+     - the next whole block in the queue skips the next block start
 
 The clock gates of every line's bank are held open while ``cnv_rst_n`` is
 low, so the bank takes its reset values on every clk_cnv edge of the reset as
@@ -257,17 +253,31 @@ code after a reset is then formed from a cleared history, and the codes of a
 line stay 0 until its first block is taken.
 
 ``shaper_block_ready`` is high in every cycle except the slot steps (cycles
-``c`` with ``c mod 4 = 0``) and during reset. A block accepted for line ``L``
-(``L < LINES``) is handled in the same cycle:
+``c`` with ``c mod 4 = 0``) and during reset. A block carries the number of
+its receive block modulo 4 (``shaper_block_number``), and it belongs to the
+start of transmit block ``m`` whose number matches. When a block for line
+``L`` (``L < LINES``) is accepted, let ``N`` be the number of the line's next
+block start (modulo 4) and ``d`` the block's number minus ``N`` (modulo 4).
+The block is handled in the same cycle by the first rule that applies:
 
-#. If ``count`` is 4 or more, the block is dropped (overflow).
-#. Otherwise its symbols 0, 1 and 2 go to ``pending[count]`` to
-   ``pending[count+2]`` and ``count`` grows by 3. If ``count`` was 0, ``hold``
-   is set to whether the line's next slot step with ``q = 0`` is fewer than 96
-   cycles away, and is cleared otherwise.
+.. list-table::
+   :header-rows: 1
 
-A block for a line of ``LINES`` or higher is accepted and dropped. At each slot
-step with ``q mod 4 = 0`` the line takes a new symbol into ``S[0]``:
+   * - condition
+     - action
+   * - ``count`` is 4 or more
+     - the block is dropped (overflow)
+   * - ``count`` is 3 and ``d`` is 1 + ``hold``
+     - the block is queued, ``hold`` stays
+   * - ``count`` is below 3 and ``d`` is 0 or 1
+     - the block is queued, ``hold`` becomes 1 if ``d`` is 1 and 0 otherwise
+   * - otherwise
+     - the block is dropped (it is late, or a block is missing before it)
+
+A queued block's symbols 0, 1 and 2 go to ``pending[count]`` to
+``pending[count+2]`` and ``count`` grows by 3. A block for a line of
+``LINES`` or higher is accepted and dropped. At each slot step with ``q mod 4
+= 0`` the line takes a new symbol into ``S[0]``:
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +286,8 @@ step with ``q mod 4 = 0`` the line takes a new symbol into ``S[0]``:
      - a symbol is taken from ``pending[0]`` if
      - otherwise
    * - 0
-     - ``count`` is 3 or more, and ``aligned`` is 1 or ``hold`` is 0
-     - the symbol is 0, ``aligned`` is cleared
+     - ``count`` is 3 or more and ``hold`` is 0
+     - the symbol is 0
    * - 4
      - ``count`` is 2 or 5
      - the symbol is 0
@@ -286,29 +296,25 @@ step with ``q mod 4 = 0`` the line takes a new symbol into ``S[0]``:
      - the symbol is 0
 
 A taken symbol leaves the queue, the others move down by one, and ``count``
-falls by one. At ``q = 0`` a block start that takes a symbol sets ``aligned``,
-and every block start clears ``hold``.
+falls by one. Every block start (``q = 0``) clears ``hold``.
 
-The rules keep whole blocks together. In normal operation a block arrives
-between about 89 and 1,635 cycles before its start (the visit drifts through
-the whole round), so it can arrive while the previous block still waits in
-full, which is why six symbols are kept. The queue order then puts every block
-at its own start, and no block start finds the queue empty.
+The next block start of line ``L`` is its next slot step with ``q = 0``. With
+``P = floor(c / 1536)`` for the cycle ``c`` of the arrival, it has the number
+``P - 2`` (odd lines) or ``P - 1`` (even lines) if it lies in the same block
+period, and one more if it lies in the next period.
 
-An empty queue at a block start sends a block of three 0 symbols and clears
-``aligned``. This happens after every reset, after a flush and when a visit is
-missed. The next block into an empty queue is then placed by its arrival time
-alone: a block that arrives fewer than 96 cycles before the line's next block
-start is kept for the start after it, because a block for the near start
-arrives at least 89 cycles early and a block for the following start at most
-about 100. Note that the two windows touch, since the visit drifts over a
-whole round plus the jitter of two synchronizers. A first block that arrives
-within a few cycles of that boundary can be placed one block late or early.
-The queue then corrects itself at the next overflow or empty block start, at
-the latest within one drift cycle of the visit schedule (625 rounds).
+In normal operation a block arrives between about 89 and 1,635 cycles before
+its start (the visit drifts through the whole round), so ``d`` is 0, or 1
+when the block arrives up to about 100 cycles before the start ahead of its
+own. It can therefore arrive while the previous block still waits in full,
+which is why six symbols are kept. Every block is placed by its number, so
+the transmit latency stays fixed after a reset of either domain, after a
+flush and across an idle visit slot. An empty queue at a block start sends a
+block of three 0 symbols, which happens only for blocks that never arrived,
+such as the blocks before the first complete receive block after a reset.
 
-A ``shaper_flush`` pulse (clk_dsp was reset) sets ``count``, ``hold`` and
-``aligned`` of every line to 0 and leaves the history alone, so the pulse on
+A ``shaper_flush`` pulse (clk_dsp was reset) sets ``count`` and ``hold`` of
+every line to 0 and leaves the history alone, so the pulse on
 the line fades out normally. A flush in the cycle of a slot step applies after
 that step.
 
@@ -333,11 +339,15 @@ and passes the pointer through one more register before using it.
    * - ``cdc_rx_fifo``
      - clk_cnv, ``rx_fir``
      - clk_dsp, ``rx_buffer``
-     - line [23:19], position [18:16], sample [15:0]
+     - block number [25:24], line [23:19], position [18:16], sample [15:0]
    * - ``cdc_tx_fifo``
      - clk_dsp, ``line_tx``
      - clk_cnv, ``tx_shaper``
-     - line [10:6], symbols [5:0]
+     - block number [12:11], line [10:6], symbols [5:0]
+
+The block number of a transmit word is ``visit_block`` of ``rx_buffer``,
+which holds the visited block's number until the next visit and is therefore
+still valid at the visit's ``tx_valid``.
 
 A side is linked while its own alive bit and the synchronized alive bit of the
 other side are both 1. ``write_ready`` is high while the write side is linked

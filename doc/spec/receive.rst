@@ -68,9 +68,10 @@ Receive buffer
 
 ``rx_buffer`` collects the T/2 samples of each line from the receive FIFO
 into two alternating block buffers per line, so that the next block can fill
-while the last one waits for its visit. A word of ``read_data`` holds the line
-in bits [23:19], the position of the sample in its block (0 to 5) in bits
-[18:16] and the sample in bits [15:0]. ``read_ready`` is a register that is 0
+while the last one waits for its visit. A word of ``read_data`` holds the
+number of the sample's block modulo 4 in bits [25:24], the line in bits
+[23:19], the position of the sample in its block (0 to 5) in bits [18:16] and
+the sample in bits [15:0]. ``read_ready`` is a register that is 0
 in reset and 1 from the first cycle after it, so every word offered from then
 on is taken.
 
@@ -105,6 +106,10 @@ Per-line state
      - 2
      - 0
      - buffer *b* holds a complete block
+   * - ``number[0:1]``
+     - 2 x 2
+     - 0
+     - the block number of buffer *b*
    * - buffer 0, buffer 1
      - 6 x 16 each
      - none
@@ -116,9 +121,10 @@ complete block has been written into it.
 Sample handling
 ~~~~~~~~~~~~~~~
 
-A registered flush sets ``expected`` of every line to 0, which discards every
-partial block. Complete blocks stay. A word registered in the same cycle is
-handled after the flush. A word whose line is ``LINES`` or higher is dropped.
+A registered flush sets ``expected`` and ``full`` of every line to 0, which
+discards every block, partial or complete, because the flush follows a reset
+of clk_cnv and the blocks belong to the old block grid. A word registered in
+the same cycle is handled after the flush. A word whose line is ``LINES`` or higher is dropped.
 A word for line *L* with position *p* is then handled by the first rule that
 applies:
 
@@ -135,14 +141,15 @@ applies:
    * - *p* equals ``expected`` and is not 0
      - the sample is stored at position *p* of buffer ``write_buffer`` and
        ``expected`` becomes *p* + 1; for *p* = 5 instead ``full[write_buffer]``
-       is set, ``write_buffer`` is inverted and ``expected`` becomes 0
+       is set, ``number[write_buffer]`` takes the word's block number,
+       ``write_buffer`` is inverted and ``expected`` becomes 0
    * - otherwise
      - the sample is dropped and ``expected`` becomes 0
 
 A block therefore completes only from six consecutive positions 0 to 5, so
 the block grid of every line is the one set by the position counter of the
-FIR. A reset of clk_dsp alone, or of clk_cnv alone, leaves the grid where it
-was. When both buffers are full, the samples that arrive are dropped until a
+FIR. A reset of clk_dsp alone leaves the grid where it was, and a reset of
+clk_cnv alone restarts it. When both buffers are full, the samples that arrive are dropped until a
 visit frees a buffer, and the block they belong to is lost, because filling
 starts again only at position 0.
 
@@ -154,8 +161,11 @@ Visit
 In the cycle of ``visit_start`` the oldest complete block of ``visit_line`` is
 selected. The oldest buffer is ``write_buffer`` when both buffers are full and
 the other buffer otherwise. Its six samples are loaded into ``visit_samples``
-(position *p* in element *p*), which is valid from cycle 1 and holds until the
-next visit, and its ``full`` bit is cleared. ``visit_samples`` resets to 0. A
+(position *p* in element *p*) and its block number into ``visit_block``, both
+valid from cycle 1 and held until the next visit, and its ``full`` bit is
+cleared. ``visit_samples`` and ``visit_block`` reset to 0. ``visit_block``
+goes into the transmit FIFO word with the visit's ``tx_valid``, so that the
+shaper sends the transmit block at the start that belongs to its number. A
 sample of the visited line in the same cycle is judged on the state before
 the visit, so a sample that finds both buffers full is dropped even though
 the visit frees one.
