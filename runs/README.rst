@@ -40,3 +40,13 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 93,892 synthesized, 34,366 registers
      - 69.9% placed, 78.8% of core with macros
+   * - `route-2 <route-2.rst>`_
+     - 01bc48e
+     - GDS, landing checks from a clean checkout
+     - -1.20 (func), -0.91 (capture)
+     - see record
+     - +0.09 (func ff), -0.95 (shift)
+     - 0
+     - 0
+     - about 94,400 synthesized, 34,373 registers
+     - 70.1% placed

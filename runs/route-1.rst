@@ -2,8 +2,9 @@ route-1: first routed layout and first sign-off run
 ===================================================
 
 The RTL of commit 870bf6c went through synthesis, floorplan, scan, placement,
-clock trees, routing and GDS on the 3,234 x 2,156 um die, with the flow
-scripts as committed later in the flow commit after 924d554. The sign-off
+clock trees, routing and GDS on the 3,234 x 2,156 um die, with flow
+scripts that were not yet committed; commit a444e1a holds a later form of
+them. The sign-off
 command then ran every group except function (the bench was not ready) on a
 copy of that layout: ``signoff run --only logic,timing,layout,decks``.
 

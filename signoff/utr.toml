@@ -106,3 +106,14 @@ scheme = "static"
 from = ["test_cap_sel"]
 modes = ["capture"]
 reason = "the capture select is set during shift and held until scan_en rises again"
+
+# The kit's SRAM models give read data 3 ns after the falling edge and clear it
+# 1 ns after the rising edge. Read without those delays, the model clears the
+# data in the same instant as the capture register takes it, and no line locks.
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's model needs its read-data delays; it is the macro, not design logic"
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "the kit's model needs its read-data delays; it is the macro, not design logic"
