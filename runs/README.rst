@@ -50,3 +50,13 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - about 94,400 synthesized, 34,373 registers
      - 70.1% placed
+   * - `route-3 <route-3.rst>`_
+     - b1932c6
+     - GDS, sign-off without mutants and gatesim
+     - -0.77 (func), -2.41 (capture)
+     - see record
+     - +0.09 (func ff), -1.31 (shift removal)
+     - 0
+     - 0
+     - 95,489 synthesized, 34,515 registers
+     - 70.2% placed
