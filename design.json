@@ -26,6 +26,7 @@
     "rtl/net_if.sv",
     "rtl/occ.sv",
     "rtl/regs.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_buffer.sv",
     "rtl/rx_fir.sv",

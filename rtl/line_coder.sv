@@ -6,6 +6,7 @@ module line_coder #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             rx_flush,
   input  logic [LINES-1:0] line_enable,
   input  logic             visit_start,
@@ -66,6 +67,40 @@ module line_coder #(
   logic        d_drop_valid;
   logic [4:0]  d_drop_line;
 
+  // reset distribution, one register for each unit
+  logic tx_rst_n;
+  logic rx_rst_n;
+  logic net_rst_n;
+  logic control_rst_n;
+
+  reset_stage u_tx_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (tx_rst_n)
+  );
+
+  reset_stage u_rx_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rx_rst_n)
+  );
+
+  reset_stage u_net_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (net_rst_n)
+  );
+
+  reset_stage u_control_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
   // A receive flush restarts the block grid, so every line's code-word phase
   // is stale. Frame sync takes every line as inactive for five cycles, which
   // marks it for restart and outlasts the blocks already in its pipeline.
@@ -73,8 +108,8 @@ module line_coder #(
   logic             flush_window;
   logic [LINES-1:0] rx_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       flush_count <= '0;
     end else if (rx_flush) begin
       flush_count <= 3'd4;
@@ -88,7 +123,7 @@ module line_coder #(
 
   line_tx #(.LINES(LINES)) u_line_tx (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (tx_rst_n),
     .scan_en        (scan_en),
     .line_enable    (line_enable),
     .visit_start    (visit_start),
@@ -110,7 +145,7 @@ module line_coder #(
 
   line_rx #(.LINES(LINES)) u_line_rx (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rx_rst_n),
     .scan_en      (scan_en),
     .line_enable  (rx_enable),
     .visit_start  (visit_start),
@@ -134,7 +169,7 @@ module line_coder #(
 
   net_if #(.LINES(LINES)) u_net_if (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (net_rst_n),
     .scan_en       (scan_en),
     .rx_flush      (rx_flush),
     .line_enable   (line_enable),
@@ -183,7 +218,7 @@ module line_coder #(
     .DEPTH   (8)
   ) u_event_queue (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_rst_n),
     .event_valid       ({d_drop_valid, b_drop_valid, overrun_valid, lost_valid, underrun_valid}),
     .event_line        ({d_drop_line, b_drop_line, overrun_line, lost_line, underrun_line}),
     .event_kind        ({2'd1, 2'd1, 2'd2, 2'd3, 2'd0}),

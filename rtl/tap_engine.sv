@@ -6,6 +6,7 @@ module tap_engine #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        clear_active,
   input  logic [8:0]  clear_addr,
   input  logic        clear_done,
@@ -77,10 +78,47 @@ module tap_engine #(
   logic [65:0]  dfe_terms;
   logic [125:0] dfe_slices;
 
+  // Reset distribution, one register for each bank with its lane and one for
+  // each other group, so that no reset net spans the die.
+  logic [10:0] bank_rst_n;
+  logic        control_rst_n;
+  logic        store_rst_n;
+  logic        sum_rst_n;
+
+  for (genvar b = 0; b < 11; b++) begin : g_bank_reset
+    reset_stage u_reset (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (bank_rst_n[b])
+    );
+  end
+
+  reset_stage u_control_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
+  reset_stage u_store_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (store_rst_n)
+  );
+
+  reset_stage u_sum_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (sum_rst_n)
+  );
+
   // visit and host control
   tap_controller u_controller (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_rst_n),
     .clear_active      (clear_active),
     .clear_addr        (clear_addr),
     .clear_done        (clear_done),
@@ -130,7 +168,7 @@ module tap_engine #(
   // symbol memory and line history
   tap_history u_history (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_rst_n),
     .visit_start       (visit_start),
     .visit_line        (visit_line),
     .line              (line),
@@ -159,7 +197,7 @@ module tap_engine #(
 
   mem_256x32 u_symbol_mem (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (control_rst_n),
     .write_enable (symbol_write_enable),
     .write_addr   (symbol_write_addr),
     .write_data   (symbol_write_data),
@@ -171,7 +209,7 @@ module tap_engine #(
   // stored errors of each line
   tap_error_store #(.LINES(LINES)) u_error_store (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (store_rst_n),
     .scan_en     (scan_en),
     .echo_write  (echo_valid),
     .echo_line   (echo_line),
@@ -188,7 +226,7 @@ module tap_engine #(
   // coefficient banks, 0 to 7 echo and 8 to 10 DFE
   mem_512x32 u_echo_bank_0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[0]),
     .write_enable (bank_write_enable[0]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[31:0]),
@@ -199,7 +237,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[1]),
     .write_enable (bank_write_enable[1]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[63:32]),
@@ -210,7 +248,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[2]),
     .write_enable (bank_write_enable[2]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[95:64]),
@@ -221,7 +259,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_3 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[3]),
     .write_enable (bank_write_enable[3]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[127:96]),
@@ -232,7 +270,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_4 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[4]),
     .write_enable (bank_write_enable[4]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[159:128]),
@@ -243,7 +281,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_5 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[5]),
     .write_enable (bank_write_enable[5]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[191:160]),
@@ -254,7 +292,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_6 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[6]),
     .write_enable (bank_write_enable[6]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[223:192]),
@@ -265,7 +303,7 @@ module tap_engine #(
 
   mem_512x32 u_echo_bank_7 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[7]),
     .write_enable (bank_write_enable[7]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[255:224]),
@@ -276,7 +314,7 @@ module tap_engine #(
 
   mem_512x32 u_dfe_bank_0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[8]),
     .write_enable (bank_write_enable[8]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[287:256]),
@@ -287,7 +325,7 @@ module tap_engine #(
 
   mem_512x32 u_dfe_bank_1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[9]),
     .write_enable (bank_write_enable[9]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[319:288]),
@@ -298,7 +336,7 @@ module tap_engine #(
 
   mem_512x32 u_dfe_bank_2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n[10]),
     .write_enable (bank_write_enable[10]),
     .write_addr   (bank_write_addr),
     .write_data   (bank_write_data[351:320]),
@@ -311,7 +349,7 @@ module tap_engine #(
   for (genvar b = 0; b < 8; b++) begin : g_echo
     tap_lane #(.SLICE(13), .LEAD(1)) u_echo_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (bank_rst_n[b]),
       .read_data    (bank_read_data[32*b +: 32]),
       .write_data   (bank_write_data[32*b +: 32]),
       .clear_active (clear_active),
@@ -335,7 +373,7 @@ module tap_engine #(
   for (genvar b = 0; b < 3; b++) begin : g_dfe
     tap_lane #(.SLICE(21), .LEAD(2)) u_dfe_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (bank_rst_n[8+b]),
       .read_data    (bank_read_data[32*(8+b) +: 32]),
       .write_data   (bank_write_data[32*(8+b) +: 32]),
       .clear_active (clear_active),
@@ -353,7 +391,7 @@ module tap_engine #(
   // sums
   tap_echo_sum u_echo_sum (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (sum_rst_n),
     .lane_terms    (echo_terms),
     .accumulate    (echo_accumulate),
     .first         (echo_first),
@@ -365,7 +403,7 @@ module tap_engine #(
 
   tap_dfe_sum u_dfe_sum (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (sum_rst_n),
     .lane_terms  (dfe_terms),
     .accumulate  (dfe_accumulate),
     .first       (dfe_first),

@@ -117,6 +117,91 @@ module utr #(
     .rst_out_n (host_rst_n)
   );
 
+  // clk_dsp reset distribution
+  // Each unit takes its reset from a register of its own one edge after the
+  // synchronizer, so no reset net spans the die. The tap engine and the line
+  // coder hold their own registers, fed from the synchronizer too.
+  logic rx_fifo_rst_n;
+  logic tx_fifo_rst_n;
+  logic mem_clear_rst_n;
+  logic visit_rst_n;
+  logic rx_buffer_rst_n;
+  logic interp_rst_n;
+  logic agc_rst_n;
+  logic slicer_rst_n;
+  logic host_if_rst_n;
+  logic regs_rst_n;
+
+  reset_stage u_rx_fifo_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rx_fifo_rst_n)
+  );
+
+  reset_stage u_tx_fifo_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (tx_fifo_rst_n)
+  );
+
+  reset_stage u_mem_clear_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (mem_clear_rst_n)
+  );
+
+  reset_stage u_visit_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (visit_rst_n)
+  );
+
+  reset_stage u_rx_buffer_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rx_buffer_rst_n)
+  );
+
+  reset_stage u_interp_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (interp_rst_n)
+  );
+
+  reset_stage u_agc_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (agc_rst_n)
+  );
+
+  reset_stage u_slicer_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (slicer_rst_n)
+  );
+
+  reset_stage u_host_if_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (host_if_rst_n)
+  );
+
+  reset_stage u_regs_reset (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (regs_rst_n)
+  );
+
   // scan chains are stitched in the layout
   assign scan_out = 8'h00;
 
@@ -204,7 +289,7 @@ module utr #(
     .write_data  ({fir_out_block, fir_out_line, fir_out_position, fir_out_data}),
     .write_ready (fir_out_ready),
     .read_clk    (dsp_clk),
-    .read_rst_n  (dsp_rst_n),
+    .read_rst_n  (rx_fifo_rst_n),
     .read_valid  (rx_word_valid),
     .read_data   (rx_word),
     .read_ready  (rx_word_ready),
@@ -219,7 +304,7 @@ module utr #(
 
   cdc_tx_fifo u_cdc_tx_fifo (
     .write_clk   (dsp_clk),
-    .write_rst_n (dsp_rst_n),
+    .write_rst_n (tx_fifo_rst_n),
     .write_valid (tx_valid),
     .write_data  ({visit_block, tx_line, tx_symbols}),
     .write_ready (tx_word_ready),
@@ -238,7 +323,7 @@ module utr #(
 
   mem_clear #(.WORDS(512)) u_dsp_mem_clear (
     .clk          (dsp_clk),
-    .rst_n        (dsp_rst_n),
+    .rst_n        (mem_clear_rst_n),
     .clear_active (dsp_clear_active),
     .clear_addr   (dsp_clear_addr),
     .clear_done   (dsp_clear_done)
@@ -252,7 +337,7 @@ module utr #(
 
   visit_sched #(.LINES(LINES)) u_visit_sched (
     .clk         (dsp_clk),
-    .rst_n       (dsp_rst_n),
+    .rst_n       (visit_rst_n),
     .enable      (dsp_clear_done),
     .block_ready (block_ready),
     .visit_start (visit_start),
@@ -261,7 +346,7 @@ module utr #(
 
   rx_buffer #(.LINES(LINES)) u_rx_buffer (
     .clk           (dsp_clk),
-    .rst_n         (dsp_rst_n),
+    .rst_n         (rx_buffer_rst_n),
     .scan_en       (scan_en),
     .read_valid    (rx_word_valid),
     .read_data     (rx_word),
@@ -301,6 +386,7 @@ module utr #(
     .clk           (dsp_clk),
     .rst_n         (dsp_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .clear_active  (dsp_clear_active),
     .clear_addr    (dsp_clear_addr),
     .clear_done    (dsp_clear_done),
@@ -344,7 +430,7 @@ module utr #(
 
   interp #(.LINES(LINES)) u_interp (
     .clk           (dsp_clk),
-    .rst_n         (dsp_rst_n),
+    .rst_n         (interp_rst_n),
     .scan_en       (scan_en),
     .rx_flush      (rx_flush),
     .echo_valid    (echo_valid),
@@ -361,7 +447,7 @@ module utr #(
 
   agc #(.LINES(LINES)) u_agc (
     .clk           (dsp_clk),
-    .rst_n         (dsp_rst_n),
+    .rst_n         (agc_rst_n),
     .scan_en       (scan_en),
     .interp_valid  (interp_valid),
     .interp_line   (interp_line),
@@ -373,7 +459,7 @@ module utr #(
 
   slicer #(.LINES(LINES)) u_slicer (
     .clk          (dsp_clk),
-    .rst_n        (dsp_rst_n),
+    .rst_n        (slicer_rst_n),
     .scan_en      (scan_en),
     .echo_valid   (echo_valid),
     .dfe_sum      (dfe_sum),
@@ -402,6 +488,7 @@ module utr #(
     .clk               (dsp_clk),
     .rst_n             (dsp_rst_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .rx_flush          (rx_flush),
     .line_enable       (line_enable),
     .visit_start       (visit_start),
@@ -454,7 +541,7 @@ module utr #(
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .dsp_clk      (dsp_clk),
-    .dsp_rst_n    (dsp_rst_n),
+    .dsp_rst_n    (host_if_rst_n),
     .access_req   (access_req),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -465,7 +552,7 @@ module utr #(
 
   regs #(.LINES(LINES)) u_regs (
     .clk               (dsp_clk),
-    .rst_n             (dsp_rst_n),
+    .rst_n             (regs_rst_n),
     .scan_en           (scan_en),
     .access_req        (access_req),
     .access_write      (access_write),
