@@ -27,6 +27,21 @@ module event_queue #(
   logic [POINTER-1:0]    slot;
   logic                  pop;
 
+  // Register the events first. Their sources decode line state over the
+  // whole line coder, which left no time for the append in the same cycle.
+  logic [SOURCES-1:0]      valid_stage;
+  logic [SOURCES-1:0][4:0] line_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_stage <= '0;
+      line_stage  <= '0;
+    end else begin
+      valid_stage <= event_valid;
+      line_stage  <= event_line;
+    end
+  end
+
   assign pop  = (count != '0);
   assign free = (POINTER + 1)'(DEPTH) - count;
 
@@ -37,9 +52,9 @@ module event_queue #(
     accepted   = '0;
     slot       = write_pointer;
     for (int source = 0; source < SOURCES; source++) begin
-      if (event_valid[source] && (accepted < free)) begin
+      if (valid_stage[source] && (accepted < free)) begin
         slot_write[slot] = 1'b1;
-        slot_data[slot]  = {event_line[source], event_kind[source]};
+        slot_data[slot]  = {line_stage[source], event_kind[source]};
         accepted         = accepted + 1'b1;
         slot             = slot + 1'b1;
       end

@@ -657,10 +657,11 @@ Event queue
 
 The port ``count_event_*`` carries at most one event per cycle, while the
 sources below can give up to five in one cycle. The events wait in a queue of
-eight entries (line and kind). In every cycle the queue first hands its oldest
-entry, if any, to the port registers (so ``count_event_valid`` is high in the
-next cycle), then appends the events of the cycle in this order, as long as
-entries were free at the start of the cycle:
+eight entries (line and kind). The events of each cycle are registered at the
+queue's input first. In every cycle the queue hands its oldest entry, if any,
+to the port registers (so ``count_event_valid`` is high in the next cycle),
+then appends the registered events of the cycle before in this order, as long
+as entries were free at the start of the cycle:
 
 .. list-table::
    :header-rows: 1
