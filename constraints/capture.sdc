@@ -55,12 +55,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 set async_bound 10.0
 
 # The resets bypass their synchronizers here and reach every flop of their
-# domain. The tester holds them through a capture, so they are bounded and
-# not held.
-set resets [get_ports {rst_dsp_n rst_cnv_n rst_host_n}]
-set_max_delay $async_bound -ignore_clock_latency -from $resets
-# hold of the resets, which no edge samples
-set_false_path -hold -from $resets
+# domain. The tester holds them high through shift and capture, since a reset
+# would clear the chains, so they are constants here.
+set_case_analysis 1 [get_ports {rst_dsp_n rst_cnv_n rst_host_n}]
 
 # The capture select arms a controller through its reset pins and is set
 # before scan_en falls, so it is bounded and not held.

@@ -32,3 +32,7 @@ set_input_delay {*}$outside -max 16.0 $tested_inputs
 set_input_delay {*}$outside -min 0.0 $tested_inputs
 set_output_delay {*}$outside -max 16.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# The tester holds the resets high through shift, since a reset would clear
+# the chains, so they are constants here.
+set_case_analysis 1 [get_ports {rst_dsp_n rst_cnv_n rst_host_n}]
