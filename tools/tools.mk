@@ -10,6 +10,10 @@ SYNTH := $(GATESYN) tools/synth.tcl
 LAYPNR := laypnr
 LAYOUT := $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# steps that the layout tool runs with commands of its own
+export FLOW_HOOKS := tools/hooks
+HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+
 # pictures
 OPENROAD := openroad
 IMAGE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -no_init -no_splash -exit
