@@ -81,7 +81,7 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 # global route, repair, antennas and detailed route
-ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl tools/tools.mk $(CONSTRAINTS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(LAYOUT),$(ROUTE_INPUTS))
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
@@ -90,7 +90,7 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 
 # fill, final database, netlist, GDS and picture
 FINISH_INPUTS := $(BUILD)/route.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
-  flow/final_image.tcl tools/tools.mk $(CONSTRAINTS)
+  flow/final_image.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/finish.stamp: FORCE $(BUILD)/route.odb
 	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/finish.stamp

@@ -173,3 +173,12 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_drv.rpt
   report_clock_min_period
 }
+
+# Steps that the router runs with commands of its own stand in the hook
+# folder that FLOW_HOOKS names, so these scripts keep to OpenROAD's commands.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    error "FLOW_HOOKS is not set, so hook $name cannot run"
+  }
+  uplevel #0 [list source [file join $::env(FLOW_HOOKS) $name.tcl]]
+}

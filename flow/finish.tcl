@@ -20,7 +20,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # GDS with the layouts of the kit's cells and SRAMs
-write_gds -tech $klayout_tech -cells [concat [list $cell_gds] $sram_gds] $build_dir/final.gds
+run_hook gds
 
 # routing checks and timing on extracted wires
 check_antennas -report_file $build_dir/final_antennas.rpt

@@ -16,11 +16,16 @@ global_placement -timing_driven -density $place_density
 # scan chains by location
 source flow/scan_stitch.tcl
 
-# Buffer the nets over their limits, scan_en among them. The scan enable is
-# held by case analysis in the mission constraints, so its ports are
-# buffered too.
+# a buffer at every port
+# The clock inputs and the test pins held by case analysis get none.
+buffer_ports -inputs -outputs
+
+# Buffer the nets over their limits, scan_en among them. The mission
+# constraints hold the scan enable by case analysis, which would leave its
+# net unbuffered, so it is freed first.
+free_scan_enable
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # legal places
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -49,10 +49,8 @@ proc repair_round {stage} {
   estimate_parasitics -global_routing
 }
 
-# clock trees evened out on their global routes
-# The trees were balanced on estimates that do not see the ways round the
-# macros, which delay the branches to the north band most.
-repair_clock_tree -max_skew $clock_max_skew
+# clock trees evened out on their global routes, by the router's own command
+run_hook tree_on_routes
 detailed_placement
 
 repair_round grt_repair1
@@ -75,16 +73,8 @@ write_db $build_dir/grt.odb
 # detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
-# Repair on extracted wires, routed and extracted again in rounds. Global
-# route estimates read setup up to 2 ns worse than extraction here, and the
-# nets that repairs add are first estimated straight through the macros.
-# A second call with rounds for any gain also shortens late nets that go
-# round the macros and moves the clocks of late registers. It took the
-# failing ends' total from -11.3 to -9.8 ns on extracted wires, and left the
-# worst slack as it was.
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
-repair_routed_timing -more_rounds -all_gains -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rc_rules]
+# repair on extracted wires, by the router's own command
+run_hook routed_repair
 report_stage route
 
 # Route once more, which restores what extraction left out of the wires,
