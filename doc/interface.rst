@@ -89,7 +89,7 @@ Ports
      - 8, 8
      - scan_clk
      - west
-     - scan chains. ``scan_out`` is 0 while ``test_mode`` is 0
+     - scan chains (see Test mode). ``scan_out`` is 0 while ``test_mode`` is 0
 
 Port timing
 -----------
@@ -211,29 +211,39 @@ done, and every sample before the first processed pair counts as 0.
      - transmit bus
    * - while ``rst_cnv_n`` is low
      - the input registers are held at 0 and no sample is taken
-     - not stated (see Open points)
-   * - 0 to 250
+     - ``afe_tx_valid``, ``afe_tx_line`` and ``afe_tx_data`` are held at 0
+   * - 0 to 2
      - samples count as 0
-     -
-   * - 3
-     -
-     - first code (line 0, round 0), value 0. Codes of 0 follow in every slot
-       below ``LINES``
+     - all three outputs stay 0
+   * - 3 to 250
+     - samples count as 0
+     - first code (line 0, round 0) in cycle 3, value 0. Codes of 0 follow in
+       every slot below ``LINES``
    * - 251 and 255
      - first samples used (lines 30 and 31 of round 1, with ``LINES`` 32)
      -
    * - 259 on
      - every line's samples are used (round 2 on)
      -
-   * - round 12 on
-     - a line's first complete receive block starts with position 0 of the new
-       grid, which is block 1 (round 12 or 13) if the line's first output has
-       a position above 0, as *Front end and crossings* states (see Open
-       points)
+   * - rounds 1 to 11
+     - line 31 (only with ``LINES`` 32) has its first output in round 1 at
+       position 0, so its first complete receive block is block 0
      -
-   * - round ``35 + (L mod 2)`` or later
+   * - rounds 12 to 23
+     - every other line's first output has a position above 0, so its first
+       complete receive block is block 1 (its outputs of rounds 12 to 23)
      -
-     - line L's first transmit block from a visit. It is block 1 or later
+   * - round 24
+     -
+     - line 31's first transmit block from a visit (block 0, with ``LINES``
+       32)
+   * - round ``35 + (L mod 2)``
+     -
+     - first transmit block from a visit of every other line L (block 1)
+
+The first transmit blocks arrive in time when clk_dsp is out of reset and its
+memory clear is done before the clk_cnv reset ends. A block that misses its
+start is dropped, and the line then starts with a later block.
 
 Network streams
 ---------------
@@ -250,12 +260,14 @@ Transmit streams
 ~~~~~~~~~~~~~~~~
 
 ``net_btx_ready`` and ``net_dtx_ready`` are low while clk_dsp is in reset and
-high from the first cycle after it. They never depend on any line, so every
-octet offered outside reset is transferred in the cycle in which it is offered,
-and one full or inactive line never holds up a stream. An octet transferred in
-cycle ``t`` is checked in cycle ``t + 1`` against the line's buffer as it stands
-at the start of that cycle, and if stored it is in the buffer from cycle
-``t + 2``.
+high from the first cycle after it. Counting the first rising edge of clk_dsp
+after ``rst_dsp_n`` rises as edge 1, both are first high after edge 4, so the
+first octet can be transferred at edge 5 (see Resets). They never depend on any
+line, so every octet offered outside reset is transferred in the cycle in which
+it is offered, and one full or inactive line never holds up a stream. An octet
+transferred in cycle ``t`` is checked in cycle ``t + 1`` against the line's
+buffer as it stands at the start of that cycle, and if stored it is in the
+buffer from cycle ``t + 2``.
 
 B octets travel in pairs. The first B octet of a line after a clk_dsp reset or
 after the line's activation is B1, the next B2, and so on, in their order on
@@ -340,12 +352,13 @@ next octet:
 Each receive stream has an output stage that holds one pair (``net_brx``) or one
 octet (``net_drx``). When it is empty it picks the lowest-numbered line with a
 full buffer at or above the line after the last one picked, wrapping to line 0.
-After reset the search starts at line 0. The pick and the move into the stage
-take two cycles with ``valid`` low. ``valid`` then stays high, with tag and
-octet held, until the octet is transferred. On ``net_brx`` B1 and B2 of a pair
-leave on consecutive transfers, B1 first. A line's octets leave each stream in
-their order. The two streams are independent, so the order between a line's B
-and D octets across the two streams is free.
+A clk_dsp reset empties the stage, drives ``valid``, ``line`` and ``data`` to 0
+until the stage is loaded again, and starts the search at line 0. The pick and
+the move into the stage take two cycles with ``valid`` low. ``valid`` then stays
+high, with tag and octet held, until the octet is transferred. On ``net_brx`` B1
+and B2 of a pair leave on consecutive transfers, B1 first. A line's octets leave
+each stream in their order. The two streams are independent, so the order
+between a line's B and D octets across the two streams is free.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -463,9 +476,36 @@ meet.
      - You may raise the next request in the cycle after ``reg_ack`` is seen
        low. The core takes it once its done level has returned low
 
-A plain register access takes about six clk_host cycles from ``reg_req`` to
-``reg_ack``. A ``COEF_DATA`` access adds the wait for its memory, given under
-Collisions below.
+Count the rising edge of clk_host that first samples ``reg_req`` high as
+edge 1. With clk_dsp and clk_host out of reset, ``reg_ack`` is first high
+after the edge given below. The wait for a memory is given under Collisions
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``reg_ack`` high after edge
+     - made of
+   * - any register but ``COEF_DATA``, and ``COEF_DATA`` with memory 12 to 15
+     - 6
+     - Edge 2 raises the request to clk_dsp. The done level rises with the
+       seventh clk_dsp edge after that (two synchronizer stages, the request,
+       decode, execute, done and the level itself). clk_host takes it through
+       its synchronizer with edges 4 and 5 and raises ``reg_ack`` with edge 6
+   * - ``COEF_DATA`` with memory 0 to 10
+     - 8 to 13
+     - 8 more clk_dsp cycles for the memory access, plus a wait of up to 21
+       clk_dsp cycles for the coefficient pass
+   * - ``COEF_DATA`` with memory 11
+     - 8 to 27
+     - 8 more clk_dsp cycles for the memory access, plus a wait of up to 76
+       clk_dsp cycles for the visit
+
+These figures hold for every phase of clk_dsp against clk_host in a zero-delay
+simulation. In silicon a synchronizer that settles late can add one clk_host
+cycle. A ``COEF_DATA`` access with memory 0 to 11 also waits for the memory
+clear after a clk_dsp reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -506,8 +546,9 @@ are acknowledged like any other. Every register is reset by ``rst_dsp_n``.
      - [8:0] word address, [19:16] memory. Memory 0 to 7 are the echo banks
        (coefficient k of line L at bank k / 16, word 16L + k mod 16), 8 to 10
        the DFE banks (tap k at bank 8 + (k - 1) / 16, word 16L + (k - 1) mod
-       16), 11 the symbol memory (words 8L to 8L + 7). Memory 12 to 15 hold
-       nothing
+       16), 11 the symbol memory (words 8L to 8L + 7). The symbol memory uses
+       only bits [7:0], so its words ``w`` and ``w + 256`` are the same word,
+       and bit 8 still reads back as written. Memory 12 to 15 hold nothing
    * - 0x005
      - ``COEF_DATA``
      - read/write
@@ -551,9 +592,11 @@ change:
      - the cycle in which the octet's first bit is handled
    * - 3
      - loss of frame sync
-     - 5 cycles after the slicer's decisions for the visit
+     - cycle 61 of the line's visit, 5 cycles after the slicer's decisions
 
-The queue passes one event a cycle to the register file, which counts it one
+Cycles of a visit are clk_dsp cycles counted from 0, the cycle in which the
+visit's ``visit_start`` is high. The slicer gives the visit's decisions in cycle
+56. The queue passes one event a cycle to the register file, which counts it one
 cycle later. Events that enter in the same cycle queue in the order underrun,
 loss of sync, overrun, B drop, D drop.
 
@@ -587,9 +630,12 @@ Collisions
        samples them at ``visit_start``, so the write applies from the next
        visit that starts after that cycle
    * - ``LINE_ENABLE`` write and a visit of that line
-     - The transmit side reads the bit in cycle 1 of the visit and the receive
-       side in the cycle after the slicer's decisions. Each follows the rules
-       for an inactive line or an activation with the value it reads
+     - The new bits apply from the clk_dsp cycle after the write's execute
+       cycle, as for ``CONTROL``, which is at least 100 ns before ``reg_ack``
+       rises. The transmit side reads the bit in cycle 1 of the visit and the
+       receive side in cycle 57, the cycle after the slicer's decisions. Each
+       follows the rules for an inactive line or an activation with the value
+       it reads
    * - ``COUNT`` clear and an event for the same counter in the same cycle
      - The event is counted, so the counter reads 1
    * - ``COUNT`` read and events
@@ -624,25 +670,55 @@ Resets
 
 Each clock domain has its own active-low reset pin. The reset is asserted
 asynchronously and released through a two-flop synchronizer on the domain's
-clock, so the domain leaves reset with the second rising edge of its clock
-after the pin rises. In test mode the synchronizer is bypassed and the
-domain's reset follows its pin. The resets may overlap in any order.
+clock. In clk_dsp the synchronized reset then passes one distribution
+register for each unit, so clk_dsp leaves reset one edge later than the other
+two domains. The resets may overlap in any order.
+
+Count the first rising edge of a domain's clock after its reset pin rises as
+edge 1. The pin must rise at least the recovery time of the first synchronizer
+stage before that edge, or the count starts one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset released with edge
+     - first at the pins
+   * - clk_dsp
+     - 3
+     - ``net_btx_ready`` and ``net_dtx_ready`` high after edge 4, so the first
+       octet is transferred at edge 5. A register request that waited through
+       the reset enters the register file after edge 6. ``STATUS`` bit 0 (the
+       memory clear) is 1 after edge 515
+   * - clk_cnv
+     - 2
+     - cycle 0 of the AFE grid begins with edge 2, and the first DAC code is
+       driven in cycle 3 (see Start-up after a clk_cnv reset)
+   * - clk_host
+     - 2
+     - ``reg_req`` is sampled from edge 3. A request high at edge 3 is
+       acknowledged after edge 8
+
+In test mode the synchronizers and the distribution registers are bypassed,
+and every domain's reset follows its pin.
 
 No port accepts a transfer while the logic behind it is in reset. In a
 clk_dsp reset ``net_btx_ready`` and ``net_dtx_ready`` are low, the receive
-output stages are cleared and a register request is not acknowledged. In a
-clk_cnv reset the AFE input registers are held at 0. In a clk_host reset
-``reg_ack`` stays 0.
+output stages are cleared (``valid``, ``line`` and ``data`` 0) and a register
+request is not acknowledged. In a clk_cnv reset the AFE input registers and
+``afe_tx_valid``, ``afe_tx_line`` and ``afe_tx_data`` are held at 0. In a
+clk_host reset ``reg_ack`` and ``reg_rdata`` stay 0.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
-A domain's own registers clear as soon as its reset asserts, and the memory
-chip selects are gated by the reset, so no pipeline inside a domain sets the
-length. The length is set by the crossings. The far side of each crossing must
-see the reset through its two synchronizer flops and one state register before
-the reset ends. That takes three periods of the receiving clock plus one for
-the unknown phase. The two fast clocks must run during a reset.
+A domain's own registers clear as soon as its reset asserts, because the
+synchronizer and the distribution registers pass the assertion without a
+clock, and the memory chip selects are gated by the reset. No pipeline inside
+a domain therefore sets the length. The length is set by the crossings. The
+far side of each crossing must see the reset through its two synchronizer
+flops and one state register before the reset ends. That takes three periods
+of the receiving clock plus one for the unknown phase.
 
 .. list-table::
    :header-rows: 1
@@ -668,10 +744,34 @@ the unknown phase. The two fast clocks must run during a reset.
      -
      - 160 ns
 
-The specification's minimum is the largest of these. Hold every reset pin low
-for at least 160 ns (16 clk_dsp, 10 clk_cnv and 4 clk_host cycles), alone or
-together with the others. The synchronizer keeps the domain in reset for two
-more cycles after the pin rises, which is the margin.
+*Front end and crossings* counts the FIFOs only, and its figures are below
+160 ns. The specification's minimum is the largest of these. Hold every reset
+pin low for at least 160 ns (16 clk_dsp, 10 clk_cnv and 4 clk_host cycles),
+alone or together with the others. The 160 ns count from the pin, and after
+the pin rises clk_cnv and clk_host stay in reset for two more edges of their
+clock and clk_dsp for three, which is the margin.
+
+The receiving clocks of a reset's crossings must run during the reset. The
+domain's own clock need not run, because its registers clear without a clock
+and it leaves reset on the edges given above once its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clocks that must run
+   * - ``rst_dsp_n``
+     - clk_cnv and clk_host
+   * - ``rst_cnv_n``
+     - clk_dsp
+   * - ``rst_host_n``
+     - clk_dsp
+
+If clk_host stops during ``rst_dsp_n`` while an access is in flight, the
+handshake does not see the reset. An access whose done level had reached the
+first clk_host synchronizer stage is then acknowledged once clk_host runs
+again and is also made again after the reset, so a written value survives the
+reset. The outcome with a stopped clk_dsp or clk_cnv is not specified.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -686,8 +786,8 @@ Reset of one domain
      - Every clk_dsp register. The register file returns to its reset values,
        so every line is inactive. The clk_dsp sides of both FIFOs and of the
        register handshake. The eleven coefficient banks and the symbol memory
-       are then cleared in 512 clk_dsp cycles (5.12 us), and visits and
-       ``COEF_DATA`` accesses wait for that clear
+       are then cleared in 512 clk_dsp cycles (5.12 us, up to edge 515), and
+       visits and ``COEF_DATA`` accesses wait for that clear
      - clk_cnv sees both FIFOs flushed. The pulse shaper empties every line's
        queue and keeps its history, so the codes fade to 0. FIR outputs are lost
        until the receive FIFO restarts, and the block grid is kept. clk_host
@@ -702,7 +802,12 @@ Reset of one domain
        line's frame sync restarts, so ``sync_status`` goes to 0 and no octet
        is delivered from a code-word phase of the old grid until the line has
        locked again, and every line's timing loop restarts acquisition from
-       its reset phase. The register port is not affected
+       its reset phase. A visit that starts within four clk_dsp cycles before
+       or after ``rst_cnv_n`` falls loses its transmit block, because the
+       transmit FIFO is no longer linked when the block is written and the
+       line coder does not wait. That line's frame position still moves on,
+       so its frame skips that block (three symbols) when its blocks return.
+       The register port is not affected
    * - ``rst_host_n``
      - The clk_host side of the register handshake. ``reg_ack`` and
        ``reg_rdata`` go to 0 and a request in progress is withdrawn
@@ -731,35 +836,37 @@ Ports during and after a reset
    * - ``afe_tx_*``
      - Codes continue on the grid and fade to 0. New blocks follow once visits
        run again
-     - Codes of 0 from cycle 3. Visit blocks from transmit block 1 or later
+     - 0 in reset and in cycles 0 to 2. Codes of 0 from cycle 3. Visit
+       blocks from transmit block 1 (block 0 for line 31 with ``LINES`` 32)
      - not affected
    * - ``net_btx_*``, ``net_dtx_*``
-     - ``ready`` low in reset, high from the first cycle after it. An octet in
+     - ``ready`` low in reset, high after edge 4 of clk_dsp. An octet in
        the port register is lost. Every line is inactive, so octets are dropped
        and counted (k = 1) until you set ``LINE_ENABLE``
      - ``ready`` stays high. Octets are stored while the buffers have room and
        dropped and counted after that, because visits pause
      - not affected
    * - ``net_brx_*``, ``net_drx_*``
-     - ``valid`` low. The output stage is cleared, so a pair whose B1 was
-       transferred loses its B2. Octets come again once a line is active and
-       in frame sync
+     - ``valid``, ``line`` and ``data`` 0. The output stage is cleared, so a
+       pair whose B1 was transferred loses its B2. Octets come again once a
+       line is active and in frame sync
      - No new octets while visits pause. An octet in the output stage is still
        sent
      - not affected
    * - ``reg_*``
-     - No acknowledge in reset. Accesses are taken from the first cycle after
-       it. ``COEF_DATA`` waits 512 clk_dsp cycles for the memory clear
+     - No acknowledge in reset. A waiting request enters the register file
+       after edge 6 of clk_dsp. ``COEF_DATA`` waits for the memory clear (edge
+       515)
      - not affected
-     - ``reg_ack`` and ``reg_rdata`` 0 in reset. A request is taken from the
-       first cycle after it
+     - ``reg_ack`` and ``reg_rdata`` 0 in reset. ``reg_req`` is sampled
+       from edge 3 of clk_host
 
 Test mode
 ---------
 
 ``test_mode``, ``scan_en`` and ``test_cap_sel`` are 0 in the functional mode.
 Change ``test_mode`` only while every domain is in reset. In test mode the
-reset synchronizers are bypassed.
+reset synchronizers and the clk_dsp distribution registers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -801,13 +908,31 @@ reset synchronizers are bypassed.
      - none
      - scan_clk
 
-``scan_in`` and ``scan_out`` carry eight chains, six in clk_dsp, one in clk_cnv
-and one in clk_host, all shifted on scan_clk. In a capture with
-``test_cap_sel`` 1 or 2 the selected controller passes a launch and a capture
-pulse of its PLL clock, on the third and fourth PLL edges after ``scan_en``
-falls (the first edge may come one edge late), and the other controller gives
-no pulse. With ``test_cap_sel`` 0 you give the clk_host flops one scan_clk pulse
-while both fast trees stay low. Keep to these rules:
+``scan_in`` and ``scan_out`` carry eight chains, all shifted on scan_clk.
+Bit ``i`` of ``scan_in`` enters chain ``i`` and bit ``i`` of ``scan_out`` is the
+last flop of chain ``i`` gated by ``test_mode``, so ``scan_out`` is 0 while
+``test_mode`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+   * - 0 to 5
+     - clk_dsp flops, cut into six chains of equal length from west to east
+   * - 6
+     - clk_cnv flops
+   * - 7
+     - clk_host flops
+
+The chains are stitched in the layout, so in a simulation of the RTL
+``scan_out`` is always 0.
+
+In a capture with ``test_cap_sel`` 1 or 2 the selected controller passes a
+launch and a capture pulse of its PLL clock, on the third and fourth PLL edges
+after ``scan_en`` falls (the first edge may come one edge late), and the other
+controller gives no pulse. With ``test_cap_sel`` 0 you give the clk_host flops
+one scan_clk pulse while both fast trees stay low. Keep to these rules:
 
 * Change ``scan_en`` only while scan_clk is low, and keep scan_clk low for at
   least 20 ns before and after each change.
@@ -816,46 +941,3 @@ while both fast trees stay low. Keep to these rules:
 
 The capture sequence is specified in *Clocks, resets and registers* (section
 Capture sequence).
-
-Open points
------------
-
-The unit sections leave these points open or state them differently. Where
-they differ, the text above follows the choice named with the point.
-
-#. Reset length. *Front end and crossings* gives 4 clk_cnv cycles (65 ns) for
-   ``rst_cnv_n`` and 8 clk_dsp cycles (80 ns) for ``rst_dsp_n``, where its own
-   derivation (65.1 ns rounded up) gives 7 cycles. *Clocks, resets and
-   registers* gives 160 ns for every pin. This page takes 160 ns.
-#. Clocks during a reset. Only the two fast clocks are required to run. The
-   160 ns assume that clk_host runs during ``rst_dsp_n``, and no section says
-   what a reset does while a clock is stopped.
-#. Release cycle. The front end counts cycle 0 as the first cycle with the
-   synchronized reset high, while the line coder and the receive buffer make
-   their ready registers high "from the first cycle after" the reset. The
-   rising edge after the pin at which ``net_btx_ready``, ``net_dtx_ready`` and
-   the register port first accept a transfer should be stated in pin terms.
-#. ``afe_tx_valid``, ``afe_tx_line`` and ``afe_tx_data`` during ``rst_cnv_n``
-   and in cycles 0 to 2 are not stated.
-#. First receive block after ``rst_cnv_n``. The first processed slot pair is
-   slots 30 and 31 of round 1, and line 31 is due in round 1, whose output has
-   position 0. With ``LINES`` 32, line 31's first output therefore opens block
-   0, against the statement that every line's first output has a position
-   above 0 and that the first transmit block taken is block 1 or later.
-#. Transmit blocks while ``cdc_tx_fifo`` is not linked (clk_cnv in reset or the
-   FIFO restarting). ``line_tx`` has no ready input, and what happens to a
-   block and to the line's frame position then is not stated.
-#. Register port latency. Only "about six clk_host cycles" is given. The
-   minimum and maximum from ``reg_req`` to ``reg_ack`` for a plain access and
-   for ``COEF_DATA`` are not.
-#. The cycle in which a ``LINE_ENABLE`` write reaches ``line_enable`` is not
-   stated (``CONTROL`` takes effect in the next cycle).
-#. ``COEF_ADDR`` with memory 11. The symbol memory has 256 words, and the use of
-   address bit 8 is not stated.
-#. The reset state of the receive output stages (idle, ``valid`` low) is
-   implied but not stated.
-#. Slicer latency. *Receive path* puts ``dec_valid`` three cycles after
-   ``agc_valid``, *Tap engine and slicer* six. It is not seen at the ports.
-#. The assignment of ``scan_in`` and ``scan_out`` bits to the chains, and
-   ``scan_out`` being 0 while ``test_mode`` is 0, are not stated in *Clocks,
-   resets and registers*.

@@ -151,6 +151,28 @@ shortened or added. You must keep to these tester rules for that to hold:
 The sequencer flops are clocked by the PLL clock ahead of the tree and are
 cleared during shift, so they are not part of any scan chain.
 
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched in the layout, by location. ``scan_in[i]`` drives the
+first flop of chain ``i``, and ``scan_out[i]`` is the last flop of chain ``i``
+through an AND gate with ``test_mode``, so ``scan_out`` is 0 while
+``test_mode`` is 0. In the RTL ``scan_out`` is tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - 0 to 5
+     - clk_dsp, cut into six chains of equal length from west to east
+   * - 6
+     - clk_cnv
+   * - 7
+     - clk_host
+
+No chain ends on the first stage of a synchronizer.
+
 Register port
 -------------
 
@@ -178,10 +200,13 @@ register at the port.
      -
      - drop ``reg_ack``. ``reg_rdata`` holds until the next acknowledge
 
-You may raise the next request in the cycle after ``reg_ack`` is seen low. A
-plain register access takes about six clk_host cycles from ``reg_req`` to
-``reg_ack``. A ``COEF_DATA`` access also waits for the coefficient memory, as
-described below.
+You may raise the next request in the cycle after ``reg_ack`` is seen low.
+Counting the clk_host edge that first samples ``reg_req`` high as edge 1, a
+plain register access raises ``reg_ack`` with edge 6. A ``COEF_DATA`` access
+with memory 0 to 11 takes eight more clk_dsp cycles and also waits for the
+coefficient memory, as described below, which gives edge 8 to 13 for memory 0
+to 10 and edge 8 to 27 for memory 11. A synchronizer that settles late can add
+one clk_host cycle.
 
 Crossing into clk_dsp
 ~~~~~~~~~~~~~~~~~~~~~
@@ -231,18 +256,37 @@ Resets
 ------
 
 Each domain has its own reset pin, asserted asynchronously and released
-through a ``reset_sync`` on the domain's clock tree: the domain's reset
+through a ``reset_sync`` on the domain's clock tree. The synchronized reset
 (``dsp_rst_n``, ``cnv_rst_n``, ``host_rst_n``) rises on the second rising edge
-of its clock after the pin rises. In test mode the synchronizer is bypassed
-and the domain's reset follows its pin.
+of its clock after the pin rises.
+
+In clk_dsp, ``dsp_rst_n`` does not reach the units directly. It feeds one
+``reset_stage`` for each unit, a distribution register, so
+that no reset net spans the die. The stages in the top serve the two FIFOs'
+clk_dsp sides, the memory clear, the visit scheduler, the receive buffer, the
+interpolator, the AGC, the slicer, ``host_if`` and ``regs``. ``tap_engine``
+holds one for each coefficient bank with its lane and one each for its
+controller with the symbol memory, its error store and its sums.
+``line_coder`` holds one each for the transmit side, the receive side, the
+network side and its event queue. A stage clears asynchronously with
+``dsp_rst_n`` and releases one clk_dsp edge after it, so every clk_dsp unit
+leaves reset on the third rising edge after the pin rises. Below, the end of
+the clk_dsp reset means that edge. In test mode the synchronizers are
+bypassed, each stage follows its input like the synchronizer, and every
+domain's reset follows its pin.
 
 Hold every reset pin low for at least 160 ns, which is four clk_host periods
 (16 clk_dsp and 10 clk_cnv cycles). A domain's own flops are cleared at once
-when its reset asserts. The length is set by the other side of each crossing,
-which must see the cleared level through its two synchronizer flops and one
-state register before the reset ends, three periods of the receiving clock
-plus one period for the unknown phase. For clk_host as the receiving clock
-this is 4 x 40 ns. The resets may overlap in any order.
+when its reset asserts, through the synchronizer and, in clk_dsp, the stages,
+neither of which needs a clock to assert. The length is set by the other side
+of each crossing, which must see the cleared level through its two
+synchronizer flops and one state register before the reset ends, three periods
+of the receiving clock plus one period for the unknown phase. For clk_host as
+the receiving clock this is 4 x 40 ns. The receiving clocks must therefore run
+during the reset (clk_cnv and clk_host during ``rst_dsp_n``, clk_dsp during
+``rst_cnv_n`` and ``rst_host_n``). After the pin rises, clk_cnv and clk_host
+stay in reset for two more edges of their clock and clk_dsp for three, which
+is the margin. The resets may overlap in any order.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +330,7 @@ so each domain clears its memories before use:
      - what waits for it
    * - clk_dsp
      - eleven coefficient banks and the symbol memory
-     - 512 clk_dsp cycles (5.12 us) after ``dsp_rst_n`` rises
+     - 512 clk_dsp cycles (5.12 us) after the clk_dsp reset ends
      - visits and ``COEF_DATA`` accesses. ``STATUS`` bit 0 reads 1 when the
        clear is done
    * - clk_cnv
@@ -301,13 +345,14 @@ The handshake is left in a defined state by either reset alone, and never
 gives an acknowledge that belongs to an earlier request.
 
 * A clk_dsp reset while a request is in flight clears the clk_dsp side. When
-  ``dsp_rst_n`` rises, the request, still held by clk_host, is seen again and
+  the clk_dsp reset ends, the request, still held by clk_host, is seen again and
   the access is performed after the reset, so the acknowledge comes once it
   completes. A read returns the value after the reset, and a write lands on
   the reset register file. If the access had completed and its done level had
   reached clk_host before the reset, it is acknowledged with its data and is
   not repeated. A write acknowledged in this way is then cleared by the reset
-  like any other register contents.
+  like any other register contents. This needs clk_host to run during the
+  reset, so that it drops the request before the reset ends.
 * A clk_host reset while a request is in flight withdraws it. If the access
   has already been passed to the register file, it completes there (a write
   takes effect) but raises no done level, so no acknowledge follows. The next
@@ -417,7 +462,7 @@ Collisions at the register port
        after that cycle are counted and read by the next access
    * - access while ``dsp_rst_n`` is low
      - the request waits, and the access is made after the reset
-   * - access in the first cycle after ``dsp_rst_n`` rises
+   * - access in the first cycle after the clk_dsp reset ends
      - taken normally. Registers read their reset values, ``STATUS`` reads 0,
        and a ``COEF_DATA`` access waits for the memory clear
    * - access while ``host_rst_n`` is low
