@@ -580,7 +580,7 @@ change:
 
    * - k
      - event
-     - enters the event queue
+     - cycle of the event
    * - 0
      - transmit B pair underrun
      - cycle 3 of the line's visit
@@ -596,8 +596,9 @@ change:
 
 Cycles of a visit are clk_dsp cycles counted from 0, the cycle in which the
 visit's ``visit_start`` is high. The slicer gives the visit's decisions in cycle
-56. The queue passes one event a cycle to the register file, which counts it one
-cycle later. Events that enter in the same cycle queue in the order underrun,
+56. The event queue registers each event at its input and appends it in the
+next cycle. It passes one event a cycle to the register file, which counts it
+one cycle later. Events that enter in the same cycle queue in the order underrun,
 loss of sync, overrun, B drop, D drop.
 
 Collisions

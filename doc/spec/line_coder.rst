@@ -669,7 +669,7 @@ as entries were free at the start of the cycle:
    * - order
      - source
      - kind
-     - cycle in which it enters
+     - cycle of the event
    * - 1
      - transmit B pair underrun
      - 0

@@ -484,7 +484,6 @@ Visit timeline
 --------------
 
 With ``echo_valid`` at cycle 40 at the latest, ``interp_valid`` comes at cycle
-49, ``agc_valid`` at cycle 53 and the slicer's ``dec_valid`` three cycles
-later, inside the limit of cycle 70. The interpolator's loop update for the
+49, and the slicer's ``dec_valid`` at cycle 56, inside the limit of cycle 70. The interpolator's loop update for the
 visit ends by cycle 81, long before the line's next visit, which comes at
 least 16 slots later.
