@@ -250,8 +250,10 @@ module interp_farrow (
       interp_valid  <= 1'b0;
       interp_line   <= '0;
     end else begin
-      if (output_enable) begin
-        interp_sample[16*tag_symbol[4] +: 16] <= saturated;
+      for (int symbol = 0; symbol < 3; symbol++) begin
+        if (output_enable && (tag_symbol[4] == 2'(symbol))) begin
+          interp_sample[16*symbol +: 16] <= saturated;
+        end
       end
       interp_valid <= output_enable && (tag_symbol[4] == 2'd2);
       if (output_enable && (tag_symbol[4] == 2'd2)) begin

@@ -50,7 +50,11 @@ module tap_history (
 
   always_ff @(posedge clk) begin
     if (visit_cycle >= 7'd4 && visit_cycle <= 7'd11) begin
-      history[32*capture_index[2:0] +: 32] <= read_data;
+      for (int word = 0; word < 8; word++) begin
+        if (capture_index[2:0] == 3'(word)) begin
+          history[32*word +: 32] <= read_data;
+        end
+      end
     end else begin
       if (tx_apply) begin
         history[151:0] <= {history[145:0], tx_use[1:0], tx_use[3:2], tx_use[5:4]};
