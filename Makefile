@@ -15,13 +15,14 @@ SRAM_KIT := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)
 SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib)
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan place cts route finish ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route eco finish ci-flow clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 
 # through detailed routing, as far as it goes
@@ -88,10 +89,21 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
+# hold repair of the test modes on the routed layout, shift then capture
+ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(LAYOUT),$(ECO_INPUTS))
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@mkdir -p $(BUILD)/logs
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco_shift.odb \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift.log
+	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco_shift.odb ECO_OUTPUT=$(BUILD)/eco.odb \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_capture.log
+
 # fill, final database, netlist, GDS and picture
-FINISH_INPUTS := $(BUILD)/route.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
+FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
   flow/final_image.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
-$(BUILD)/finish.stamp: FORCE $(BUILD)/route.odb
+$(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/finish.stamp
 	@mkdir -p $(BUILD)/logs

@@ -110,6 +110,9 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
 set hold_margin 0.1
 
+# hold margin of the test modes' repair on the routed layout
+set eco_hold_margin 0.05
+
 # placement
 set place_density 0.62
 set tie_cell {sky130_fd_sc_hd__conb_1}

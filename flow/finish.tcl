@@ -2,7 +2,7 @@
 
 source flow/config.tcl
 read_views both
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
