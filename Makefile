@@ -111,6 +111,16 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
 	$(KLAYOUT) -rd gds=$(BUILD)/final.gds -r flow/pin_shapes.py 2>&1 | tee $(BUILD)/logs/pin_shapes.log
 	$(IMAGE) flow/final_image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log
 
+# hand-off views, one session a corner, then one a mode on those parasitics
+.PHONY: handoff
+handoff: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_slow.log
+	HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_fast.log
+	for mode in func shift capture; do \
+	  HANDOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$$mode.log || exit 1; \
+	done
+
 clean:
 	rm -rf $(BUILD)
 
