@@ -111,7 +111,7 @@ set clock_max_skew 0.3
 set hold_margin 0.1
 
 # hold margin of the test modes' repair on the routed layout
-set eco_hold_margin 0.05
+set eco_hold_margin 0.1
 
 # placement
 set place_density 0.62

@@ -66,6 +66,26 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree builder"
 
+# controller sequencers off the tree builder
+# Each controller's sequencer flops and pulse gate sit on the PLL clock's
+# port net, next to the pin. Left on it, they were balanced against the whole
+# tree, 9 ns late behind a chain of delay buffers, while the pulse gate's
+# enable is timed against the early PLL clock. They are taken off here and
+# put back on the port net after the tree, which then drives only the
+# controller's mux.
+set sequencer_pins {}
+foreach port {clk_dsp clk_cnv} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[is_register [$iterm getInst]] || [string match *__sdlclkp_* $master_name]} {
+      $iterm disconnect
+      lappend sequencer_pins [list $iterm $net]
+    }
+  }
+}
+puts "cts: [llength $sequencer_pins] controller sequencer clock pins taken off the tree builder"
+
 # clock trees, with a bound on skew
 # Without -max_skew the builder spends skew on data paths. 0.3 ns keeps
 # every register within the port budgets' 300 ps of the mean arrival.
@@ -76,6 +96,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 foreach item $sram_clock_pins {
   lassign $item iterm register
   $iterm connect [[$register findITerm CLK] getNet]
+}
+
+# controller sequencers back onto their port nets
+foreach item $sequencer_pins {
+  lassign $item iterm net
+  $iterm connect $net
 }
 
 # clocks that got no tree
