@@ -163,13 +163,7 @@ edges), at least two tracks apart. met5 carries only the supply.
    * - ``scan_*``, ``test_*``, ``rst_dsp_n``, ``rst_cnv_n``
      - west
      - 40 to 400
-   * - ``net_btx_*``
-     - north
-     - the gap between the first and second band columns
-   * - ``net_dtx_*``
-     - north
-     - the gap between the second and third band columns
-   * - ``net_brx_*``, ``net_drx_*``
+   * - ``net_*``
      - north
      - the gap between the band and the east column
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_ack``, ``clk_host``,
@@ -184,7 +178,10 @@ edges), at least two tracks apart. met5 carries only the supply.
      - the third channel from the south
 
 The script takes the gaps and channels from the placed macros, 4 um inside
-their edges.
+their edges. The network pins stood first in the three gaps of the band's top
+row. The transmit streams then drew their logic into the strip above the
+band, and global routing overflowed there at both narrow gaps, so all four
+streams share the wide gap.
 
 Power grid
 ----------

@@ -88,9 +88,12 @@ puts "cts: [llength $sequencer_pins] controller sequencer clock pins taken off t
 
 # clock trees, with a bound on skew
 # Without -max_skew the builder spends skew on data paths. 0.3 ns keeps
-# every register within the port budgets' 300 ps of the mean arrival.
+# every register within the port budgets' 300 ps of the mean arrival. The
+# upper levels get no wide spacing rule: global routing overflowed in the
+# strip above the north band, where clock nets with that rule held most of
+# the horizontal tracks.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -apply_ndr none
 
 # SRAM clock pins onto the register trees
 foreach item $sram_clock_pins {

@@ -49,19 +49,18 @@ proc macro_gaps {boxes low_index high_index} {
   return $gaps
 }
 
-# Network streams on the north edge, in the gaps of the north band: the
-# transmit streams between its columns, the receive streams between the band
-# and the east column.
-set top_row {}
-set east_column {}
+# Network streams on the north edge, in the gap between the north band and
+# the east column. Placed in the narrow gaps between the band's columns, the
+# transmit streams drew their logic into the strip above the band, where
+# global routing overflowed at both gaps.
 set top_of_band 0.0
-foreach box $macro_boxes {
-  set top_of_band [expr {max($top_of_band, [lindex $box 3])}]
-}
 set east_edge 0.0
 foreach box $macro_boxes {
+  set top_of_band [expr {max($top_of_band, [lindex $box 3])}]
   set east_edge [expr {max($east_edge, [lindex $box 2])}]
 }
+set top_row {}
+set east_column {}
 foreach box $macro_boxes {
   if {[lindex $box 2] > $east_edge - 1.0} {
     lappend east_column $box
@@ -70,13 +69,10 @@ foreach box $macro_boxes {
   }
 }
 set east_west_edge [lindex [lsort -real -index 0 $east_column] 0 0]
-set band_gaps [macro_gaps $top_row 0 2]
-lappend band_gaps [list [lindex [lsort -real -index 2 $top_row] end 2] $east_west_edge]
-set streams [list [ports_like net_btx_*] [ports_like net_dtx_*] [concat [ports_like net_brx_*] [ports_like net_drx_*]]]
-foreach gap $band_gaps ports $streams {
-  lassign $gap low high
-  set_io_pin_constraint -pin_names $ports -region top:[format %.0f [expr {$low + 4.0}]]-[format %.0f [expr {$high - 4.0}]]
-}
+set band_east_edge [lindex [lsort -real -index 2 $top_row] end 2]
+set network_ports [concat [ports_like net_btx_*] [ports_like net_dtx_*] [ports_like net_brx_*] [ports_like net_drx_*]]
+set_io_pin_constraint -pin_names $network_ports \
+  -region top:[format %.0f [expr {$band_east_edge + 4.0}]]-[format %.0f [expr {$east_west_edge - 4.0}]]
 
 # Register port on the east edge, in the east column's channels from the
 # south, by group: request, address and clock, then write data, then read data.
