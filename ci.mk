@@ -10,8 +10,8 @@ CI_CORES := 8
 ci: ci-function ci-early ci-floorplan ci-layout ci-equivalence
 	@echo "ci: every step passed"
 
-# lock, design, every bench run on the RTL, and mutants
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+# lock, design, every bench run on the RTL with coverage, and mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
 
