@@ -180,9 +180,10 @@ latency left out.
      - func
      - Each reset reaches only its domain's reset synchronizer.
    * - ``rst_*_n``
-     - capture
-     - The synchronizers are bypassed and the tester holds every reset through
-       a capture.
+     - shift, capture
+     - Case analysis holds every reset pin at 1. The tester keeps them high
+       through shift and capture, since a reset would clear the chains, so
+       the reset paths and the bypass muxes carry a constant there.
    * - ``test_cap_sel``
      - capture
      - It arms a controller through its reset pins and is set before
@@ -195,9 +196,10 @@ latency left out.
      - capture
      - The tester ignores the scan outputs during a capture.
 
-Case analysis on ``test_mode`` and ``scan_en`` is the only other exception. In
-shift every port is a timed input or output of ``scan_clk``, and no crossing
-exists, so the shift file has no path exceptions.
+Case analysis on ``test_mode`` and ``scan_en``, and on the reset pins in the
+test modes, is the only other exception. In shift every other port is a timed
+input or output of ``scan_clk``, and no crossing exists, so the shift file has
+no path exceptions.
 
 The crossings are listed by scheme in the sign-off configuration: the pointer,
 alive and handshake levels as synchronizers, the FIFO words and host fields as
