@@ -32,6 +32,7 @@ module afe_model
   int lead_symbols [32];  // silent symbols before the first frame
   int sample_phase [32];
   bit far_end_on [32];
+  bit echo_on [32];
 
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
@@ -76,6 +77,7 @@ module afe_model
       lead_symbols[line] = line % 3;
       sample_phase[line] = 0;
       far_end_on[line] = 1;
+      echo_on[line] = 1;
       reset_line(line);
     end
     afe_rx_valid = 0;
@@ -237,7 +239,7 @@ module afe_model
     far_end = (far_end * far_end_gain) / 1024;
 
     echo = 0;
-    for (int i = 0; i < echo_taps; i++) begin
+    for (int i = 0; i < echo_taps && echo_on[line]; i++) begin
       index = (dac_pointer[line] - 1 - echo_delay[i] + 2 * HISTORY) % HISTORY;
       echo += longint'(dac_history[line][index]) * echo_gain[i];
     end

@@ -37,6 +37,7 @@ module far_end_rx
   int drops [32];
   int d_drops [32];
   int lock_losses [32];
+  int sync_words [32];
   bit b_aligned [32];
   bit d_aligned [32];
   int b_expect [32];
@@ -83,6 +84,7 @@ module far_end_rx
       drops[line] = 0;
       d_drops[line] = 0;
       lock_losses[line] = 0;
+      sync_words[line] = 0;
       b_expect[line] = 0;
       d_expect[line] = 0;
       restart(line);
@@ -276,6 +278,9 @@ module far_end_rx
     int phase;
     for (int i = 0; i < 10; i++) last_symbols[line][i] = last_symbols[line][i + 1];
     last_symbols[line][10] = symbol;
+
+    // sync words wherever they appear
+    if (sync_found(line)) sync_words[line]++;
 
     if (sync_state[line] == HUNT) begin
       if (sync_found(line)) begin

@@ -303,6 +303,46 @@ module utr_tb;
     end
   end
 
+  // clk_dsp cycles from the start of a register write to its execute cycle, about
+  localparam int WRITE_CYCLES = 10;
+
+  // clk_dsp edges since the last release of rst_dsp_n, edge 1 the first
+  longint dsp_release_edges = -1;
+  always @(posedge rst_dsp_n) dsp_release_edges = 0;
+  always @(negedge rst_dsp_n) dsp_release_edges = -1;
+  always @(posedge clk_dsp) if (dsp_release_edges >= 0) dsp_release_edges++;
+
+  // Exact release after a clk_dsp reset: counting the first clk_dsp edge after rst_dsp_n rises as
+  // edge 1, both transmit readies are low after edges 1 to 3 and high after edge 4. Each edge
+  // samples the value that the edge before it left.
+  int dsp_edge = -1;
+  real dsp_rise_ns = -1.0;
+  real dsp_edge_ns = -1.0;
+
+  always @(posedge rst_dsp_n) begin
+    dsp_rise_ns = $realtime;
+    dsp_edge = 0;
+
+    // a pin that meets a clock edge may count either way
+    if (dsp_edge_ns == $realtime) dsp_edge = -1;
+  end
+
+  always @(negedge rst_dsp_n) dsp_edge = -1;
+
+  always @(posedge clk_dsp) begin
+    dsp_edge_ns = $realtime;
+    if (dsp_edge == 0 && dsp_rise_ns == $realtime) dsp_edge = -1;
+    if (dsp_edge >= 0 && dsp_edge < 5 && rst_dsp_n && test_mode == 0 && port_checks) begin
+      if (dsp_edge >= 1 && dsp_edge <= 3 && {net_btx_ready, net_dtx_ready} !== 2'b00) begin
+        fail($sformatf("transmit ready high after clk_dsp edge %0d of the release", dsp_edge));
+      end
+      if (dsp_edge == 4 && {net_btx_ready, net_dtx_ready} !== 2'b11) begin
+        fail("transmit ready not high after clk_dsp edge 4 of the release");
+      end
+      dsp_edge++;
+    end
+  end
+
   // no unknown value on a handshake or on an output whose valid is high
   always @(posedge clk_dsp) begin
     if (rst_dsp_n && test_mode == 0 && port_checks && dsp_released >= SETTLE_CYCLES) begin
@@ -562,6 +602,11 @@ module utr_tb;
       u_afe.sample_phase[line] = (line % 2 + 1) % 4;
       u_afe.lead_symbols[line] = 12 + line % 3;
     end
+
+    // Line 6 samples a quarter symbol earlier than the other even lines, so its eye lies half a
+    // T/2 step from the timing loop's reset phase, and the loop must move the phase before the
+    // line can lock.
+    u_afe.sample_phase[6] = 0;
   endtask
 
   // short echo path of every line, a few percent of the far-end level

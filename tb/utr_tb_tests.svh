@@ -35,6 +35,18 @@ function automatic void zero_counts(output int counts [32][4]);
   end
 endfunction
 
+// B octets for one line, one after another on net_btx
+task automatic inject_octets(int line, int number);
+  int start;
+  start = u_btx.injected;
+  for (int i = 0; i < number; i++) begin
+    u_btx.inject_line = 5'(line);
+    u_btx.inject_data = 8'(i);
+    u_btx.inject_request = 1;
+    wait (u_btx.injected == start + i + 1);
+  end
+endtask
+
 // ---------------------------------------------------------------------------
 // sustained traffic on every line, with the throughput figure
 
@@ -94,6 +106,21 @@ task automatic test_workload();
   // no event during steady traffic
   zero_counts(counts);
   expect_counts(counts, "workload");
+
+  // The channel's post-cursors at the eye centre are below 2 of the 4096 of a symbol, so the
+  // first DFE taps that every line has learnt stay near 0. The adaptation noise and the error of
+  // the cubic interpolation between FIR outputs keep them inside +-64. A line that samples off the
+  // eye centre learns the ISI of that instant instead.
+  for (int line = 0; line < LINES; line++) begin
+    for (int tap = 1; tap <= 4; tap++) begin
+      logic [31:0] word;
+      int value;
+      coef_read(8, 16 * line + tap - 1, word);
+      value = int'($signed(word[31:16]));
+      if (value > 64 || value < -64) fail($sformatf("workload: line %0d DFE tap %0d reads %0d", line, tap, value));
+    end
+  end
+
   expect_progress(line_mask, 16 * frames, "workload");
 endtask
 
@@ -373,10 +400,21 @@ endtask
 task automatic test_drift();
   real slow_us;
   int counts [32][4];
+  int lost_line;
+  real silent_start;
+  logic [31:0] value;
 
   bring_up(line_mask, 12000.0);
   clear_counts();
   mark_progress();
+
+  // The far end of the last line falls silent, so that line misses four sync words in a row
+  // within 4 ms and loses frame sync, which it counts once. Until then it delivers what it
+  // decodes from silence.
+  lost_line = LINES - 1;
+  u_afe.far_end_on[lost_line] = 0;
+  silent_start = $realtime;
+  expect_restart(32'h1 << lost_line);
 
   // A clk_cnv 0.9% slow moves every line's block 22 clk_dsp cycles a round against its slot,
   // so each line sweeps the whole round of 2,496 cycles in about 2.2 ms.
@@ -393,9 +431,18 @@ task automatic test_drift();
   cnv_period = 16.276;
   wait_us(100.0);
 
+  // the silent line's loss of sync
+  do begin
+    u_reg.read_register(LINE_SYNC, value);
+    if (value[lost_line]) wait_us(50.0);
+  end while (value[lost_line] && $realtime - silent_start < 4200000.0);
+  if (value[lost_line]) fail($sformatf("drift: silent line %0d still in frame sync", lost_line));
+  wait_us(2.0);
+
   zero_counts(counts);
+  counts[lost_line][3] = 1;
   expect_counts(counts, "drift");
-  expect_progress(line_mask, 40, "drift");
+  expect_progress(line_mask & ~(32'h1 << lost_line), 40, "drift");
 endtask
 
 // ---------------------------------------------------------------------------
@@ -625,13 +672,28 @@ task automatic test_host();
   logic [31:0] pattern;
   logic [31:0] idle_mask;
   int idle_line;
+  int count;
 
   // the last line stays inactive with a silent far end, so its coefficients never change
   idle_line = LINES - 1;
   u_afe.far_end_on[idle_line] = 0;
   idle_mask = line_mask & ~(32'h1 << idle_line);
   line_mask = idle_mask;
+
+  // line 0 stays active with no far end and no echo, so its errors are 0 and every one of its
+  // coefficients keeps the value 0 of the memory clear, to the last bit
+  u_afe.far_end_on[0] = 0;
+  u_afe.echo_on[0] = 0;
   power_up();
+
+  // every line is inactive before the configuration, so octets for line 2 are dropped and
+  // counted; the counter stops at 255
+  inject_octets(2, 200);
+  read_count(2, 1, count);
+  if (count != 200) fail($sformatf("host: line 2 drop counter reads %0d after 200 drops", count));
+  inject_octets(2, 60);
+  read_count(2, 1, count);
+  if (count != 255) fail($sformatf("host: line 2 drop counter reads %0d after 260 drops, expected 255", count));
 
   // a coefficient access in the first cycles after the memory clear reads 0
   coef_read(0, 0, value);
@@ -687,7 +749,17 @@ task automatic test_host();
       if (value != pattern && !(bank == 11 && (value == pattern << 6 || value == pattern << 12))) begin
         fail($sformatf("memory %0d word %0d reads 0x%08x after writing 0x%08x", bank, address, value, pattern));
       end
-      if (bank == 11) coef_write(bank, address, 32'h0);
+      if (bank == 11) begin
+        coef_write(bank, address, 32'h0);
+        continue;
+      end
+
+      // the complement, so that every bit of every bank holds both values
+      u_reg.write_register(COEF_DATA, ~pattern);
+      u_reg.read_register(COEF_DATA, value);
+      if (value != ~pattern) begin
+        fail($sformatf("memory %0d word %0d reads 0x%08x after writing 0x%08x", bank, address, value, ~pattern));
+      end
     end
   end
 
@@ -698,9 +770,16 @@ task automatic test_host();
   end
   $display("host: %0d register accesses", u_reg.accesses);
 
+  // the silent line adapted on errors of 0 only
+  for (int bank = 0; bank < 11; bank += 8) begin
+    for (int address = 0; address < 16; address++) begin
+      coef_read(bank, address, value);
+      if (value != 32'h0) fail($sformatf("host: silent line 0 reads 0x%08x in memory %0d word %0d", value, bank, address));
+    end
+  end
+
   // the paced streams never overflow a buffer, so no line counted a dropped octet
   for (int line = 0; line < LINES; line++) begin
-    int count;
     read_count(line, 1, count);
     if (count != 0) fail($sformatf("host: line %0d counted %0d dropped octets", line, count));
   end
@@ -713,6 +792,7 @@ endtask
 
 // capture with each test_cap_sel setting, then back to the functional mode
 task automatic capture(int select);
+  int first_code;
   scan_clock_run = 1;
 
   // test mode is changed only while every domain is in reset
@@ -748,6 +828,28 @@ task automatic capture(int select);
   if (select != 1 && net_btx_ready) fail($sformatf("capture: clk_dsp pulsed with test_cap_sel %0d", select));
   scan_en = 1;
   #(30.0);
+
+  // Shift pulses after the capture count the clk_cnv edges since the reset, which in test mode
+  // is the pin. The first DAC code (line 0) leaves with the third edge, so it takes the third
+  // shift pulse, or the first after the two capture pulses of test_cap_sel 2. The pulses fall
+  // between the steps of the stopped scan clock generator, which would clear them.
+  if (afe_tx_valid) fail($sformatf("capture: DAC code before the shift pulses with test_cap_sel %0d", select));
+  first_code = 0;
+  #(5.0);
+  for (int pulse = 1; pulse <= 4 && first_code == 0; pulse++) begin
+    scan_clk = 1;
+    #(10.0);
+    if (afe_tx_valid) begin
+      first_code = pulse;
+      if (afe_tx_line != 5'd0) fail($sformatf("capture: first DAC code for line %0d", afe_tx_line));
+    end
+    scan_clk = 0;
+    #(30.0);
+  end
+  if (first_code != (select == 2 ? 1 : 3)) begin
+    fail($sformatf("capture: first DAC code with shift pulse %0d after test_cap_sel %0d, expected %0d", first_code,
+                   select, select == 2 ? 1 : 3));
+  end
 
   // back to the functional mode through reset
   rst_dsp_n = 0;
@@ -801,6 +903,9 @@ task automatic test_power();
   int counts [32][4];
   int b_due;
   int d_due;
+  int sync_start [32];
+  bit first_frames;
+  int gap_line;
 
   // the pacing keeps every buffer within its depth for 375 us, which the window and the reads after it fit in
   window_us = 300.0;
@@ -812,6 +917,42 @@ task automatic test_power();
   configure();
   u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, control_value, "CONTROL after configuration");
   u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, line_mask, "LINE_ENABLE after configuration");
+
+  // A LINE_ENABLE bit that falls and rises again restarts the line's transmit frame at its next
+  // visit, however short the gap, so the far end, hunting for the new frames, sees one new sync
+  // word on every line in the next seven blocks. The visit of line L begins with clk_dsp edge
+  // 4 + 78 (L + LINES k) after the release (visit_sched in Units and their interfaces). The writes
+  // are issued so that the bits fall about 25 cycles into the visit of one line and rise again
+  // before the visit of the next. The gap comes once every line has sent the sync word of its
+  // first frame.
+  gap_line = LINES > 10 ? 9 : 0;
+  do begin
+    wait_us(10.0);
+    first_frames = 1;
+    for (int line = 0; line < LINES; line++) if (u_far_rx.sync_words[line] == 0) first_frames = 0;
+  end while (!first_frames);
+  do begin
+    @(posedge clk_dsp);
+  end while ((dsp_release_edges + 78 * LINES - (4 + 78 * gap_line + 25 - WRITE_CYCLES)) % (78 * LINES) != 0);
+  for (int line = 0; line < 32; line++) begin
+    sync_start[line] = u_far_rx.sync_words[line];
+    u_far_rx.restart_alignment(line);
+  end
+  u_reg.write_register(LINE_ENABLE, 32'h0);
+  u_reg.write_register(LINE_ENABLE, line_mask);
+  wait_us(175.0);
+  for (int line = 0; line < LINES; line++) begin
+    if (u_far_rx.sync_words[line] != sync_start[line] + 1) begin
+      fail($sformatf("power: line %0d sent %0d sync words after a short LINE_ENABLE gap, expected 1", line,
+                     u_far_rx.sync_words[line] - sync_start[line]));
+    end
+  end
+
+  // the lines counted underruns with no octets offered; they start again with clear counters
+  u_reg.write_register(LINE_ENABLE, 32'h0);
+  for (int line = 0; line < 32; line++) u_far_rx.restart_alignment(line);
+  clear_counts();
+  u_reg.write_register(LINE_ENABLE, line_mask);
 
   // octets only after the lines are active, so that none is dropped
   wait_us(2.0);
