@@ -300,11 +300,13 @@ power-up.
 Results
 -------
 
-The runs below were made against the RTL of the checkout with Verilator 5.046
-on a machine shared with other jobs. The RTL simulates at about 0.11 ms of
-core time per second, and a line needs three sync words (at least 2 ms) to
-lock, so the whole set takes about eight minutes, far more than the 40 s that
-sign-off allows for all runs of a bench together.
+The figures below come from the bench check of the sign-off run route-6
+(commit c151e30), which built the bench with Verilator 5.046 and ran its
+nine runs side by side on a machine shared with other jobs. Every run
+passed, 15 of 15 items. The RTL simulates at about 0.17 ms of core time per
+second, and a line needs three sync words (at least 2 ms) to lock, so the
+runs take about 320 s together, far more than the 40 s that sign-off allows
+for all runs of a bench.
 
 .. list-table::
    :header-rows: 1
@@ -316,48 +318,50 @@ sign-off allows for all runs of a bench together.
    * - ``workload``
      - pass, ``FIGURE visit_cycles 78.0``
      - 4 ms
-     - 45 s
+     - 27 s
    * - ``resets``
-     - fail: about 860 us after the clk_cnv reset alone, line 7 sends three 0
-       symbols in the middle of a frame (a code word 000), and the frame
-       continues one block late
+     - pass
      - 17 ms
-     - 163 s
+     - 106 s
    * - ``reset_sweep``
      - pass
      - 8 ms
-     - 75 s
+     - 52 s
    * - ``drift``
      - pass
      - 7 ms
-     - 64 s
+     - 40 s
    * - ``echo``
      - pass
-     - 1.1 ms
-     - 13 s
+     - 1 ms
+     - 8 s
    * - ``octets``
      - pass
      - 11 ms
-     - 102 s
+     - 74 s
    * - ``host``
      - pass
-     - 0.2 ms
-     - 2 s
+     - 0.17 ms
+     - 1 s
    * - ``capture``
      - pass
-     - 1.6 ms
-     - 14 s
+     - 2 ms
+     - 11 s
    * - ``power``
-     - pass, 4,636 DAC codes in 18,543 clk_cnv cycles
+     - pass
      - 0.36 ms
      - 3 s
 
-Every line and every checker of the testbench is in sync 3.2 ms after
-power-up, and again 2.3 ms after a clk_cnv reset alone. After that reset each
-receive stream of a line loses the octets of the frames in between and then
-continues in order. The ``LINES`` = 16 build passed ``host``, ``power`` and
-``workload``. The four-state reset simulation and the gate-level runs are not
-part of this testbench.
+The checks added after the first mutation run (commit ee9b539) lengthen
+``host``, ``power``, ``workload`` and ``drift`` by about 1.3 ms of core time
+together. Each was seen to catch the mutant that it was written for in a
+single-mutant run. Three mutants of the first run are still not caught: a
+stuck bit in the timing loop's error sum, which biases every line equally
+and needs a bit-exact reference of the receive chain; the DFE feedback into
+the slicer, since the bench channel has no post-cursor ISI to speak of; and
+the receive buffer's both-full case, which the visit schedule's margin never
+reaches. The four-state reset simulation and the scan and controller
+simulations of the netlist are the project's own checks (``doc/checks.rst``).
 
 How to run
 ----------
