@@ -96,12 +96,6 @@ modes = ["func"]
 reason = "each reset pin asserts at once and is released through its domain's reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_dsp_n", "rst_cnv_n", "rst_host_n"]
-modes = ["capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds every reset through a capture"
-
-[[crossing]]
 scheme = "static"
 from = ["test_cap_sel"]
 modes = ["capture"]
