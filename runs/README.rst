@@ -60,3 +60,43 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 95,489 synthesized, 34,515 registers
      - 70.2% placed
+   * - `route-4 <route-4.rst>`_
+     - 38435f4
+     - GDS, slack and electrical checks
+     - -0.035 (func, capture)
+     - see record
+     - -0.005 (shift ff)
+     - 0
+     - not checked
+     - 95,461 synthesized, 34,573 registers
+     - 70.8% placed
+   * - `route-5 <route-5.rst>`_
+     - 8a9ab3b to 2b83cc3
+     - global route failed in four builds, then routed after the pin move
+     - see record
+     - see record
+     - see record
+     - up to 172% at the peak, then none
+     - 0 after the move
+     - 96,286 synthesized, 34,573 registers
+     - 70.7% placed, 79.2% routed
+   * - `cts-1 <cts-1.rst>`_
+     - trial, not committed
+     - clock step
+     - 0 (clock step)
+     - 0
+     - 0 (clock step)
+     - not routed
+     - not routed
+     - as route-3
+     - as route-3
+   * - `route-6 <route-6.rst>`_
+     - c151e30
+     - GDS, make signoff from a clean checkout
+     - -1.07 (func, capture), recovery -1.10
+     - -30.9 (func setup)
+     - -0.023 (func ff), -0.55 (shift)
+     - 0
+     - 32 (ct.1_b)
+     - 96,272 synthesized, 34,573 registers
+     - 70.6% placed
