@@ -60,7 +60,7 @@ check-scan: $(CHECK_SRAMS)
 	@mkdir -p $(CHECKS_BUILD)/scan
 	CHECK_NETLIST=$(SCAN_NETLIST) CHECK_OUTPUT=$(CHECKS_BUILD)/scan/chains.args \
 	  $(CHECK_OPENROAD) checks/scan_chains.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
-	$(GATE_COMPILE) -o $(CHECKS_BUILD)/scan/scan.vvp -s scan_shift_tb checks/scan_shift_tb.sv $(SCAN_NETLIST) $(GATE_MODELS)
+	$(GATE_COMPILE) -I $(CHECKS_BUILD)/scan -o $(CHECKS_BUILD)/scan/scan.vvp -s scan_shift_tb checks/scan_shift_tb.sv $(SCAN_NETLIST) $(GATE_MODELS)
 	$(GATE_RUN) $(CHECKS_BUILD)/scan/scan.vvp $$(cat $(CHECKS_BUILD)/scan/chains.args) | tee $(CHECKS_BUILD)/scan/scan.log
 	@grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan/scan.log
 

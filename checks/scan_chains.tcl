@@ -24,8 +24,17 @@ read_verilog $netlist
 link_design utr
 set block [ord::get_db_block]
 
-# trace each chain and write its length and polarity as plusargs
+# Verilog name of an instance: the database escapes brackets, Verilog escapes the whole name
+proc verilog_name {inst} {
+  return "\\[string map {\\ {}} [$inst getName]] "
+}
+
+# trace each chain and write its length and polarity as plusargs, and each
+# chain flop's clock pin for the bench's clock path check and ideal clocks
 set handle [open $output w]
+set clock_dir [file dirname $output]
+set check_handle [open [file join $clock_dir clock_check.svh] w]
+set force_handle [open [file join $clock_dir clock_force.svh] w]
 set faults 0
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [trace_chain $block "scan_in\[$index\]" 100000]
@@ -37,8 +46,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
     incr faults
   }
   puts $handle "+length$index=$length +inverted$index=$inverted"
+  foreach flop [dict get $chain flops] {
+    set pin "dut.[verilog_name $flop].CLK"
+    puts $check_handle "if ($pin !== level) misses++;"
+    puts $force_handle "force $pin = scan_clk;"
+  }
 }
 close $handle
+close $check_handle
+close $force_handle
 if {$faults > 0} {
   puts "SCAN CHAINS FAIL ($faults chains do not reach their scan output)"
   exit 1

@@ -64,6 +64,14 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // chain flops whose clock pin is not at the level of scan_clk
+  function automatic int clock_misses(logic level);
+    int misses;
+    misses = 0;
+    `include "clock_check.svh"
+    return misses;
+  endfunction
+
   // a different pseudo-random stream for each chain
   function automatic void make_streams();
     logic [30:0] state;
@@ -116,6 +124,29 @@ module scan_shift_tb;
       $finish;
     end
     make_streams();
+
+    // clock path: every chain flop follows scan_clk through the controllers and gates
+    scan_clk = 0;
+    #(QUARTER_PERIOD);
+    value = clock_misses(1'b0);
+    scan_clk = 1;
+    #(QUARTER_PERIOD);
+    value += clock_misses(1'b1);
+    scan_clk = 0;
+    #(QUARTER_PERIOD);
+    value += clock_misses(1'b0);
+    if (value != 0) begin
+      $display("scan shift: %0d clock pin levels of chain flops did not follow scan_clk", value);
+      $display("SCAN SHIFT FAIL");
+      $finish;
+    end
+    $display("scan shift: every chain flop's clock pin follows scan_clk");
+
+    // The cell models have no delays, so a tree's levels become delta
+    // cycles and a flop on a deeper branch would take its neighbour's new
+    // value. With the clock path checked above, the shift runs on ideal
+    // clocks at every chain flop, and hold is left to timing sign-off.
+    `include "clock_force.svh"
     $display("scan shift: %0d shifts on scan_clk, test_mode 1, scan_en 1", cycles);
 
     // shift: new bits after each falling edge, scan_out read just before the rising one

@@ -121,6 +121,16 @@ stream after exactly the traced number of shifts, in every later shift. A chain
 that is shorter, longer, broken or that loses a bit shows the stream at
 another delay, or never, and the bench reports which.
 
+Before the shift, the bench raises and lowers scan_clk once and checks that
+the clock pin of every chain flop follows it, through the controllers, the
+test clock muxes, the clock gates and the trees. The shift itself then runs
+on ideal clocks, with every chain flop's clock pin forced to scan_clk. The
+cell models have no delays, so each level of a clock tree is a delta cycle,
+and a flop on a deeper branch takes its neighbour's new value: on the route-6
+netlist seven chains showed their streams 1 to 68 shifts early that way.
+Hold in shift is left to timing sign-off. ``checks/scan_chains.tcl`` writes
+the list of clock pins for both steps next to the chain lengths.
+
 Clock controllers
 -----------------
 
@@ -250,6 +260,11 @@ missing.
        chain trace cannot see
      - FAIL on chain 7, whose ``scan_out`` stays unknown and never shows its
        stream. The other seven chains passed
+   * - scan, clock path
+     - the route-6 netlist with the clock pin of one chain flop
+       (``u_interp.g_line[13].history_bank[46]``) tied low
+     - FAIL before the shift, one clock pin level of a chain flop did not
+       follow scan_clk
    * - clock controllers
      - the clk_dsp pulse gate's enable tied high
      - FAIL, 60 pulses on the clk_dsp root in every capture where 2 or 0
