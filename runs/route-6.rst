@@ -59,9 +59,16 @@ drc, clocks, electrical, record; open: mutants, gatesim, slack``.
        ``--only size,bench --record`` then wrote the block's throughput and
        cell count there
 
-The project's clock check gives clk_dsp 9.82 ns of insertion and 0.64 ns of
-skew, and clk_cnv 4.88 ns and 0.23 ns, in func at ss. The floorplan check
-fails on utilization (70.6%) and chain length (5,428 flops), both listed.
+The project's own checks ran after the command. The clock check gives
+clk_dsp 9.82 ns of insertion and 0.64 ns of skew, and clk_cnv 4.88 ns and
+0.23 ns, in func at ss. The floorplan check fails on utilization (70.6%) and
+chain length (5,428 flops), both listed. The chain trace, the controller
+simulation and the four-state reset simulation (RTL and netlist) pass. The
+scan shift failed on 7 of 8 chains, whose streams came 1 to 68 shifts early:
+at zero delay each tree level is a delta cycle, so flops on deeper branches
+took their neighbours' new values. The check now verifies the clock path of
+every chain flop and then shifts on ideal clocks (commit 5bcb04f); on the
+same netlist all 8 chains pass.
 
 Diagnosis and next steps
 ------------------------
