@@ -101,10 +101,33 @@ foreach item $sram_clock_pins {
   $iterm connect [[$register findITerm CLK] getNet]
 }
 
-# controller sequencers back onto their port nets
-foreach item $sequencer_pins {
-  lassign $item iterm net
-  $iterm connect $net
+# controller sequencers back on their port nets, behind a buffer of their own
+# A clock of a few registers with no cell between pin and registers, and
+# the slow edge of the port net, are what sign-off's clock check refused.
+set sequencer_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+foreach port {clk_dsp clk_cnv} {
+  set port_net [[$block findBTerm $port] getNet]
+  set sequencer_net [odb::dbNet_create $block "${port}_sequencer"]
+  set buffer [odb::dbInst_create $block $sequencer_buffer "${port}_sequencer_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $sequencer_net
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach item $sequencer_pins {
+    lassign $item iterm net
+    if {[$net getName] ne [$port_net getName]} {
+      continue
+    }
+    $iterm connect $sequencer_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $count controller sequencer clock pins of $port behind [$buffer getName]"
 }
 
 # clocks that got no tree
