@@ -100,3 +100,13 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 32 (ct.1_b)
      - 96,272 synthesized, 34,573 registers
      - 70.6% placed
+   * - `route-7 <route-7.rst>`_
+     - f847046
+     - GDS, layout and timing checks
+     - -0.05 (func, reset port bound)
+     - -0.05
+     - -0.15 (shift tt), -0.11 (shift ff)
+     - 0
+     - 36 (ct.1_b)
+     - 96,272 synthesized, 34,573 registers
+     - 70.6% placed
