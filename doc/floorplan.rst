@@ -223,8 +223,8 @@ Utilization
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area left free by the macros with their halos and the channels.
-The cell areas below are measured on the layout of the current RTL, whose
-synthesis gives 94,376 cells with 34,373 registers.
+The cell areas below are measured on route-7, whose synthesis gives 96,272
+cells with 34,573 registers.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +240,18 @@ synthesis gives 94,376 cells with 34,373 registers.
    * - free core
      - 2.166
    * - cells and taps after placement
-     - 1.520 (70.2%)
+     - 1.530 (70.7%)
    * - cells and taps after the clock trees and timing repair
-     - 1.635 (75.5%)
-   * - cells and taps after routing
-     - 1.698 (78.4%)
+     - 1.638 (75.6%)
+   * - cells and taps after routing and the test modes' hold repair
+     - 1.726 (79.7%)
 
 The plan's 55% cannot be met under the specification's 7 mm2. At 55%, the
-routed cell area of 1.698 mm2 needs 3.09 mm2 of free core, 0.92 mm2 more
+routed cell area of 1.726 mm2 needs 3.14 mm2 of free core, 0.97 mm2 more
 than this outline gives, which with the same macros and channels makes a die
-of about 7.89 mm2. Even the placed cell area of 1.520 mm2 would need a die
-of about 7.57 mm2. A die of 7 mm2 adds at most 0.03 mm2 of free core to this
-one, which leaves the routed design at about 77%.
+of about 7.95 mm2. Even the placed cell area of 1.530 mm2 would need a die
+of about 7.59 mm2. A die of 7 mm2 adds at most 0.03 mm2 of free core to this
+one.
 
 The layout routes at this utilization with no router violations. The
 first full-size layout needed 36,433 buffers for a design-wide slew limit of
