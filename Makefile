@@ -74,7 +74,8 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.stamp
 	$(IMAGE) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 
 # clock trees and timing repair at both corners
-CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl tools/tools.mk $(CONSTRAINTS)
+CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_reorder.tcl \
+  tools/tools.mk $(CONSTRAINTS)
 $(BUILD)/cts.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(LAYOUT),$(CTS_INPUTS))
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
@@ -89,16 +90,23 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# hold repair of the test modes on the routed layout, shift then capture
-ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl tools/tools.mk $(CONSTRAINTS)
+# repair on sign-off's parasitics, functional mode, then shift and capture
+# Each round extracts the layout that it starts from at every corner.
+ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(CONSTRAINTS)
+ECO_MODES := func shift capture
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(LAYOUT),$(ECO_INPUTS))
+	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_MODES),$(ECO_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(BUILD)/logs
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco_shift.odb \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift.log
-	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco_shift.odb ECO_OUTPUT=$(BUILD)/eco.odb \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_capture.log
+	@input=$(BUILD)/route; \
+	for mode in $(ECO_MODES); do \
+	  output=$(BUILD)/eco_$$mode; \
+	  [ $$mode = capture ] && output=$(BUILD)/eco; \
+	  EXTRACT_DEF=$$input.def EXTRACT_PREFIX=$$input $(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$$mode.log || exit 1; \
+	  ECO_MODE=$$mode ECO_INPUT=$$input.odb ECO_PARASITICS=$$input ECO_OUTPUT=$$output.odb \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$mode.log || exit 1; \
+	  input=$$output; \
+	done
 
 # fill, final database, netlist, GDS and picture
 FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \

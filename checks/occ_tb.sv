@@ -61,7 +61,7 @@ module occ_tb;
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .test_cap_sel  (test_cap_sel),
-    .scan_in       (8'd0),
+    .scan_in       (14'd0),
     .scan_out      ()
   );
 

@@ -3,14 +3,14 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 8;
+  localparam int CHAINS = 14;
   localparam int MAX_CYCLES = 16384;
   localparam int MARGIN = 256;
   localparam real QUARTER_PERIOD = 10.0;
 
   logic       scan_clk;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  logic [13:0] scan_in;
+  logic [13:0] scan_out;
 
   int length [CHAINS];
   bit inverted [CHAINS];
