@@ -108,9 +108,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	  input=$$output; \
 	done
 
-# fill, final database, netlist, GDS and picture
+# fill, final database, netlist, GDS, picture and parasitics at every corner
 FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
-  flow/final_image.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
+  flow/final_image.tcl flow/extract.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/finish.stamp
@@ -118,6 +118,8 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 	$(KLAYOUT) -rd gds=$(BUILD)/final.gds -r flow/pin_shapes.py 2>&1 | tee $(BUILD)/logs/pin_shapes.log
 	$(IMAGE) flow/final_image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log
+	EXTRACT_DEF=$(BUILD)/final.def EXTRACT_PREFIX=$(BUILD)/final $(EXTRACT) flow/extract.tcl 2>&1 \
+	  | tee $(BUILD)/logs/extract_final.log
 
 # hand-off views, one session a corner, then one a mode on those parasitics
 .PHONY: handoff

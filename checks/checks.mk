@@ -12,8 +12,8 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final.v) $(LAYOUT_BUILD)/
 OCC_NETLIST ?= $(LAYOUT_BUILD)/final.v
 XPROP_NETLIST ?= $(LAYOUT_BUILD)/synth.v
 CLOCKS_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/cts.def) $(LAYOUT_BUILD)/placed.def)
-CLOCKS_SPEF_ss ?=
-CLOCKS_SPEF_ff ?=
+CLOCKS_SPEF_ss ?= $(if $(wildcard $(LAYOUT_BUILD)/final.def),$(LAYOUT_BUILD)/final_slow.spef)
+CLOCKS_SPEF_ff ?= $(if $(wildcard $(LAYOUT_BUILD)/final.def),$(LAYOUT_BUILD)/final_fast.spef)
 
 # tools
 CHECK_OPENROAD := openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit

@@ -67,16 +67,30 @@ read_def $def_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# parasitics: extracted where given, else from placement
-if {$spef_file ne "" && [file readable $spef_file]} {
+# parasitics: extracted for a routed layout, estimated from placement before routing
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    set routed 1
+    break
+  }
+}
+if {$spef_file ne ""} {
+  if {![file readable $spef_file]} {
+    item parasitics 0 "cannot read $spef_file"
+    finish
+  }
   puts "clocks: parasitics from $spef_file"
   read_spef $spef_file
+} elseif {$routed} {
+  item parasitics 0 "the layout is routed and no extracted parasitics were given"
+  finish
 } else {
   puts "clocks: parasitics estimated from placement"
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
 }
-set block [ord::get_db_block]
 
 # the tree below each controller
 # Walks forward from the controller's output through repeaters and clock
