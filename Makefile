@@ -90,23 +90,25 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# repair on sign-off's parasitics, functional mode, then shift and capture
+# repair on sign-off's parasitics: the functional mode, shift and capture hold,
+# then the functional mode again for what the routes of the earlier rounds left
 # Each round extracts the layout that it starts from at every corner.
 ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(CONSTRAINTS)
-ECO_MODES := func shift capture
+ECO_ROUNDS := func shift capture func
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_MODES),$(ECO_INPUTS))
+	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_ROUNDS),$(ECO_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(BUILD)/logs
-	@input=$(BUILD)/route; \
-	for mode in $(ECO_MODES); do \
-	  output=$(BUILD)/eco_$$mode; \
-	  [ $$mode = capture ] && output=$(BUILD)/eco; \
-	  EXTRACT_DEF=$$input.def EXTRACT_PREFIX=$$input $(EXTRACT) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$$mode.log || exit 1; \
+	@input=$(BUILD)/route; round=0; \
+	for mode in $(ECO_ROUNDS); do \
+	  round=$$((round + 1)); output=$(BUILD)/eco_$${round}_$$mode; \
+	  EXTRACT_DEF=$$input.def EXTRACT_PREFIX=$$input $(EXTRACT) flow/extract.tcl 2>&1 \
+	    | tee $(BUILD)/logs/extract_$${round}.log || exit 1; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input.odb ECO_PARASITICS=$$input ECO_OUTPUT=$$output.odb \
-	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$mode.log || exit 1; \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$${round}_$$mode.log || exit 1; \
 	  input=$$output; \
-	done
+	done; \
+	cp $$input.odb $(BUILD)/eco.odb
 
 # fill, final database, netlist, GDS, picture and parasitics at every corner
 FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \

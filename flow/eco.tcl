@@ -38,7 +38,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -verbose 1
+detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
 
 write_db $::env(ECO_OUTPUT)
 write_def [file rootname $::env(ECO_OUTPUT)].def
