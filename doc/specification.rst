@@ -138,17 +138,74 @@ only crossings are the two sample FIFOs and the register handshake.
 
 In the functional mode (``test_mode`` 0) each controller passes its PLL clock.
 In scan shift (``test_mode`` 1, ``scan_en`` 1) every flop shifts on scan_clk
-through eight chains: six in clk_dsp, one in clk_cnv and one in clk_host. In
+through 14 chains: twelve in clk_dsp, one in clk_cnv and one in clk_host. In
 at-speed capture (``test_mode`` 1, ``scan_en`` 0) the controller that
 ``test_cap_sel`` selects (1 for clk_dsp, 2 for clk_cnv) passes exactly two
 pulses of its PLL clock, and with ``test_cap_sel`` 0 the clk_host flops take one
 scan_clk pulse from the tester while both controllers stay low. The capture
 sequence is specified in the control section.
 
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of clk_dsp and clk_cnv is limited to 4.5 ns at the slow
+corner, from the clock pin through the controller to every register and SRAM
+clock pin, in the functional and capture modes. Skew within each clock is
+limited to 0.6 ns, so every branch is padded to the farthest one, and the
+farthest sink sets the insertion delay. For clk_dsp that is the north bank of
+the east column, about 3.0 mm east and 1.9 mm north of the clock pin, and the
+gated per-line registers in the northeast of the core.
+
+The budget below adds the delays measured at ss on the route-7 layout with
+sign-off's parasitics, and for the trunk the delay per millimetre of the
+hand-placed tree of run cts-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_dsp at ss
+     - note
+   * - clock pin and port net
+     - 0.27 ns
+     - input transition of the chip's clock driver
+   * - root buffer on the port net
+     - 0.42 ns
+     - ``clkbuf_16``, drives the controller and its sequencer buffer
+   * - controller, capture and scan muxes
+     - 0.83 ns
+     - ``mux2_1`` then ``mux2_8``
+   * - trunk, 4.9 mm of wire to the farthest bank
+     - 1.8 ns
+     - pairs of ``clkinv_16`` about 0.9 mm apart, 0.37 ns per mm
+   * - per-line clock gate
+     - 0.54 ns
+     - ``sdlclkp_4``
+   * - leaf stage
+     - 0.45 ns
+     - one ``clkbuf_16`` level, at most about 30 registers a buffer
+   * - sum
+     - 4.31 ns
+     -
+
+The sum leaves about 0.2 ns for wire that detours round the SRAMs and for
+the imbalance of gated branches, so 4.5 ns is reached only when the trunk runs
+straight through the macro channels, each clock gate stands at its registers
+and the gated registers hang on one leaf level. A root buffer sized into the
+controller's mux instead of on the port net would give back about 0.3 ns.
+clk_cnv reaches less than 1 mm from its pin and needs about 3 ns by the same
+sum.
+
+The tree builder's clk_dsp tree on route-7 takes 9.86 ns. It places 13
+buffer levels between the controller and the clock gates (6.1 ns, about
+1.2 ns per mm, since it pads near branches to far ones on each level) and up
+to four levels behind a gate (2.0 ns), because placement leaves a per-line
+clock gate a median 300 um from its registers.
+
 Floorplan
 ---------
 
-The die is 3,180 x 2,120 um (6.74 mm2), long side east-west. The eleven
+The die is 3,234 x 2,156 um (6.97 mm2), long side east-west. The eleven
 coefficient banks line the north and east edges, where their channels carry the
 pin registers of each bank, and the logic fills the core between them. The AFE
 interface and both fast clocks enter at the southwest corner, the network
