@@ -12,7 +12,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
-SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib)
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LAYOUT_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib) \
+  $(BUILD)/views/$(notdir $(CELL_LEF))
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
 .PHONY: all synth floorplan place cts route eco finish ci-flow clean FORCE
@@ -38,12 +40,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# views of the SRAMs for layout
-VIEWS_INPUTS := flow/views.tcl $(SRAM_KIT)
+# views of the SRAMs and cells for layout
+VIEWS_INPUTS := flow/views.tcl $(SRAM_KIT) $(CELL_LEF)
 $(BUILD)/views.stamp: FORCE
 	$(call stamp,$(TCLSH),$(VIEWS_INPUTS))
-$(SRAM_VIEWS) &: $(BUILD)/views.stamp
-	$(TCLSH) flow/views.tcl $(SRAM_DIR) $(BUILD)/views
+$(LAYOUT_VIEWS) &: $(BUILD)/views.stamp
+	$(TCLSH) flow/views.tcl $(SRAM_DIR) $(BUILD)/views $(CELL_LEF)
 
 # synthesis
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
@@ -55,9 +57,9 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@cat $(BUILD)/synth_units.rpt
 
 # floorplan, scan replacement, pins, taps and power grid
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SRAM_VIEWS) flow/config.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LAYOUT_VIEWS) flow/config.tcl flow/floorplan.tcl \
   flow/scan_common.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk $(CONSTRAINTS)
-$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(SRAM_VIEWS)
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(LAYOUT_VIEWS)
 	$(call stamp,$(LAYOUT),$(FLOORPLAN_INPUTS))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(BUILD)/logs
@@ -111,7 +113,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	cp $$input.odb $(BUILD)/eco.odb
 
 # fill, final database, netlist, GDS, picture and parasitics at every corner
-FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
+FINISH_INPUTS := $(BUILD)/eco.odb $(LAYOUT_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
   flow/final_image.tcl flow/extract.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))

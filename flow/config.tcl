@@ -4,7 +4,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -28,6 +27,10 @@ set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set build_dir build/utr
 set macro_lefs [glob $build_dir/views/sky130_sram_*.lef]
 set macro_libs [glob $build_dir/views/sky130_sram_*.lib]
+
+# The cell LEF is a run-time copy too, with the mcon that the platform's
+# copy leaves out of one landing of some set, reset and clock pins.
+set cell_lef $build_dir/views/sky130_fd_sc_hd_merged.lef
 
 # read views, at the slow corner alone or at both
 # The SRAMs have a typical view only, which both corners take.
