@@ -111,14 +111,19 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
 	$(KLAYOUT) -rd gds=$(BUILD)/final.gds -r flow/pin_shapes.py 2>&1 | tee $(BUILD)/logs/pin_shapes.log
 	$(IMAGE) flow/final_image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log
 
-# hand-off views, one session a corner, then one a mode on those parasitics
+# hand-off views, one session a corner and mode
+# Each corner's functional session comes first, since it extracts the
+# parasitics that the test modes' sessions read.
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
 .PHONY: handoff
 handoff: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/logs
-	HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_slow.log
-	HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_fast.log
-	for mode in func shift capture; do \
-	  HANDOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$$mode.log || exit 1; \
+	@mkdir -p $(BUILD)/logs $(BUILD)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl 2>&1 \
+	      | tee $(BUILD)/logs/handoff_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 
 clean:
