@@ -112,3 +112,64 @@ check-cases:
 	$(call need,CASES,$(LAYOUT_BUILD)/placed.def)
 	$(CHECK_TCLSH) tests/cases/make_check_cases.tcl $(LAYOUT_BUILD)/placed.def $(LAYOUT_BUILD)/placed.v \
 	  $(LAYOUT_BUILD)/synth.v $(CHECKS_BUILD)/cases
+
+# Hand-off views as chip integration reads them
+HANDOFF_DIR ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_GDS ?= $(HANDOFF_DIR)/utr.gds
+HANDOFF_LEF ?= $(HANDOFF_DIR)/utr.lef
+HANDOFF_NETLIST ?= $(HANDOFF_DIR)/utr.v
+HANDOFF_PG_NETLIST ?= $(HANDOFF_DIR)/utr_pg.v
+HANDOFF_SPEF_REFERENCE ?=
+HANDOFF_CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CHECK_MODES := func shift capture
+HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# The timer runs on one thread here: with several, it gave no slack at the
+# model's input ports.
+CHECK_STA := sta -threads 1 -no_init -no_splash -exit
+
+.PHONY: check-handoff check-handoff-layout check-handoff-netlist check-handoff-spef check-handoff-timing
+check-handoff: check-handoff-layout check-handoff-netlist check-handoff-spef check-handoff-timing
+
+# GDS pins and cells, the abstract's pins and obstructions against the GDS
+check-handoff-layout:
+	$(call need,HANDOFF LAYOUT,$(HANDOFF_GDS))
+	$(call need,HANDOFF LAYOUT,$(HANDOFF_LEF))
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(CHECK_PYTHON) checks/handoff_layout.py $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
+	  | tee $(HANDOFF_CHECKS)/layout.log
+
+# both netlists against each other, the flow's netlist and the cells' supply pins
+check-handoff-netlist:
+	$(call need,HANDOFF NETLIST,$(HANDOFF_NETLIST))
+	$(call need,HANDOFF NETLIST,$(HANDOFF_PG_NETLIST))
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 checks/handoff_netlist.py $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(LAYOUT_BUILD)/final.v \
+	  $(KIT_CELL_LEF) $(wildcard $(LAYOUT_BUILD)/views/sky130_sram_*.lef) | tee $(HANDOFF_CHECKS)/netlist.log
+
+# parasitics of each corner, against a reference extraction where one is given
+check-handoff-spef:
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 checks/handoff_spef.py $(HANDOFF_DIR) $(HANDOFF_SPEF_REFERENCE) | tee $(HANDOFF_CHECKS)/spef.log
+
+# Port slack of a top that holds the block's timing model under the hand-off
+# constraints, against the block's flat timing under its own, in each mode
+# and corner.
+check-handoff-timing:
+	$(call need,HANDOFF TIMING,$(HANDOFF_NETLIST))
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for corner in $(HANDOFF_CORNER_NAMES); do \
+	  for mode in $(HANDOFF_CHECK_MODES); do \
+	    for role in flat top; do \
+	      HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ROLE=$$role \
+	        CHECK_OUTPUT=$(HANDOFF_CHECKS)/$${role}_$${mode}_$$corner.txt \
+	        CHECK_CELL_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib CHECK_SRAM_VIEWS=$(LAYOUT_BUILD)/views \
+	        $(CHECK_STA) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/$${role}_$${mode}_$$corner.log 2>&1; \
+	      grep -e '^handoff timing' -e '^worst' -e 'Error' $(HANDOFF_CHECKS)/$${role}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done
+	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
