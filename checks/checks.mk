@@ -120,8 +120,8 @@ HANDOFF_LEF ?= $(HANDOFF_DIR)/utr.lef
 HANDOFF_NETLIST ?= $(HANDOFF_DIR)/utr.v
 HANDOFF_PG_NETLIST ?= $(HANDOFF_DIR)/utr_pg.v
 HANDOFF_SPEF_REFERENCE ?=
-HANDOFF_CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_CHECK_MODES := func shift capture
+HANDOFF_CORNER_NAMES ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CHECK_MODES ?= func shift capture
 HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -172,4 +172,31 @@ check-handoff-timing:
 	    done; \
 	  done; \
 	done
-	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
+	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) "$(HANDOFF_CHECK_MODES)" $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
+
+# Faulty views that each hand-off check must reject. The fast model of a
+# session with both corners stands for the timing views.
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	$(call need,HANDOFF CASES,$(HANDOFF_DIR)/utr.gds)
+	$(CHECK_PYTHON) checks/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)
+	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_OUTPUT=$(HANDOFF_BAD)/timing/utr_func_ff_n40C_1v95.lib \
+	  $(LAYOUT) checks/handoff_two_corners.tcl 2>&1 | grep -e '^two corners' -e Error
+	@failed=""; \
+	expect_fail() { \
+	  name=$$1; shift; \
+	  if $(MAKE) --no-print-directory "$$@" > $(HANDOFF_BAD)/$$name.log 2>&1; then \
+	    echo "handoff cases: $$name ACCEPTED"; failed="$$failed $$name"; \
+	  else \
+	    echo "handoff cases: $$name rejected: $$(grep -m1 -e 'FAIL (' $(HANDOFF_BAD)/$$name.log)"; \
+	  fi; \
+	}; \
+	expect_fail gds check-handoff-layout HANDOFF_GDS=$(HANDOFF_BAD)/utr.gds HANDOFF_CHECKS=$(HANDOFF_BAD)/gds; \
+	expect_fail lef check-handoff-layout HANDOFF_LEF=$(HANDOFF_BAD)/utr.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/lef; \
+	expect_fail netlist check-handoff-netlist HANDOFF_PG_NETLIST=$(HANDOFF_BAD)/utr_pg.v HANDOFF_CHECKS=$(HANDOFF_BAD)/netlist; \
+	expect_fail spef check-handoff-spef HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_CHECKS=$(HANDOFF_BAD)/spef-check; \
+	expect_fail timing check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing HANDOFF_CHECKS=$(HANDOFF_BAD)/timing-check \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CASES FAIL (accepted:$$failed )"; exit 1; fi; \
+	echo "HANDOFF CASES PASS"

@@ -4,13 +4,33 @@ import math
 import os
 import sys
 
-modes = ("func", "shift", "capture")
 # largest gain in slack that the top may show over the flat timing, ns
 tolerance = 0.05
 
 checks_dir = sys.argv[1]
-corners = sys.argv[2:]
+modes = sys.argv[2].split()
+corners = sys.argv[3:]
 failures = []
+
+
+# what check_setup lists, as {(warning, name)}
+def read_setup(path):
+    items = set()
+    warning = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("Warning"):
+                warning = line.split(" ", 2)[-1].strip().rstrip(".")
+                warning = " ".join(word for word in warning.split() if not word.isdigit())
+            elif line.startswith("  ") and warning:
+                items.add((warning, line.strip()))
+    return items
+
+
+# error lines and failed items of a session's log
+def log_faults(path):
+    with open(path) as lines:
+        return [line.strip() for line in lines if line.startswith("Error") or " FAIL" in line]
 
 
 def read_table(path):
@@ -35,6 +55,26 @@ for corner in corners:
             flat, top = (read_table(path) for path in paths)
         except (OSError, ValueError) as error:
             print(f"{mode:8} {corner:13} no table: {error}")
+            failures.append(f"{mode}/{corner}")
+            continue
+        faults = []
+        for role in ("flat", "top"):
+            log = os.path.join(checks_dir, f"{role}_{mode}_{corner}.log")
+            faults += [f"{role}: {fault}" for fault in (log_faults(log) if os.path.exists(log) else ["no log"])]
+        try:
+            flat_setup, top_setup = (read_setup(f"{path}.setup") for path in paths)
+        except OSError as error:
+            faults.append(f"no check_setup report: {error}")
+            flat_setup = top_setup = set()
+        for warning, name in sorted(top_setup):
+            port = name.removeprefix("u_utr/")
+            if "/" in port:
+                continue
+            timed = port in flat and not all(math.isinf(value) for value in flat[port])
+            if (name != port and timed) or (name == port and (warning, name) not in flat_setup):
+                faults.append(f"top: {warning}: {name}")
+        if faults:
+            print(f"{mode:8} {corner:13} " + "\n    ".join(faults[:10]))
             failures.append(f"{mode}/{corner}")
             continue
         if set(flat) != set(top) or not flat:

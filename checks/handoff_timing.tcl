@@ -38,7 +38,28 @@ if {$role eq "flat"} {
     error "no annotation summary in $output.annotation"
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "handoff timing: $unannotated unannotated and $partial partially annotated drivers"
+
+  # drivers without parasitics that have loads
+  # Unused outputs and tie cells whose pin meets the load pin have no wires.
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  puts "handoff timing: $unannotated unannotated drivers, [llength $loaded] of them with loads, and $partial partially annotated"
+  if {[llength $loaded] || $partial} {
+    puts "handoff timing: loaded drivers without parasitics: [lrange $loaded 0 9]"
+    puts "handoff timing: parasitics FAIL"
+  }
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
@@ -71,12 +92,10 @@ if {$role eq "top"} {
   set_timing_derate -early 1.0 [get_cells u_utr]
   set_timing_derate -late 1.0 [get_cells u_utr]
   read_sdc $handoff_dir/utr_${mode}_$corner.sdc
-  check_setup -verbose > $output.setup
-  set file [open $output.setup]
-  set setup_text [string trim [read $file]]
-  close $file
-  puts "handoff timing: check_setup [expr {$setup_text eq "" ? "clean" : "reports:\n$setup_text"}]"
 }
+
+# what the timer finds unconstrained, for the comparison
+check_setup -verbose > $output.setup
 
 # worst setup and hold slack through each port bit
 set file [open $output w]

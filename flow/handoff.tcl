@@ -71,13 +71,16 @@ read_spef $spef
 # port, clock ports included, and the top drives the ports with cells of its
 # own. The SDC's set_driving_cell lines are skipped while it is read.
 set ::clock_tree_built 1
+set skipped_drivers {}
 rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {}
+proc ::set_driving_cell {args} {
+  lappend ::skipped_drivers $args
+}
 set failed [catch {read_sdc constraints/$mode.sdc} message options]
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
 if {$failed} {
-  return -options $options $message
+  error $message [dict get $options -errorinfo]
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -86,21 +89,33 @@ report_worst_slack -min
 # timing model of the mode
 write_timing_model -library_name utr_$view -cell_name utr $handoff_dir/utr_$view.lib
 
-# mean of early and late clock arrival at a register pin, rising edge
-proc clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -digits 6 [get_pins $pin]}
+# drivers as the constraints have them, for the port constraints
+# Without a driver the clock port sees an ideal edge, and the trees are
+# faster than with the drivers that sign-off and the top give them.
+foreach driver $skipped_drivers {
+  set_driving_cell {*}$driver
+}
+
+# early and late clock arrival at a pin, rising edge
+# The timer puts a port's driver delay on the wire to its loads, so the
+# clock port's own arrival is read at the first of those.
+proc clock_arrival {object clock} {
+  with_output_to_variable text {report_arrival -digits 6 $object}
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    error "no rising arrival of $clock at $pin:\n$text"
+    error "no rising arrival of $clock at [get_full_name $object]:\n$text"
   }
-  return [expr {($early + $late) / 2.0}]
+  return [list $early $late]
 }
 
 # Port constraints for a top that places the block from its abstract and
 # timing model. Budgets that count from a register nearest the mean clock
-# arrival count from the block's clock pin instead, with that register's
-# clock arrival added, so that the top's own latency to the pin is counted.
-# Lines that name the block's cells, pins or libraries, and the derates,
-# which the model already carries, are left out.
+# arrival count from the block's clock pin instead, so that the top's own
+# latency to the pin is counted. The register's clock arrival is added to an
+# input delay, which launches later, and taken from an output delay, whose
+# capture comes later, each with its derate as the flat timing has it: late
+# for an input's -max and an output's -min, early for the other two.
+# Lines that name the block's cells, pins or libraries, the derates, which
+# the model already carries, and the drivers, which are the top's, are left out.
 set written $handoff_dir/work/utr_$view.sdc
 file mkdir [file dirname $written]
 write_sdc -digits 4 $written
@@ -120,16 +135,30 @@ foreach line [split $text "\n"] {
   if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $line \
       -> command delay head pin tail]} {
     regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $head -> clock
-    if {![dict exists $arrivals $pin]} {
-      dict set arrivals $pin [clock_arrival $pin $clock]
-    }
     set source [get_full_name [get_property [get_clocks $clock] sources]]
-    set delay [format %.4f [expr {$delay + [dict get $arrivals $pin]}]]
+    if {![dict exists $arrivals $pin]} {
+      lassign [clock_arrival [get_pins $pin] $clock] early late
+      set port_early Inf
+      set port_late Inf
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $source]] -filter "direction == input"] {
+        lassign [clock_arrival $load $clock] load_early load_late
+        set port_early [expr {min($port_early, $load_early)}]
+        set port_late [expr {min($port_late, $load_late)}]
+      }
+      dict set arrivals $pin [list $clock [list [expr {$early - $port_early}] [expr {$late - $port_late}]]]
+    }
+    lassign [lindex [dict get $arrivals $pin] 1] early late
+    set late_side [expr {($command eq "set_input_delay") == [string match "*-max*" "$head $tail"]}]
+    set arrival [expr {$late_side ? $late : $early}]
+    if {$command eq "set_output_delay"} {
+      set arrival [expr {-$arrival}]
+    }
+    set delay [format %.4f [expr {$delay + $arrival}]]
     lappend kept "$command $delay $head-reference_pin \[get_ports {$source}\]$tail"
     incr moved
     continue
   }
-  if {[regexp {get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate} $line]} {
+  if {[regexp {get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate|set_driving_cell} $line]} {
     incr dropped
     continue
   }
@@ -141,12 +170,17 @@ puts $file "# utr $mode mode at $corner_name, port constraints"
 puts $file "#"
 puts $file "# Written by flow/handoff.tcl from constraints/$mode.sdc on the routed"
 puts $file "# block. Input and output delays count from the clock at the block's clock"
-puts $file "# pin: each is the budget plus the mean register clock arrival at this"
-puts $file "# corner. Name your instance's clock pin in place of the port if the top"
-puts $file "# reaches it through logic. Derates and the block's inner exceptions are"
-puts $file "# in the timing model utr_$view.lib."
-foreach pin [dict keys $arrivals] {
-  puts $file [format "# reference register %s, clock arrival %.4f ns" $pin [dict get $arrivals $pin]]
+puts $file "# pin: an input delay is the budget plus the reference register's clock"
+puts $file "# arrival at this corner, an output delay the budget less that arrival,"
+puts $file "# late for an input's -max and an output's -min, early otherwise. The"
+puts $file "# arrivals count from the clock port driven by sky130_fd_sc_hd__buf_4, as"
+puts $file "# the block's constraints drive it."
+puts $file "# Name your instance's clock pin in place of the port where the top reaches"
+puts $file "# it through logic. Derates and the block's inner exceptions are in the"
+puts $file "# timing model utr_$view.lib."
+dict for {pin arrival} $arrivals {
+  lassign $arrival clock times
+  puts $file [format "# %s reference register %s, clock arrival %.4f ns early, %.4f ns late" $clock $pin {*}$times]
 }
 puts $file [join $kept "\n"]
 close $file

@@ -1,0 +1,59 @@
+# Faulty copies of the hand-off views
+
+import os
+import shutil
+import sys
+
+import klayout.db as db
+
+handoff_dir, bad_dir = sys.argv[1:3]
+os.makedirs(bad_dir, exist_ok=True)
+
+# GDS whose met2 and met3 pins stand on the pin datatype alone
+layout = db.Layout()
+layout.read(os.path.join(handoff_dir, "utr.gds"))
+top = layout.top_cell()
+removed = 0
+for number in (69, 70):
+    pins = {shape.bbox() for shape in top.shapes(layout.layer(number, 16)).each()}
+    drawn = top.shapes(layout.layer(number, 20))
+    for shape in list(drawn.each()):
+        if shape.bbox() in pins:
+            drawn.erase(shape)
+            removed += 1
+layout.write(os.path.join(bad_dir, "utr.gds"))
+print(f"bad views: utr.gds without the drawing copy of {removed} pin shapes")
+
+# abstract as the router writes it, with obstructions over every pin
+shutil.copy(os.path.join(handoff_dir, "work", "utr.lef"), os.path.join(bad_dir, "utr.lef"))
+print("bad views: utr.lef as the router wrote it")
+
+# supply netlist with one cell's power pin on ground
+with open(os.path.join(handoff_dir, "utr_pg.v")) as netlist:
+    text = netlist.read()
+with open(os.path.join(bad_dir, "utr_pg.v"), "w") as netlist:
+    netlist.write(text.replace(".VPWR(VPWR)", ".VPWR(VGND)", 1))
+print("bad views: utr_pg.v with the first VPWR pin on VGND")
+
+# parasitics with the slow and fast corners swapped
+spef_dir = os.path.join(bad_dir, "spef")
+os.makedirs(spef_dir, exist_ok=True)
+for corner, source in (("ss_100C_1v60", "ff_n40C_1v95"), ("tt_025C_1v80", "tt_025C_1v80"),
+                       ("ff_n40C_1v95", "ss_100C_1v60")):
+    link = os.path.join(spef_dir, f"utr_{corner}.spef")
+    if os.path.lexists(link):
+        os.remove(link)
+    os.symlink(os.path.abspath(os.path.join(handoff_dir, f"utr_{source}.spef")), link)
+print("bad views: spef/ with ss and ff swapped")
+
+# timing views with the fast model of a session that knows both corners
+timing_dir = os.path.join(bad_dir, "timing")
+os.makedirs(timing_dir, exist_ok=True)
+for name in os.listdir(handoff_dir):
+    link = os.path.join(timing_dir, name)
+    if name == "work" or name == "utr_func_ff_n40C_1v95.lib":
+        continue
+    if os.path.lexists(link):
+        os.remove(link)
+    os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
+print("bad views: timing/ links the views; the two-corner session writes its fast model there")
