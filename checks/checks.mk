@@ -172,7 +172,7 @@ check-handoff-timing:
 	    done; \
 	  done; \
 	done
-	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) "$(HANDOFF_CHECK_MODES)" $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
+	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF_DIR) "$(HANDOFF_CHECK_MODES)" $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
 
 # Faulty views that each hand-off check must reject. The fast model of a
 # session with both corners stands for the timing views.

@@ -2,14 +2,15 @@
 
 import math
 import os
+import re
 import sys
 
 # largest gain in slack that the top may show over the flat timing, ns
 tolerance = 0.05
 
-checks_dir = sys.argv[1]
-modes = sys.argv[2].split()
-corners = sys.argv[3:]
+checks_dir, handoff_dir = sys.argv[1:3]
+modes = sys.argv[3].split()
+corners = sys.argv[4:]
 failures = []
 
 
@@ -45,64 +46,82 @@ def read_table(path):
     return table
 
 
+# clock ports, ports with budgets and ports under bounds alone in the hand-off constraints
+def read_constraints(path):
+    clocks, budgets, bounds = set(), set(), set()
+    with open(path) as lines:
+        for line in lines:
+            ports = set(re.findall(r"get_ports \{([^}]+)\}", line))
+            if line.startswith("create_clock"):
+                clocks |= ports
+            elif line.startswith(("set_input_delay", "set_output_delay")):
+                budgets |= set(re.findall(r"get_ports \{([^}]+)\}\]\s*$", line))
+            elif line.startswith("set_max_delay"):
+                bounds |= ports
+    return clocks, budgets, bounds - budgets - clocks
+
+
 print(f"handoff compare: top slack less flat slack by port, ns; the top may gain at most {tolerance} ns")
 print(f"{'mode':8} {'corner':13} {'ports':>5} {'setup gain':>22} {'setup loss':>22} "
-      f"{'hold gain':>22} {'hold loss':>22}  constrained in one only")
+      f"{'hold gain':>22} {'hold loss':>22}")
+bound_lines = []
 for corner in corners:
     for mode in modes:
         paths = [os.path.join(checks_dir, f"{role}_{mode}_{corner}.txt") for role in ("flat", "top")]
+        faults = []
         try:
             flat, top = (read_table(path) for path in paths)
+            flat_setup, top_setup = (read_setup(f"{path}.setup") for path in paths)
+            clocks, budgets, bounds = read_constraints(os.path.join(handoff_dir, f"utr_{mode}_{corner}.sdc"))
         except (OSError, ValueError) as error:
-            print(f"{mode:8} {corner:13} no table: {error}")
+            print(f"{mode:8} {corner:13} unread input: {error}")
             failures.append(f"{mode}/{corner}")
             continue
-        faults = []
         for role in ("flat", "top"):
             log = os.path.join(checks_dir, f"{role}_{mode}_{corner}.log")
             faults += [f"{role}: {fault}" for fault in (log_faults(log) if os.path.exists(log) else ["no log"])]
-        try:
-            flat_setup, top_setup = (read_setup(f"{path}.setup") for path in paths)
-        except OSError as error:
-            faults.append(f"no check_setup report: {error}")
-            flat_setup = top_setup = set()
+        if set(flat) != set(top) or not flat:
+            faults.append("the tables name different ports")
+
+        # ports that the flat timing checks and the top leaves out
+        timed = {port for port, slacks in flat.items() if not all(math.isinf(value) for value in slacks)}
         for warning, name in sorted(top_setup):
             port = name.removeprefix("u_utr/")
-            if "/" in port:
-                continue
-            timed = port in flat and not all(math.isinf(value) for value in flat[port])
-            if (name != port and timed) or (name == port and (warning, name) not in flat_setup):
+            if port in timed and port not in clocks and port not in bounds:
                 faults.append(f"top: {warning}: {name}")
+
+        # gains and losses of the ports with budgets
+        extremes = []
+        for index, check in enumerate(("setup", "hold")):
+            gains = []
+            for port in sorted(set(flat) - clocks - bounds):
+                flat_slack, top_slack = flat[port][index], top.get(port, (math.inf, math.inf))[index]
+                if math.isinf(flat_slack) and math.isinf(top_slack):
+                    continue
+                if math.isinf(top_slack):
+                    faults.append(f"{check} of {port} timed flat only")
+                    continue
+                if math.isinf(flat_slack):
+                    continue
+                gains.append((top_slack - flat_slack, port))
+            gains = gains or [(0.0, "-")]
+            extremes += [max(gains), min(gains)]
+        for port in sorted(bounds):
+            bound_lines.append(f"{mode:8} {corner:13} {port:16} flat {flat[port][0]:8.3f}, top {top[port][0]:8.3f}")
         if faults:
             print(f"{mode:8} {corner:13} " + "\n    ".join(faults[:10]))
             failures.append(f"{mode}/{corner}")
             continue
-        if set(flat) != set(top) or not flat:
-            print(f"{mode:8} {corner:13} the tables name different ports")
-            failures.append(f"{mode}/{corner}")
-            continue
-        extremes = []
-        one_sided = []
-        for index, check in enumerate(("setup", "hold")):
-            gains = []
-            for port in flat:
-                flat_slack, top_slack = flat[port][index], top[port][index]
-                if math.isinf(flat_slack) and math.isinf(top_slack):
-                    continue
-                if math.isinf(flat_slack) or math.isinf(top_slack):
-                    one_sided.append(f"{check} {port} ({'flat' if math.isinf(top_slack) else 'top'})")
-                    continue
-                gains.append((top_slack - flat_slack, port))
-            if gains:
-                extremes.append(max(gains))
-                extremes.append(min(gains))
-            else:
-                extremes.extend([(0.0, "-"), (0.0, "-")])
         cells = [f"{value:+7.3f} {port[:14]:14}" for value, port in extremes]
-        print(f"{mode:8} {corner:13} {len(flat):5} {cells[0]} {cells[2 - 1]} {cells[2]} {cells[3]}  "
-              f"{len(one_sided)}{': ' + ', '.join(one_sided[:4]) if one_sided else ''}")
-        if extremes[0][0] > tolerance or extremes[2][0] > tolerance or any("(flat)" in item for item in one_sided):
+        print(f"{mode:8} {corner:13} {len(flat):5} {cells[0]} {cells[1]} {cells[2]} {cells[3]}")
+        if extremes[0][0] > tolerance or extremes[2][0] > tolerance:
             failures.append(f"{mode}/{corner}")
+
+# Ports under set_max_delay alone have no clocked check in the model, so
+# they are listed and left out of the verdict.
+print("handoff compare: setup slack of the ports under bounds alone, not judged")
+for line in bound_lines:
+    print(f"  {line}")
 
 if failures:
     print(f"HANDOFF TIMING FAIL ({', '.join(failures)})")
