@@ -174,15 +174,12 @@ check-handoff-timing:
 	done
 	python3 checks/handoff_compare.py $(HANDOFF_CHECKS) $(HANDOFF_DIR) "$(HANDOFF_CHECK_MODES)" $(HANDOFF_CORNER_NAMES) | tee $(HANDOFF_CHECKS)/timing.log
 
-# Faulty views that each hand-off check must reject. The fast model of a
-# session with both corners stands for the timing views.
+# faulty views that each hand-off check must reject
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 .PHONY: check-handoff-cases
 check-handoff-cases:
 	$(call need,HANDOFF CASES,$(HANDOFF_DIR)/utr.gds)
 	$(CHECK_PYTHON) checks/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)
-	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_OUTPUT=$(HANDOFF_BAD)/timing/utr_func_ff_n40C_1v95.lib \
-	  $(LAYOUT) checks/handoff_two_corners.tcl 2>&1 | grep -e '^two corners' -e Error
 	@failed=""; \
 	expect_fail() { \
 	  name=$$1; shift; \

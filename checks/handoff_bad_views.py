@@ -1,6 +1,7 @@
 # Faulty copies of the hand-off views
 
 import os
+import re
 import shutil
 import sys
 
@@ -46,14 +47,25 @@ for corner, source in (("ss_100C_1v60", "ff_n40C_1v95"), ("tt_025C_1v80", "tt_02
     os.symlink(os.path.abspath(os.path.join(handoff_dir, f"utr_{source}.spef")), link)
 print("bad views: spef/ with ss and ff swapped")
 
-# timing views with the fast model of a session that knows both corners
+# Timing views whose fast functional constraints keep the budgets but drop
+# the reference registers, as the block's own constraints read without its
+# registers give them.
 timing_dir = os.path.join(bad_dir, "timing")
 os.makedirs(timing_dir, exist_ok=True)
+constraints = "utr_func_ff_n40C_1v95.sdc"
 for name in os.listdir(handoff_dir):
     link = os.path.join(timing_dir, name)
-    if name == "work" or name == "utr_func_ff_n40C_1v95.lib":
-        continue
     if os.path.lexists(link):
         os.remove(link)
-    os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
-print("bad views: timing/ links the views; the two-corner session writes its fast model there")
+    if name not in ("work", constraints):
+        os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
+with open(os.path.join(handoff_dir, "work", constraints)) as written:
+    text = re.sub(r"\\\n\s*", " ", written.read())
+kept = []
+for line in text.splitlines():
+    line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\] ", "", line)
+    if not re.search(r"get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate|set_driving_cell|current_design", line):
+        kept.append(line)
+with open(os.path.join(timing_dir, constraints), "w") as bad:
+    bad.write("\n".join(kept) + "\n")
+print(f"bad views: timing/{constraints} with the budgets counted from the clock edge")
