@@ -1,0 +1,574 @@
+Chip integration
+================
+
+``utr`` reaches the chip as a hard block of 3,234 x 2,156 um in sky130hd. Its
+signals are routed on met1 to met4 and end on pins at the die edge, and met5
+carries only its supply straps, which are its supply pins. This guide tells
+you what the hand-off views contain, how the block is clocked, supplied, reset
+and tested, and what is still open.
+
+Unless a figure names another run, it comes from the route-7 layout (commit
+f847046) and from the views and checks that ``make handoff`` and ``make
+check-handoff`` made of it. The run records in ``runs/`` give the rest.
+
+.. |chains| replace:: eight
+
+Views
+-----
+
+``make handoff`` writes the views to ``build/utr/handoff`` from the finished
+layout (``build/utr/final.odb``). It runs one session of the layout tool for
+each corner and mode, and each session loads the cell library of its corner
+alone. A session with several corners loaded mixes them in the timing model,
+so the corners are never written together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - you use it for
+   * - ``utr.gds``
+     - the block's layout with the kit's cells and SRAMs
+     - the chip's GDS merge
+   * - ``utr.lef``
+     - abstract: pins, supply pins and obstructions
+     - placement and routing of the top
+   * - ``utr.v``
+     - netlist without supply connections
+     - flat timing and gate-level simulation
+   * - ``utr_pg.v``
+     - netlist with ``VPWR`` and ``VGND``
+     - LVS of the chip
+   * - ``utr_CORNER.spef``
+     - extracted parasitics of the routed block
+     - flat timing with ``utr.v``
+   * - ``utr_MODE_CORNER.lib``
+     - timing model of the block in one mode at one corner
+     - timing of the top with the block as one cell
+   * - ``utr_MODE_CORNER.sdc``
+     - the block's constraints at its ports, budgets counted from its clock
+       pins
+     - constraining the block's ports at the top
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and MODE is
+``func``, ``shift`` or ``capture``. The parasitics use the kit's max, nominal
+and min extraction rules at ss, tt and ff, with the kit's nominal via
+resistances. The SRAMs have a typical Liberty view only, so every corner's
+model holds them at that view, with the 10% derate that the block's
+constraints put on them.
+
+Pins
+----
+
+Signal pins are on met2 at the north and south edges and on met3 at the east
+and west edges. Each is 0.14 um (met2) or 0.3 um (met3) wide and reaches 0.485
+um (met2) or 0.8 um (met3) into the block. Places count from the die's
+southwest corner along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - place (um)
+   * - south
+     - met2
+     - ``clk_cnv``, ``clk_dsp``
+     - 108.8, 119.8
+   * - south
+     - met2
+     - ``afe_rx_data``, ``afe_rx_line``, ``afe_rx_valid``, ``afe_tx_data``,
+       ``afe_tx_line``, ``afe_tx_valid``, in this order
+     - 388.5 to 424.4
+   * - west
+     - met3
+     - ``scan_in``
+     - 41.1 to 50.7
+   * - west
+     - met3
+     - ``test_cap_sel``, ``rst_cnv_n``, ``rst_dsp_n``, ``test_mode``
+     - 295.5 to 319.9
+   * - west
+     - met3
+     - ``scan_out``, ``scan_clk``, ``scan_en``
+     - 337.6 to 398.8
+   * - north
+     - met2
+     - ``net_btx_*``, ``net_dtx_*``, ``net_drx_*``, ``net_brx_*``
+     - 2,368.3 to 2,485.2
+   * - east
+     - met3
+     - ``clk_host``, ``rst_host_n``, ``reg_write``, ``reg_req``,
+       ``reg_addr``, ``reg_ack``
+     - 541.6 to 579.7
+   * - east
+     - met3
+     - ``reg_wdata``
+     - 1,005.4 to 1,047.5
+   * - east
+     - met3
+     - ``reg_rdata``
+     - 1,496.3 to 1,538.5
+
+The abstract obstructs li1 and met1 to met4 over the whole die, except for a
+notch around each pin that is the layer's spacing wide (0.14 um on met2, 0.3
+um on met3), so your wire can end on the pin. It leaves met5 open apart from
+the supply pins, since the block has no other met5 metal.
+
+In the GDS each pin shape stands on its metal's pin datatype (16) with a label
+on the label datatype (5), and a copy on the drawing datatype (20). Without
+that copy the top's wires can stop short of the pin and KLayout's DRC sees an
+open.
+
+Supplies
+--------
+
+``VPWR`` and ``VGND`` are the block's supply pins. Each is a set of 78
+horizontal met5 straps, 1.6 um wide, across the whole die width, 27.2 um apart
+on each net. The ``VGND`` straps are centred at y = 29.92 um plus multiples of
+27.2 um, and the ``VPWR`` straps at y = 43.52 um plus multiples of 27.2 um. Run
+your met5 grid on the same tracks, so that your straps meet the block's at its
+west and east edges. Inside the block met4 straps, 27.14 um apart, and the
+met1 rails connect them to the cells, and every SRAM's ``vccd1`` and ``vssd1``
+join ``VPWR`` and ``VGND``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at tt on the power run of the testbench
+     - 197.9 mW (110 mA at 1.8 V)
+     - route-6
+   * - static IR drop, fed at every met5 pin shape
+     - 0.043% on each rail, against 2% at most
+     - route-6
+
+The drop figure assumes that your grid holds every strap end at the supply.
+Fed from fewer points, the block's own drop adds to that of your grid.
+
+Clocks
+------
+
+Each clock enters on its own pin and is defined on it. ``clk_dsp`` and
+``clk_cnv`` pass their on-chip clock controller, and ``clk_host`` the host
+clock mux, which choose between the functional clock and ``scan_clk`` by
+``test_mode``, ``scan_en`` and ``test_cap_sel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - uncertainty, setup / hold (ns)
+     - modes
+   * - ``clk_dsp``
+     - 10.0
+     - 0.3 / 0.05
+     - func, capture; shift for the controller's sequencer only
+   * - ``clk_cnv``
+     - 16.276
+     - 0.5 / 0.05
+     - func, capture; shift for the controller's sequencer only
+   * - ``clk_host``
+     - 40.0
+     - 1.0 / 0.05
+     - func
+   * - ``scan_clk``
+     - 40.0
+     - 1.0 / 0.05
+     - shift (every register), capture (clk_host registers)
+
+The block's clock trees are built and balanced inside it. Expect the
+insertion below between the clock pin and the registers, counted with
+``sky130_fd_sc_hd__buf_4`` driving the pin. The reference register is the one
+nearest the mean arrival, against which the port budgets count (next
+section), and the range is the timing model's clock tree path at its
+lightest input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - reference register early / late, ss (ns)
+     - tt (ns)
+     - ff (ns)
+     - model range, ss (ns)
+   * - ``clk_dsp``, func
+     - 8.34 / 9.22
+     - 4.58 / 5.07
+     - 2.97 / 3.29
+     - 0.24 to 9.45
+   * - ``clk_cnv``, func
+     - 3.99 / 4.41
+     - 2.16 / 2.39
+     - 1.40 / 1.55
+     - 0.25 to 4.20
+   * - ``clk_host``, func
+     - 2.89 / 3.20
+     - 1.57 / 1.74
+     - 1.02 / 1.13
+     - 2.83 to 2.95
+   * - ``clk_dsp``, capture
+     - 8.61 / 9.52
+     - 4.70 / 5.20
+     - 3.05 / 3.37
+     - 0.24 to 9.73
+   * - ``clk_cnv``, capture
+     - 4.26 / 4.71
+     - 2.29 / 2.53
+     - 1.47 / 1.63
+     - 0.25 to 4.48
+   * - ``scan_clk``, shift
+     - 8.26 / 9.13
+     - 4.54 / 5.02
+     - 2.96 / 3.27
+     - 8.13 to 9.47
+
+The short end of the ``clk_dsp`` and ``clk_cnv`` ranges (0.24 ns at ss) is the
+controller's own capture sequencer, whose registers hang on one buffer at the
+pin. The project's clock check (``make check-clocks``) reads 9.86 ns of
+clk_dsp insertion and 0.64 ns of skew in func at ss, both beyond the
+specification's 4.5 ns and 0.6 ns (listed below). Balance your own registers
+that talk to the block against the reference arrival, so that the block's
+port budgets hold as they were timed.
+
+Port budgets
+------------
+
+The block's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
+``capture.sdc``) give every port a budget against the mean clock arrival at
+the block's registers, not against the clock pin. The table repeats them from
+the interface specification (section Port timing). Every input is assumed to
+be driven by ``sky130_fd_sc_hd__buf_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min / max (ns)
+     - output delay, min / max (ns)
+     - load (fF)
+   * - ``afe_*``
+     - clk_cnv (scan_clk in shift)
+     - 0 / 6.0
+     - 0 / 6.0
+     - 20
+   * - ``net_*``
+     - clk_dsp (scan_clk in shift)
+     - 0 / 5.0
+     - 0 / 5.0
+     - 50
+   * - ``reg_*``
+     - clk_host (scan_clk in shift and capture)
+     - 0 / 18.0
+     - 0 / 18.0
+     - 20
+   * - every other port in shift
+     - scan_clk
+     - 0 / 16.0
+     - 0 / 16.0
+     - 20
+
+Your top sees the block as one cell, so its registers are gone, and
+``utr_MODE_CORNER.sdc`` counts each budget from the block's clock pin instead
+(``-reference_pin`` on the clock port). It adds the reference register's late
+arrival to an input's maximum and its early arrival to an input's minimum, and
+takes the early arrival from an output's maximum and the late one from an
+output's minimum, as the flat timing sees them. In func at ss the ``afe_rx_*``
+maximum is therefore 6.0 + 4.41 = 10.41 ns after the clock at the ``clk_cnv``
+pin. When you instantiate the block, name its clock pin (for example
+``u_utr/clk_cnv``) as the reference, so that your latency up to the pin counts.
+The file leaves out the block's inner exceptions, its derates (the model
+carries them) and the drivers, which are your cells.
+
+The asynchronous inputs carry a bound of 10 ns (``set_max_delay
+-ignore_clock_latency``) from the pin to the registers they reach, and no
+clocked budget: the resets in func, ``scan_in`` in func and capture, and
+``test_cap_sel`` in capture, with ``scan_out`` bounded at 10 ns to the pin in
+capture. The timing model cannot carry these bounds, so the top's timer does
+not check them. Keep your part of each path within the flat slack below
+(func, ss, route-7, from the flat timing of ``make check-handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - flat slack of the 10 ns bound at ss (ns)
+   * - ``rst_dsp_n``
+     - -0.10, already missed inside the block (listed below)
+   * - ``rst_cnv_n``
+     - 8.61
+   * - ``rst_host_n``
+     - 7.75
+   * - ``scan_in``
+     - 6.57 to 8.47
+
+Timing at the top
+-----------------
+
+``make check-handoff`` times a small top that holds the block as one instance
+of its timing model, wired port to port, with ``buf_4`` drivers on the top's
+inputs, 5% derates on everything but the block, and the hand-off constraints.
+It compares each port's worst slack there with the slack through the same port
+in the block's flat timing (``utr.v`` with the corner's SPEF and the block's
+own constraints). A gain is slack that the top shows and the flat timing does
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup gain / loss (ns)
+     - hold gain / loss (ns)
+   * - func, ss
+     - +0.30 (``afe_rx_*``) / -0.63 (``net_btx_ready``)
+     - +0.25 (``reg_rdata``) / -0.28 (``net_btx_valid``)
+   * - func, tt
+     - +0.17 / -0.36
+     - +0.14 / -0.16
+   * - func, ff
+     - +0.11 / -0.23
+     - +0.09 / -0.11
+   * - shift, ss
+     - +0.11 (``reg_wdata``) / -0.47 (``afe_tx_data``)
+     - 0 / -0.27
+   * - capture, ss
+     - +0.30 / -0.64
+     - +0.14 (``afe_tx_valid``) / -0.28
+
+The model is optimistic on input setup and output hold, and pessimistic on the
+other two checks, by an amount that grows with the insertion: at most 0.30 ns
+at ss and 0.11 ns at ff. In the ``afe_rx_data[0]`` path at ss the model's
+setup arc counts the capture register's clock 4.12 ns after the pin, where the
+flat timing takes its early arrival, 3.93 ns, so the model's check arcs do not
+carry the derates of the block's own clock paths. Until the model is better, keep 0.30 ns (ss), 0.17 ns
+(tt) and 0.11 ns (ff) of margin on the input setup and output hold that you
+read through the model, or time the block flat. Flat timing at the top takes
+``utr.v`` and the corner's SPEF, read with ``read_spef -path`` and your
+instance's name.
+
+Resets
+------
+
+Each domain has an active-low reset pin, asserted asynchronously and released
+through a two-flop synchronizer on the domain's clock. Hold every reset pin
+low for at least 160 ns (16 clk_dsp, 10 clk_cnv and 4 clk_host cycles), alone
+or together with the others. The receiving clocks of a reset's crossings must
+run during the reset. After the pin rises, clk_cnv and clk_host leave reset on
+the second edge of their clock and clk_dsp on the third. The interface
+specification (section Resets) derives these figures and gives the first
+transfer at each port. In test mode the synchronizers are bypassed and each
+reset follows its pin.
+
+Scan test
+---------
+
+The layout that the figures come from (route-7) has |chains| scan chains, all
+shifted on ``scan_clk``. Bit ``i`` of ``scan_in`` enters chain ``i`` and bit
+``i`` of ``scan_out`` leaves it, gated by ``test_mode`` so that ``scan_out``
+is 0 in the functional mode. The clk_dsp chains come first, then the clk_cnv
+chain and the clk_host chain, and no chain crosses a domain. A later layout
+will have more chains, and the widths of ``scan_in`` and ``scan_out`` follow
+the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - run
+   * - clk_dsp
+     - 5,427 or 5,428
+     - ``make check-floorplan`` on the placement of route-6 and route-7
+   * - clk_cnv
+     - 1,913
+     - the same
+   * - clk_host
+     - 86
+     - the same
+
+To shift, set ``test_mode`` and ``scan_en`` to 1 and hold the resets high,
+since a reset clears the chains. Every register then takes ``scan_clk``
+(25 MHz at most). A load or unload takes as many ``scan_clk`` cycles as the
+longest chain has flops.
+
+To capture, set ``test_cap_sel`` while ``scan_en`` is still 1, then lower
+``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_cap_sel``
+     - capture
+   * - 1
+     - two ``clk_dsp`` pulses (launch and capture) from the clk_dsp controller
+   * - 2
+     - two ``clk_cnv`` pulses from the clk_cnv controller
+   * - 0
+     - one ``scan_clk`` pulse that you give to the clk_host registers
+   * - 3
+     - no pulse unless you pulse ``scan_clk``
+
+The selected controller gives its launch and capture pulses on the third and
+fourth PLL edges after ``scan_en`` falls (the first edge may come one edge
+late), so the capture runs at the functional period. Raise ``scan_en`` again
+to unload. Keep to these rules:
+
+* Change ``scan_en`` only while ``scan_clk`` is low, and keep ``scan_clk`` low
+  for at least 20 ns before and after each change.
+* Keep ``scan_en`` low for at least 200 ns in a capture.
+* Change ``test_cap_sel`` only while ``scan_en`` is 1.
+* Change ``test_mode`` only while every domain is in reset.
+
+The PLL clocks keep running through shift, where they clock only the
+controllers' sequencers. The capture sequence is specified edge by edge in
+*Clocks, resets and registers* (section Capture sequence).
+
+Open items
+----------
+
+The block is not signed off. These items stand open in the sign-off and
+project checks of route-7, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - setup, func ss
+     - -0.05 ns on the ``rst_dsp_n`` bound, which runs through the
+       synchronizer's clear into a reset stage's bypass mux (one end)
+   * - hold, shift tt and ff
+     - -0.15 ns at tt and -0.11 ns at ff on the FIFO alive flags and
+       pointers into the synchronizers' first stages (15 and 23 ends)
+   * - slew and capacitance, ss
+     - 28 pins over the 1.5 ns slew (worst 1.88 ns) and 4 over capacitance
+       (worst 360 fF against 331 fF), on long nets and repair buffers
+   * - DRC
+     - 36 ct.1_b markers (mcon longer than 0.17 um) inside ``sdfstp_1`` flops;
+       the cause is not yet confirmed
+   * - clock slew, tt
+     - 40 register clock pins at up to 159 ps against 150 ps, at leaves of
+       the clk_dsp tree
+   * - clock insertion and skew, ss
+     - clk_dsp 9.86 ns (func) and 10.13 ns (capture) against 4.5 ns, clk_cnv
+       4.95 ns and 5.21 ns; clk_dsp skew 0.64 ns against 0.6 ns
+   * - utilization
+     - 70.6% of the free core against the floorplan's 45% to 68%, which the
+       7 mm2 limit on the die sets (route-6 and route-7)
+   * - chain length
+     - clk_dsp chains of 5,428 flops against the plan's 3,000; 32,400 clk_dsp
+       flops need 11 chains
+   * - gate-level simulation
+     - the testbench's runs need about 3 ms of simulated time and give no
+       verdict within the time limit (route-6)
+   * - timing model
+     - optimistic on input setup and output hold by up to 0.30 ns at ss
+       (section Timing at the top); the asynchronous bounds are not in it
+   * - parasitics
+     - the router's extraction, from which the views come, has 5.2% (ss),
+       3.5% (tt) and 3.1% (ff) more total capacitance than sign-off's, and the
+       two differ by 20% per net at the median
+   * - LVS and DRC at a top
+     - not run: no top has been built with the views
+
+Checks of the views
+-------------------
+
+``make check-handoff`` runs the four checks below on ``build/utr/handoff``.
+Each prints its progress and a PASS or FAIL line, and fails when an input is
+missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
+``HANDOFF_NETLIST`` and ``HANDOFF_PG_NETLIST`` take other views, and
+``HANDOFF_SPEF_REFERENCE`` names a folder of sign-off's parasitics
+(``CORNER.spef``) for the SPEF check to compare with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - route-7
+   * - ``check-handoff-layout``
+     - Reads the GDS in KLayout and the LEF. The GDS has one top cell
+       ``utr`` with the LEF's size as its boundary, no empty cell, one label
+       for each port and supply on a pin shape of its layer, and a drawing
+       copy of every pin shape. The LEF is a block of class ``BLOCK`` with a
+       pin for each port of ``utr.v`` in the netlist's direction, on met2 or
+       met3 at the edge that the pin placement gives its group, and with the
+       same shape as the GDS pin under the port's label. ``VPWR`` and
+       ``VGND`` are power and ground pins on met5 whose union is the GDS's
+       met5 pin shapes. met1 to met4 are obstructed everywhere except within
+       1 um of a pin and never over one, block metal left open near a pin
+       touches that pin, and no met5 obstruction covers a supply pin
+     - PASS: 206 signal pins, 156 supply straps
+   * - ``check-handoff-netlist``
+     - Parses both netlists and the flow's ``final.v``. The supply netlist adds
+       exactly the ``VPWR`` and ``VGND`` ports, all three hold the same
+       instances with the same signal connections, and every supply pin of
+       every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
+       ``VGND`` as its use says, and absent from ``utr.v``
+     - PASS: 385,532 instances, 1,459,390 supply pins
+   * - ``check-handoff-spef``
+     - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
+       the same nets, and the total capacitance falls from ss to ff. With a
+       reference folder, each corner's total lies nearest the reference of its
+       own corner, and no net is missing
+     - PASS: 131,217 nets, with 1,920, 1,723 and 1,512 pF
+   * - ``check-handoff-timing``
+     - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
+       corner's SPEF and the block's own SDC, where every loaded net must be
+       annotated, and the top on the timing model with the hand-off SDC.
+       Fails on a port with a budget that the flat timing checks and the top
+       does not, on a ``check_setup`` item of the top for such a port, and on
+       a top gain over 0.05 ns. Clock ports are left out, and the ports under
+       bounds alone are printed and not judged
+     - FAIL on every mode and corner: gains up to 0.30 ns (section Timing at
+       the top)
+
+The timer in these checks runs on one thread, because with four it gave no
+slack at the model's input ports. The antenna figures of the LEF pins, DRC and
+LVS of the views at a top, and a gate-level simulation on ``utr.v`` are not
+checked here.
+
+``make check-handoff-cases`` writes a faulty copy of each view to
+``build/checks/handoff/bad`` and runs the matching check on it, which must
+fail. It ran on the route-7 views with this result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulty view
+     - check
+     - result
+   * - ``utr.gds`` with the drawing copy of the 206 met2 and met3 pin shapes
+       removed
+     - layout
+     - FAIL: pin shapes with no drawing copy on met2 and met3
+   * - ``utr.lef`` as the router writes it, with obstructions over the whole
+       die on every layer
+     - layout
+     - FAIL: obstructions over the 102 met2 and 104 met3 pins and over the
+       supply pins
+   * - ``utr_pg.v`` with one diode's ``VPWR`` on ``VGND``
+     - netlist
+     - FAIL: supply connections
+   * - SPEF of ss and ff swapped
+     - SPEF
+     - FAIL: total capacitance rises from ss to ff
+   * - ``utr_func_ff_n40C_1v95.sdc`` with the budgets kept and the reference
+       registers dropped
+     - timing
+     - FAIL: setup gain 3.39 ns and hold gain 3.27 ns, against 0.11 and 0.09
+       ns with the real file
+
+A fast model from a session with both corners loaded was tried as a faulty
+timing view too. Its clock-to-output tables took longer values at the larger
+loads (3.81 ns against 3.07 ns for ``afe_tx_valid`` at the largest), but at the
+block's 20 fF loads the top's slack moved by 5 ps or less, so the top check
+does not tell it from the real model. The views are written one corner a
+session for that reason.
