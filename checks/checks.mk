@@ -146,6 +146,7 @@ check-handoff-layout:
 check-handoff-netlist:
 	$(call need,HANDOFF NETLIST,$(HANDOFF_NETLIST))
 	$(call need,HANDOFF NETLIST,$(HANDOFF_PG_NETLIST))
+	$(call need,HANDOFF NETLIST,$(LAYOUT_BUILD)/final.v)
 	@mkdir -p $(HANDOFF_CHECKS)
 	python3 checks/handoff_netlist.py $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) $(LAYOUT_BUILD)/final.v \
 	  $(KIT_CELL_LEF) $(wildcard $(LAYOUT_BUILD)/views/sky130_sram_*.lef) | tee $(HANDOFF_CHECKS)/netlist.log

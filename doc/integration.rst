@@ -473,7 +473,10 @@ project checks of route-7, unless another run is named.
    * - parasitics
      - the router's extraction, from which the views come, has 5.2% (ss),
        3.5% (tt) and 3.1% (ff) more total capacitance than sign-off's, and the
-       two differ by 20% per net at the median
+       two differ by 20% per net at the median. With the views' parasitics the
+       flat timing reads func setup at ss as -0.10 ns (sign-off -0.05 ns) and
+       shift hold as +0.02 ns at tt and 0.00 ns at ff (sign-off -0.15 and
+       -0.11 ns)
    * - LVS and DRC at a top
      - not run: no top has been built with the views
 
@@ -527,8 +530,8 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        does not, on a ``check_setup`` item of the top for such a port, and on
        a top gain over 0.05 ns. Clock ports are left out, and the ports under
        bounds alone are printed and not judged
-     - FAIL on every mode and corner: gains up to 0.30 ns (section Timing at
-       the top)
+     - FAIL in eight of the nine runs, with gains up to 0.30 ns (section
+       Timing at the top); shift at ff passes with 0.04 ns
 
 The timer in these checks runs on one thread, because with four it gave no
 slack at the model's input ports. The antenna figures of the LEF pins, DRC and
