@@ -131,8 +131,8 @@ CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
 # model's input ports.
 CHECK_STA := sta -threads 1 -no_init -no_splash -exit
 
-.PHONY: check-handoff check-handoff-layout check-handoff-netlist check-handoff-spef check-handoff-timing
-check-handoff: check-handoff-layout check-handoff-netlist check-handoff-spef check-handoff-timing
+.PHONY: check-handoff check-handoff-layout check-handoff-route check-handoff-netlist check-handoff-spef check-handoff-timing
+check-handoff: check-handoff-layout check-handoff-route check-handoff-netlist check-handoff-spef check-handoff-timing
 
 # GDS pins and cells, the abstract's pins and obstructions against the GDS
 check-handoff-layout:
@@ -141,6 +141,15 @@ check-handoff-layout:
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(CHECK_PYTHON) checks/handoff_layout.py $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
 	  | tee $(HANDOFF_CHECKS)/layout.log
+
+# a top whose router reaches every pin of the abstract
+check-handoff-route:
+	$(call need,HANDOFF ROUTE,$(HANDOFF_LEF))
+	$(call need,HANDOFF ROUTE,$(HANDOFF_NETLIST))
+	@mkdir -p $(HANDOFF_CHECKS)/route
+	CHECK_LEF=$(HANDOFF_LEF) CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_WORK=$(HANDOFF_CHECKS)/route \
+	  $(CHECK_OPENROAD) checks/handoff_top_route.tcl 2>&1 | grep -v -e '^\[INFO' -e 'DRT-0349' | tee $(HANDOFF_CHECKS)/route.log
+	@tail -1 $(HANDOFF_CHECKS)/route.log | grep -q '^HANDOFF ROUTE PASS'
 
 # both netlists against each other, the flow's netlist and the cells' supply pins
 check-handoff-netlist:
@@ -192,6 +201,7 @@ check-handoff-cases:
 	}; \
 	expect_fail gds check-handoff-layout HANDOFF_GDS=$(HANDOFF_BAD)/utr.gds HANDOFF_CHECKS=$(HANDOFF_BAD)/gds; \
 	expect_fail lef check-handoff-layout HANDOFF_LEF=$(HANDOFF_BAD)/utr.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/lef; \
+	expect_fail route check-handoff-route HANDOFF_LEF=$(HANDOFF_BAD)/utr_plain_notch.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/route-check; \
 	expect_fail netlist check-handoff-netlist HANDOFF_PG_NETLIST=$(HANDOFF_BAD)/utr_pg.v HANDOFF_CHECKS=$(HANDOFF_BAD)/netlist; \
 	expect_fail spef check-handoff-spef HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_CHECKS=$(HANDOFF_BAD)/spef-check; \
 	expect_fail timing check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing HANDOFF_CHECKS=$(HANDOFF_BAD)/timing-check \

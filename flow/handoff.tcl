@@ -210,7 +210,10 @@ proc free_intervals {low high taken} {
 }
 
 # Obstructions over the whole die on every layer in use, cut back at each
-# signal pin by the layer's spacing, so a wire of the top can land on the pin.
+# signal pin so a wire of the top can land on the pin. The cut keeps the
+# layer's spacing to wide metal (0.28 um on met2, 0.4 um on met3), since the
+# obstruction inside is wide. With the plain spacing the router of the top
+# found no access point on the pins.
 # The met5 straps are supply pins and carry no obstruction, and no other
 # metal of the block lies on met5.
 set die [$block getDieArea]
@@ -260,7 +263,7 @@ foreach {match layer} $layers {
   if {![dict exists $pins_by_layer $layer]} {
     lappend rects $die_box
   } else {
-    set spacing [[$tech findLayer $layer] getSpacing]
+    set spacing [[$tech findLayer $layer] getSpacing [expr {$die_x1 - $die_x0}]]
     set depth 0
     set edges [dict create bottom {} top {} left {} right {}]
     foreach rect [dict get $pins_by_layer $layer] {
