@@ -201,7 +201,7 @@ check-handoff-cases:
 	}; \
 	expect_fail gds check-handoff-layout HANDOFF_GDS=$(HANDOFF_BAD)/utr.gds HANDOFF_CHECKS=$(HANDOFF_BAD)/gds; \
 	expect_fail lef check-handoff-layout HANDOFF_LEF=$(HANDOFF_BAD)/utr.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/lef; \
-	expect_fail route check-handoff-route HANDOFF_LEF=$(HANDOFF_BAD)/utr_plain_notch.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/route-check; \
+	expect_fail route check-handoff-route HANDOFF_LEF=$(HANDOFF_BAD)/utr_wide_obstruction.lef HANDOFF_CHECKS=$(HANDOFF_BAD)/route-check; \
 	expect_fail netlist check-handoff-netlist HANDOFF_PG_NETLIST=$(HANDOFF_BAD)/utr_pg.v HANDOFF_CHECKS=$(HANDOFF_BAD)/netlist; \
 	expect_fail spef check-handoff-spef HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_CHECKS=$(HANDOFF_BAD)/spef-check; \
 	expect_fail timing check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing HANDOFF_CHECKS=$(HANDOFF_BAD)/timing-check \

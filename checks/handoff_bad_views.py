@@ -29,31 +29,13 @@ print(f"bad views: utr.gds without the drawing copy of {removed} pin shapes")
 shutil.copy(os.path.join(handoff_dir, "work", "utr.lef"), os.path.join(bad_dir, "utr.lef"))
 print("bad views: utr.lef as the router wrote it")
 
-# abstract cut back at each pin by the plain spacing, which the top's
-# router cannot reach past the wide obstruction inside
+# abstract whose obstructions lack their design rule width, so the top's
+# router keeps the wide-metal spacing to them
 with open(os.path.join(handoff_dir, "utr.lef")) as lef:
     text = lef.read()
-die = db.Box(*(round(float(value) * 1000) for value in
-               ("0", "0", *re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())))
-pins = {}
-for layer, rect in re.findall(r"LAYER (met[23]) ;\n\s+RECT\s+([^;]+);\n\s+END", text):
-    x0, y0, x1, y1 = (round(float(value) * 1000) for value in rect.split())
-    pins.setdefault(layer, db.Region()).insert(db.Box(x0, y0, x1, y1))
-obstruction = ""
-for layer, spacing in (("met2", 140), ("met3", 300)):
-    region = (db.Region(die) - pins[layer].sized(spacing)).decompose_trapezoids_to_region()
-    rects = "".join(f"     RECT {box.left / 1000:.3f} {box.bottom / 1000:.3f} {box.right / 1000:.3f} "
-                    f"{box.top / 1000:.3f} ;\n" for box in (polygon.bbox() for polygon in region.each()))
-    obstruction += f"    LAYER {layer} ;\n{rects}"
-obs_start = text.index("\n  OBS\n")
-section = text[obs_start:text.index("\n  END", obs_start)]
-for layer in ("met2", "met3"):
-    section = re.sub(rf"    LAYER {layer} ;\n(     RECT[^\n]*\n)+", "", section + "\n")
-    section = section.rstrip("\n")
-section += "\n" + obstruction.rstrip("\n")
-with open(os.path.join(bad_dir, "utr_plain_notch.lef"), "w") as lef:
-    lef.write(text[:obs_start] + section + text[text.index("\n  END", obs_start):])
-print(f"bad views: utr_plain_notch.lef with the met2 and met3 pins cut back by the plain spacing")
+with open(os.path.join(bad_dir, "utr_wide_obstruction.lef"), "w") as lef:
+    lef.write(re.sub(r" DESIGNRULEWIDTH \S+ ;", " ;", text))
+print("bad views: utr_wide_obstruction.lef without the obstructions' design rule width")
 
 # supply netlist with one cell's power pin on ground
 with open(os.path.join(handoff_dir, "utr_pg.v")) as netlist:

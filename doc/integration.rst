@@ -58,6 +58,11 @@ resistances. The SRAMs have a typical Liberty view only, so every corner's
 model holds them at that view, with the 10% derate that the block's
 constraints put on them.
 
+Both netlists hold every instance of the layout, the fill and tap cells
+included, so that LVS sees what the GDS holds. The kit's Liberty has no fill
+and tap cells, and a timer reading ``utr.v`` warns about them and leaves them
+as empty boxes, which changes no timing.
+
 Pins
 ----
 
@@ -113,9 +118,15 @@ southwest corner along the edge.
      - 1,496.3 to 1,538.5
 
 The abstract obstructs li1 and met1 to met4 over the whole die, except for a
-notch around each pin that is the layer's spacing wide (0.14 um on met2, 0.3
-um on met3), so your wire can end on the pin. It leaves met5 open apart from
-the supply pins, since the block has no other met5 metal.
+notch around each pin on the pin's layer, so your wire can end on the pin. The
+notch keeps the layer's spacing on every side of the pin (0.14 um on met2, 0.3
+um on met3), and no other metal of the block comes nearer. The obstructions
+carry the layer's minimum width as their design rule width
+(``DESIGNRULEWIDTH``), since the block has only signal wires near its pins.
+Without it OpenROAD's router merges the obstructions into one wide shape,
+keeps the wide-metal spacing (0.28 and 0.4 um) to it and finds no access point
+on the pins. The abstract leaves met5 open apart from the supply pins, since
+the block has no other met5 metal.
 
 In the GDS each pin shape stands on its metal's pin datatype (16) with a label
 on the label datatype (5), and a copy on the drawing datatype (20). Without
@@ -478,12 +489,13 @@ project checks of route-7, unless another run is named.
        shift hold as +0.02 ns at tt and 0.00 ns at ff (sign-off -0.15 and
        -0.11 ns)
    * - LVS and DRC at a top
-     - not run: no top has been built with the views
+     - not run: no top with the views has been built beyond the route check's
+       signal wires
 
 Checks of the views
 -------------------
 
-``make check-handoff`` runs the four checks below on ``build/utr/handoff``.
+``make check-handoff`` runs the five checks below on ``build/utr/handoff``.
 Each prints its progress and a PASS or FAIL line, and fails when an input is
 missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 ``HANDOFF_NETLIST`` and ``HANDOFF_PG_NETLIST`` take other views, and
@@ -509,6 +521,12 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        1 um of a pin and never over one, block metal left open near a pin
        touches that pin, and no met5 obstruction covers a supply pin
      - PASS: 206 signal pins, 156 supply straps
+   * - ``check-handoff-route``
+     - Builds a top in OpenROAD with the block from its LEF on the top's
+       tracks, 20 um from a die edge on every side, places a top pin for each
+       port next to the block's, and routes them with the global and detailed
+       router on met1 to met4. Every net must be routed with no violation
+     - PASS: 206 nets, no violation
    * - ``check-handoff-netlist``
      - Parses both netlists and the flow's ``final.v``. The supply netlist adds
        exactly the ``VPWR`` and ``VGND`` ports, all three hold the same
@@ -533,10 +551,10 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
      - FAIL in eight of the nine runs, with gains up to 0.30 ns (section
        Timing at the top); shift at ff passes with 0.04 ns
 
-The timer in these checks runs on one thread, because with four it gave no
-slack at the model's input ports. The antenna figures of the LEF pins, DRC and
-LVS of the views at a top, and a gate-level simulation on ``utr.v`` are not
-checked here.
+The timer in the timing check runs on one thread, because with four it gave no
+slack at the model's input ports. Not checked here: the antenna figures of the
+LEF pins, a supply grid of a top joined to the met5 pins, DRC and LVS of the
+views at a top, and a gate-level simulation on ``utr.v``.
 
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
@@ -557,6 +575,9 @@ fail. It ran on the route-7 views with this result:
      - layout
      - FAIL: obstructions over the 102 met2 and 104 met3 pins and over the
        supply pins
+   * - ``utr.lef`` with the obstructions' design rule width removed
+     - route
+     - FAIL: the router finds no access point on ``afe_rx_data[0]`` (DRT-0073)
    * - ``utr_pg.v`` with one diode's ``VPWR`` on ``VGND``
      - netlist
      - FAIL: supply connections
@@ -569,8 +590,11 @@ fail. It ran on the route-7 views with this result:
      - FAIL: setup gain 3.39 ns and hold gain 3.27 ns, against 0.11 and 0.09
        ns with the real file
 
-A fast model from a session with both corners loaded was tried as a faulty
-timing view too. Its clock-to-output tables took longer values at the larger
+The abstract as the router writes it, with obstructions over the pins, routes
+clean in the route check, since OpenROAD's router lets a block's own pins
+through its obstructions. Other tools of your flow may not, so the layout
+check rejects it. A fast model from a session with both corners loaded was
+tried as a faulty timing view too. Its clock-to-output tables took longer values at the larger
 loads (3.81 ns against 3.07 ns for ``afe_tx_valid`` at the largest), but at the
 block's 20 fF loads the top's slack moved by 5 ps or less, so the top check
 does not tell it from the real model. The views are written one corner a

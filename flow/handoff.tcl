@@ -210,10 +210,11 @@ proc free_intervals {low high taken} {
 }
 
 # Obstructions over the whole die on every layer in use, cut back at each
-# signal pin so a wire of the top can land on the pin. The cut keeps the
-# layer's spacing to wide metal (0.28 um on met2, 0.4 um on met3), since the
-# obstruction inside is wide. With the plain spacing the router of the top
-# found no access point on the pins.
+# signal pin by the layer's spacing, so a wire of the top can land on the pin.
+# The router of the top merges the obstructions into one wide shape and keeps
+# the wide-metal spacing to it, with which it found no access point on the
+# pins. The obstructions therefore carry the layer's minimum width as their
+# design rule width: near the pins the block has only signal wires.
 # The met5 straps are supply pins and carry no obstruction, and no other
 # metal of the block lies on met5.
 set die [$block getDieArea]
@@ -263,7 +264,7 @@ foreach {match layer} $layers {
   if {![dict exists $pins_by_layer $layer]} {
     lappend rects $die_box
   } else {
-    set spacing [[$tech findLayer $layer] getSpacing [expr {$die_x1 - $die_x0}]]
+    set spacing [[$tech findLayer $layer] getSpacing]
     set depth 0
     set edges [dict create bottom {} top {} left {} right {}]
     foreach rect [dict get $pins_by_layer $layer] {
@@ -300,7 +301,12 @@ foreach {match layer} $layers {
       lappend rects [list [expr {$die_x1 - $depth}] $from $die_x1 $to]
     }
   }
-  append obs "    LAYER $layer ;\n"
+  set tech_layer [$tech findLayer $layer]
+  if {[$tech_layer getType] eq "ROUTING"} {
+    append obs [format "    LAYER %s DESIGNRULEWIDTH %.3f ;\n" $layer [expr {[$tech_layer getWidth] / double($dbu)}]]
+  } else {
+    append obs "    LAYER $layer ;\n"
+  }
   foreach rect $rects {
     append obs "     RECT [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}]] ;\n"
   }
