@@ -206,5 +206,7 @@ check-handoff-cases:
 	expect_fail spef check-handoff-spef HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_CHECKS=$(HANDOFF_BAD)/spef-check; \
 	expect_fail timing check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing HANDOFF_CHECKS=$(HANDOFF_BAD)/timing-check \
 	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
+	expect_fail model check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing-model HANDOFF_CHECKS=$(HANDOFF_BAD)/model-check \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
 	if [ -n "$$failed" ]; then echo "HANDOFF CASES FAIL (accepted:$$failed )"; exit 1; fi; \
 	echo "HANDOFF CASES PASS"

@@ -77,3 +77,21 @@ for line in text.splitlines():
 with open(os.path.join(timing_dir, constraints), "w") as bad:
     bad.write("\n".join(kept) + "\n")
 print(f"bad views: timing/{constraints} with the budgets counted from the clock edge")
+
+# timing views whose fast functional model lacks the clock insertion
+model_dir = os.path.join(bad_dir, "timing-model")
+os.makedirs(model_dir, exist_ok=True)
+model = "utr_func_ff_n40C_1v95.lib"
+for name in os.listdir(handoff_dir):
+    link = os.path.join(model_dir, name)
+    if os.path.lexists(link):
+        os.remove(link)
+    if name not in ("work", model):
+        os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
+with open(os.path.join(handoff_dir, model)) as written:
+    text = written.read()
+text, removed = re.subn(r"      timing\(\) \{\n[^}]*?timing_type : m(?:in|ax)_clock_tree_path;.*?\n      \}\n", "",
+                        text, flags=re.S)
+with open(os.path.join(model_dir, model), "w") as bad:
+    bad.write(text)
+print(f"bad views: timing-model/{model} without its {removed} clock insertion arcs")

@@ -46,19 +46,55 @@ def read_table(path):
     return table
 
 
-# clock ports, ports with budgets and ports under bounds alone in the hand-off constraints
+# clock ports by clock, ports with budgets by clock and ports under bounds alone
 def read_constraints(path):
-    clocks, budgets, bounds = set(), set(), set()
+    clocks, budgets, bounds = {}, {}, set()
     with open(path) as lines:
         for line in lines:
             ports = set(re.findall(r"get_ports \{([^}]+)\}", line))
             if line.startswith("create_clock"):
-                clocks |= ports
+                clock = re.search(r"-name (\S+)", line).group(1)
+                clocks[clock] = re.search(r"get_ports \{([^}]+)\}", line).group(1)
             elif line.startswith(("set_input_delay", "set_output_delay")):
-                budgets |= set(re.findall(r"get_ports \{([^}]+)\}\]\s*$", line))
+                clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", line).group(1)
+                for port in re.findall(r"get_ports \{([^}]+)\}\]\s*$", line):
+                    budgets.setdefault(port, set()).add(clock)
             elif line.startswith("set_max_delay"):
                 bounds |= ports
-    return clocks, budgets, bounds - budgets - clocks
+    return clocks, budgets, bounds - set(budgets) - set(clocks.values())
+
+
+# timing types of the model's arcs, as {pin: {(related pin, type)}}
+def read_model(path):
+    arcs = {}
+    with open(path) as model:
+        text = model.read()
+    for pin, body in re.findall(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        for group in body.split("timing() {")[1:]:
+            related = re.search(r'related_pin : "([^"]+)"', group)
+            kind = re.search(r"timing_type : (\w+)", group)
+            if kind:
+                arcs.setdefault(pin, set()).add((related.group(1) if related else "", kind.group(1)))
+    return arcs
+
+
+# model arcs that the budgets and the clocks need
+def model_faults(arcs, clocks, budgets, timed):
+    faults = []
+    for clock, port in clocks.items():
+        kinds = {kind for _, kind in arcs.get(port, set())}
+        if not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds:
+            faults.append(f"model: no clock insertion on {port}")
+    for port, port_clocks in budgets.items():
+        if port not in timed:
+            continue
+        for clock in port_clocks:
+            kinds = {kind for related, kind in arcs.get(port, set()) if related == clocks.get(clock)}
+            wanted = [("setup_rising", "setup_falling"), ("hold_rising", "hold_falling")]
+            if not any(kind in kinds for kind in ("rising_edge", "falling_edge")) and \
+                    not all(any(kind in kinds for kind in pair) for pair in wanted):
+                faults.append(f"model: {port} has no setup and hold or clock-to-output arc from {clock}")
+    return faults
 
 
 print(f"handoff compare: top slack less flat slack by port, ns; the top may gain at most {tolerance} ns")
@@ -85,16 +121,21 @@ for corner in corners:
 
         # ports that the flat timing checks and the top leaves out
         timed = {port for port, slacks in flat.items() if not all(math.isinf(value) for value in slacks)}
+        try:
+            faults += model_faults(read_model(os.path.join(handoff_dir, f"utr_{mode}_{corner}.lib")),
+                                   clocks, budgets, timed)
+        except OSError as error:
+            faults.append(f"no model: {error}")
         for warning, name in sorted(top_setup):
             port = name.removeprefix("u_utr/")
-            if port in timed and port not in clocks and port not in bounds:
+            if port in timed and port not in clocks.values() and port not in bounds:
                 faults.append(f"top: {warning}: {name}")
 
         # gains and losses of the ports with budgets
         extremes = []
         for index, check in enumerate(("setup", "hold")):
             gains = []
-            for port in sorted(set(flat) - clocks - bounds):
+            for port in sorted(set(flat) - set(clocks.values()) - bounds):
                 flat_slack, top_slack = flat[port][index], top.get(port, (math.inf, math.inf))[index]
                 if math.isinf(flat_slack) and math.isinf(top_slack):
                     continue

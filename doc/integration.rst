@@ -546,8 +546,11 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        annotated, and the top on the timing model with the hand-off SDC.
        Fails on a port with a budget that the flat timing checks and the top
        does not, on a ``check_setup`` item of the top for such a port, and on
-       a top gain over 0.05 ns. Clock ports are left out, and the ports under
-       bounds alone are printed and not judged
+       a top gain over 0.05 ns. The model must have clock insertion arcs on
+       every clock pin, and setup and hold or clock-to-output arcs from the
+       budget's clock on every port that the flat timing checks. Clock ports
+       are left out of the slack comparison, and the ports under bounds alone
+       are printed and not judged
      - FAIL in eight of the nine runs, with gains up to 0.30 ns (section
        Timing at the top); shift at ff passes with 0.04 ns
 
@@ -589,6 +592,9 @@ fail. It ran on the route-7 views with this result:
      - timing
      - FAIL: setup gain 3.39 ns and hold gain 3.27 ns, against 0.11 and 0.09
        ns with the real file
+   * - ``utr_func_ff_n40C_1v95.lib`` without its six clock insertion arcs
+     - timing
+     - FAIL: no clock insertion on ``clk_dsp``, ``clk_cnv`` and ``clk_host``
 
 The abstract as the router writes it, with obstructions over the pins, routes
 clean in the route check, since OpenROAD's router lets a block's own pins
