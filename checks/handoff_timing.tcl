@@ -91,7 +91,18 @@ if {$role eq "top"} {
   set_timing_derate -late 1.05
   set_timing_derate -early 1.0 [get_cells u_utr]
   set_timing_derate -late 1.0 [get_cells u_utr]
-  read_sdc $handoff_dir/utr_${mode}_$corner.sdc
+
+  # the hand-off constraints with the instance's clock pins as references
+  # The timer leaves a port's driver delay out of its arrival as a reference
+  # pin, so the budgets count from the block's pin as a top would name it.
+  set file [open $handoff_dir/utr_${mode}_$corner.sdc]
+  set text [read $file]
+  close $file
+  regsub -all {\-reference_pin \[get_ports \{([^\}]+)\}\]} $text {-reference_pin [get_pins {u_utr/\1}]} text
+  set file [open [file rootname $output].sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc [file rootname $output].sdc
 }
 
 # what the timer finds unconstrained, for the comparison
