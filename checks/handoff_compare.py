@@ -46,9 +46,10 @@ def read_table(path):
     return table
 
 
-# clock ports by clock, ports with budgets by clock and ports under bounds alone
+# clock ports by clock, ports with budgets by clock, and the ports under bounds
+# alone or held constant
 def read_constraints(path):
-    clocks, budgets, bounds = {}, {}, set()
+    clocks, budgets, bounds, constants = {}, {}, set(), set()
     with open(path) as lines:
         for line in lines:
             ports = set(re.findall(r"get_ports \{([^}]+)\}", line))
@@ -61,7 +62,10 @@ def read_constraints(path):
                     budgets.setdefault(port, set()).add(clock)
             elif line.startswith("set_max_delay"):
                 bounds |= ports
-    return clocks, budgets, bounds - set(budgets) - set(clocks.values())
+            elif line.startswith("set_case_analysis"):
+                constants |= ports
+    budgets = {port: port_clocks for port, port_clocks in budgets.items() if port not in constants}
+    return clocks, budgets, (bounds | constants) - set(budgets) - set(clocks.values())
 
 
 # timing types of the model's arcs, as {pin: {(related pin, type)}}
@@ -158,9 +162,10 @@ for corner in corners:
         if extremes[0][0] > tolerance or extremes[2][0] > tolerance:
             failures.append(f"{mode}/{corner}")
 
-# Ports under set_max_delay alone have no clocked check in the model, so
-# they are listed and left out of the verdict.
-print("handoff compare: setup slack of the ports under bounds alone, not judged")
+# Ports under set_max_delay alone have no clocked check in the model, and
+# ports held by case analysis none at all, so they are listed and left out of
+# the verdict.
+print("handoff compare: setup slack of the ports under bounds alone or held constant, not judged")
 for line in bound_lines:
     print(f"  {line}")
 

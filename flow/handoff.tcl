@@ -112,8 +112,9 @@ proc clock_arrival {object clock} {
 # arrival count from the block's clock pin instead, so that the top's own
 # latency to the pin is counted. The register's clock arrival is added to an
 # input delay, which launches later, and taken from an output delay, whose
-# capture comes later, each with its derate as the flat timing has it: late
-# for an input's -max and an output's -min, early for the other two.
+# capture comes later. The timer takes a reference pin's late arrival for
+# every -max delay and its early arrival for every -min delay, so the same
+# sides are used here.
 # Lines that name the block's cells, pins or libraries, the derates, which
 # the model already carries, and the drivers, which are the top's, are left out.
 set written $handoff_dir/work/utr_$view.sdc
@@ -148,7 +149,7 @@ foreach line [split $text "\n"] {
       dict set arrivals $pin [list $clock [list [expr {$early - $port_early}] [expr {$late - $port_late}]]]
     }
     lassign [lindex [dict get $arrivals $pin] 1] early late
-    set late_side [expr {($command eq "set_input_delay") == [string match "*-max*" "$head $tail"]}]
+    set late_side [string match "*-max*" "$head $tail"]
     set arrival [expr {$late_side ? $late : $early}]
     if {$command eq "set_output_delay"} {
       set arrival [expr {-$arrival}]
@@ -172,7 +173,7 @@ puts $file "# Written by flow/handoff.tcl from constraints/$mode.sdc on the rout
 puts $file "# block. Input and output delays count from the clock at the block's clock"
 puts $file "# pin: an input delay is the budget plus the reference register's clock"
 puts $file "# arrival at this corner, an output delay the budget less that arrival,"
-puts $file "# late for an input's -max and an output's -min, early otherwise. The"
+puts $file "# the late arrival for -max and the early one for -min. The"
 puts $file "# arrivals count from the clock port driven by sky130_fd_sc_hd__buf_4, as"
 puts $file "# the block's constraints drive it."
 puts $file "# Name your instance's clock pin in place of the port where the top reaches"
