@@ -197,8 +197,8 @@ The block's clock trees are built and balanced inside it. Expect the
 insertion below between the clock pin and the registers, counted with
 ``sky130_fd_sc_hd__buf_4`` driving the pin. The reference register is the one
 nearest the mean arrival, against which the port budgets count (next
-section), and the range is the timing model's clock tree path at its
-lightest input slew.
+section), and the range is the timing model's clock tree path at 10 ps of
+input slew.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +233,11 @@ lightest input slew.
      - 2.29 / 2.53
      - 1.47 / 1.63
      - 0.25 to 4.48
+   * - ``scan_clk``, capture
+     - 7.96 / 8.80
+     - 4.32 / 4.78
+     - 2.84 / 3.14
+     - 8.22 to 8.35
    * - ``scan_clk``, shift
      - 8.26 / 9.13
      - 4.54 / 5.02
@@ -287,15 +292,16 @@ be driven by ``sky130_fd_sc_hd__buf_4``.
 
 Your top sees the block as one cell, so its registers are gone, and
 ``utr_MODE_CORNER.sdc`` counts each budget from the block's clock pin instead
-(``-reference_pin`` on the clock port). It adds the reference register's late
-arrival to an input's maximum and its early arrival to an input's minimum, and
-takes the early arrival from an output's maximum and the late one from an
-output's minimum, as the flat timing sees them. In func at ss the ``afe_rx_*``
-maximum is therefore 6.0 + 4.41 = 10.41 ns after the clock at the ``clk_cnv``
-pin. When you instantiate the block, name its clock pin (for example
-``u_utr/clk_cnv``) as the reference, so that your latency up to the pin counts.
-The file leaves out the block's inner exceptions, its derates (the model
-carries them) and the drivers, which are your cells.
+(``-reference_pin`` on the clock port). It adds the reference register's
+clock arrival to each input delay and takes it from each output delay, the
+late arrival for a maximum and the early one for a minimum, as the timer reads
+a reference pin in the flat timing. In func at ss the ``afe_rx_*`` maximum is
+therefore 6.0 + 4.41 = 10.41 ns after the clock at the ``clk_cnv`` pin. When
+you instantiate the block, replace each reference port by the block's clock
+pin (for example ``u_utr/clk_cnv``), so that your latency up to the pin
+counts. Left on a port, the reference loses the port's driver delay in
+OpenSTA. The file leaves out the block's inner exceptions, its derates (the
+model carries them) and the drivers, which are your cells.
 
 The asynchronous inputs carry a bound of 10 ns (``set_max_delay
 -ignore_clock_latency``) from the pin to the registers they reach, and no
@@ -324,8 +330,8 @@ Timing at the top
 
 ``make check-handoff`` times a small top that holds the block as one instance
 of its timing model, wired port to port, with ``buf_4`` drivers on the top's
-inputs, 5% derates on everything but the block, and the hand-off constraints.
-It compares each port's worst slack there with the slack through the same port
+inputs, 5% derates on everything but the block, and the hand-off constraints
+with the instance's clock pins as references. It compares each port's worst slack there with the slack through the same port
 in the block's flat timing (``utr.v`` with the corner's SPEF and the block's
 own constraints). A gain is slack that the top shows and the flat timing does
 not.
@@ -333,35 +339,34 @@ not.
 .. list-table::
    :header-rows: 1
 
-   * - mode, corner
-     - setup gain / loss (ns)
-     - hold gain / loss (ns)
-   * - func, ss
-     - +0.30 (``afe_rx_*``) / -0.63 (``net_btx_ready``)
-     - +0.25 (``reg_rdata``) / -0.28 (``net_btx_valid``)
-   * - func, tt
-     - +0.17 / -0.36
-     - +0.14 / -0.16
-   * - func, ff
-     - +0.11 / -0.23
-     - +0.09 / -0.11
-   * - shift, ss
-     - +0.11 (``reg_wdata``) / -0.47 (``afe_tx_data``)
-     - 0 / -0.27
-   * - capture, ss
-     - +0.30 / -0.64
-     - +0.14 (``afe_tx_valid``) / -0.28
+   * - mode
+     - setup gain / loss, ss (ns)
+     - hold gain / loss, ss (ns)
+     - largest gain, tt / ff (ns)
+   * - func
+     - +0.60 (``net_dtx_ready``) / -0.02
+     - +0.58 (``net_dtx_ready``) / -0.03
+     - 0.32 / 0.21
+   * - shift
+     - +0.71 (``scan_out``) / -0.02
+     - +0.70 (``scan_out``) / -0.03
+     - 0.38 / 0.25
+   * - capture
+     - +0.62 (``reg_rdata``) / -0.02
+     - +0.62 (``reg_rdata``) / -0.03
+     - 0.34 / 0.22
 
-The model is optimistic on input setup and output hold, and pessimistic on the
-other two checks, by an amount that grows with the insertion: at most 0.30 ns
-at ss and 0.11 ns at ff. In the ``afe_rx_data[0]`` path at ss the model's
-setup arc counts the capture register's clock 4.12 ns after the pin, where the
-flat timing takes its early arrival, 3.93 ns, so the model's check arcs do not
-carry the derates of the block's own clock paths. Until the model is better, keep 0.30 ns (ss), 0.17 ns
-(tt) and 0.11 ns (ff) of margin on the input setup and output hold that you
-read through the model, or time the block flat. Flat timing at the top takes
-``utr.v`` and the corner's SPEF, read with ``read_spef -path`` and your
-instance's name.
+Inputs agree with the flat timing within 35 ps. Outputs gain in setup and in
+hold alike, because the model's clock-to-output arcs carry almost none of the
+derates of the block's clock tree: for ``net_dtx_ready`` at ss its early and
+late arcs lie 16 ps apart (11.65 and 11.66 ns at the lightest slew and load),
+where the flat timing launches 0.9 ns apart (early 8.58 ns, late 9.49 ns at
+the launching register). At the top the output then arrives 0.6 ns too early
+for setup and 0.58 ns too late for hold. Until the model carries that spread,
+keep 0.71 ns (ss), 0.38 ns (tt) and 0.25 ns (ff) of margin on the setup and
+hold of every block output that you read through the model, or time the block
+flat. Flat timing at the top takes ``utr.v`` and the corner's SPEF, read with
+``read_spef -path`` and your instance's name.
 
 Resets
 ------
@@ -479,8 +484,8 @@ project checks of route-7, unless another run is named.
      - the testbench's runs need about 3 ms of simulated time and give no
        verdict within the time limit (route-6)
    * - timing model
-     - optimistic on input setup and output hold by up to 0.30 ns at ss
-       (section Timing at the top); the asynchronous bounds are not in it
+     - optimistic on output setup and hold by up to 0.71 ns at ss (section
+       Timing at the top); the asynchronous bounds are not in it
    * - parasitics
      - the router's extraction, from which the views come, has 5.2% (ss),
        3.5% (tt) and 3.1% (ff) more total capacitance than sign-off's, and the
@@ -551,8 +556,9 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        budget's clock on every port that the flat timing checks. Clock ports
        are left out of the slack comparison, and the ports under bounds alone
        are printed and not judged
-     - FAIL in eight of the nine runs, with gains up to 0.30 ns (section
-       Timing at the top); shift at ff passes with 0.04 ns
+     - FAIL in every mode and corner, with output gains up to 0.71 ns
+       (section Timing at the top); the model's arcs and the ports without a
+       model arc pass
 
 The timer in the timing check runs on one thread, because with four it gave no
 slack at the model's input ports. Not checked here: the antenna figures of the
@@ -590,8 +596,8 @@ fail. It ran on the route-7 views with this result:
    * - ``utr_func_ff_n40C_1v95.sdc`` with the budgets kept and the reference
        registers dropped
      - timing
-     - FAIL: setup gain 3.39 ns and hold gain 3.27 ns, against 0.11 and 0.09
-       ns with the real file
+     - FAIL: setup gain 3.39 ns and hold gain 3.27 ns at the inputs, which
+       agree within 35 ps with the real file
    * - ``utr_func_ff_n40C_1v95.lib`` without its six clock insertion arcs
      - timing
      - FAIL: no clock insertion on ``clk_dsp``, ``clk_cnv`` and ``clk_host``
@@ -599,9 +605,11 @@ fail. It ran on the route-7 views with this result:
 The abstract as the router writes it, with obstructions over the pins, routes
 clean in the route check, since OpenROAD's router lets a block's own pins
 through its obstructions. Other tools of your flow may not, so the layout
-check rejects it. A fast model from a session with both corners loaded was
-tried as a faulty timing view too. Its clock-to-output tables took longer values at the larger
-loads (3.81 ns against 3.07 ns for ``afe_tx_valid`` at the largest), but at the
-block's 20 fF loads the top's slack moved by 5 ps or less, so the top check
-does not tell it from the real model. The views are written one corner a
-session for that reason.
+check rejects it.
+
+A fast model from a session with both corners loaded was tried as a faulty
+timing view too. Its clock-to-output tables took longer values at the larger
+loads (3.81 ns against 3.07 ns for ``afe_tx_valid`` at the largest), but at
+the block's 20 fF loads the top's slack moved by 5 ps or less, so the top
+check does not tell it from the real model. The views are still written one
+corner a session, since your loads may be larger.
