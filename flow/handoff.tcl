@@ -173,12 +173,12 @@ puts $file "# Written by flow/handoff.tcl from constraints/$mode.sdc on the rout
 puts $file "# block. Input and output delays count from the clock at the block's clock"
 puts $file "# pin: an input delay is the budget plus the reference register's clock"
 puts $file "# arrival at this corner, an output delay the budget less that arrival,"
-puts $file "# the late arrival for -max and the early one for -min. The"
-puts $file "# arrivals count from the clock port driven by sky130_fd_sc_hd__buf_4, as"
-puts $file "# the block's constraints drive it."
-puts $file "# Name your instance's clock pin in place of the port where the top reaches"
-puts $file "# it through logic. Derates and the block's inner exceptions are in the"
-puts $file "# timing model utr_$view.lib."
+puts $file "# the late arrival for -max and the early one for -min. The arrivals"
+puts $file "# count from the clock port driven by sky130_fd_sc_hd__buf_4, as the"
+puts $file "# block's constraints drive it."
+puts $file "# Name your instance's clock pin in place of each reference port: a port as"
+puts $file "# reference loses its driver delay in OpenSTA. Derates and the block's inner"
+puts $file "# exceptions are in the timing model utr_$view.lib."
 dict for {pin arrival} $arrivals {
   lassign $arrival clock times
   puts $file [format "# %s reference register %s, clock arrival %.4f ns early, %.4f ns late" $clock $pin {*}$times]
