@@ -5,7 +5,6 @@ set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
 # corners: kit library, extraction rules and view name
-set rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corners [dict create \
   ss [list $slow_lib max ss_100C_1v60] \
   tt [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib nom tt_025C_1v80] \
@@ -42,27 +41,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# parasitics of the routed wires, once a corner in the functional session
-# The platform's technology LEF has no cut resistance, so the vias are
-# given the kit's nominal values before extraction.
+# parasitics of the routed wires, as the flow extracted them at each corner
+# The flow's last step extracts the final layout with the kit's rule deck of
+# each corner and its via resistances, as sign-off does; the layout tool's
+# own extraction differs from sign-off's by about 20% a net.
+array set flow_corners {ss slow tt typical ff fast}
 set spef $handoff_dir/utr_$corner_name.spef
 if {$mode eq "func"} {
-  set kit_lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-  set layer ""
-  while {[gets $kit_lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-      continue
-    }
-    set cut [$tech findLayer $layer]
-    if {$cut ne "NULL" && [$cut getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      $cut setResistance $ohms
-      puts "handoff: $layer $ohms ohm a cut"
-    }
-  }
-  close $kit_lef
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rc_dir/rules.openrcx.sky130A.$rc_model.calibre
-  write_spef $spef
+  file copy -force $build_dir/final_$flow_corners($corner).spef $spef
 }
 read_spef $spef
 
