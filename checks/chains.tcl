@@ -2,11 +2,11 @@
 
 # cells that pass a signal unchanged or inverted
 proc is_repeater {master_name} {
-  return [regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|clkinvlp)_[0-9]+$} $master_name]
+  return [regexp {__(buf|clkbuf|bufbuf|bufinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|clkinvlp)_[0-9]+$} $master_name]
 }
 
 proc is_inverter {master_name} {
-  return [regexp {__(inv|clkinv|clkinvlp)_[0-9]+$} $master_name]
+  return [regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master_name]
 }
 
 proc is_scan_flop {master_name} {
