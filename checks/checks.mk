@@ -18,8 +18,8 @@ CLOCKS_SPEF_ff ?=
 # tools
 CHECK_OPENROAD := openroad -threads $(CHECKS_THREADS) -no_init -no_splash -exit
 CHECK_TCLSH := tclsh
-GATE_COMPILE := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=
-GATE_RUN := vvp -n
+OCC_WALL_S := 600
+SCAN_WALL_S := 1800
 
 # kit models
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -31,6 +31,17 @@ LIBRARY_MODELS := $(addprefix -v ,$(GATE_MODELS))
 
 # an input that is missing fails the check
 need = @test -f $(2) || { echo "$(1): missing input $(2)"; echo "$(1) FAIL"; exit 1; }
+
+# Run a bench and judge it. Only exit code 0 of the simulator and a last
+# verdict of PASS from the bench pass, so a crash, a time-out or a run that
+# ends without a verdict fails. The words are the verdict's name, the log,
+# the time limit in seconds and the command.
+sim_verdict = echo "$(4)"; \
+  { timeout $(3) $(4) 2>&1; echo "simulator exit $$?"; } | grep --line-buffered -v -e '$(SIM_NOISE)' | tee $(2); \
+  verdict=$$(grep -e '^$(1) PASS' -e '^$(1) FAIL' $(2) | tail -1); \
+  ending=$$(tail -1 $(2)); \
+  if [ "$$ending" = "simulator exit 0" ] && [ "$$verdict" = "$(1) PASS" ]; then echo "$(1) PASS"; \
+  else echo "$(1) FAIL ($${verdict:-no verdict}, $$ending)"; exit 1; fi
 
 .PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases
 
@@ -59,18 +70,26 @@ check-scan: $(CHECK_SRAMS)
 	$(call need,SCAN SHIFT,$(SCAN_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/scan
 	CHECK_NETLIST=$(SCAN_NETLIST) CHECK_OUTPUT=$(CHECKS_BUILD)/scan/chains.args \
-	  $(CHECK_OPENROAD) checks/scan_chains.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
-	$(GATE_COMPILE) -I $(CHECKS_BUILD)/scan -o $(CHECKS_BUILD)/scan/scan.vvp -s scan_shift_tb checks/scan_shift_tb.sv $(SCAN_NETLIST) $(GATE_MODELS)
-	$(GATE_RUN) $(CHECKS_BUILD)/scan/scan.vvp $$(cat $(CHECKS_BUILD)/scan/chains.args) | tee $(CHECKS_BUILD)/scan/scan.log
-	@grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan/scan.log
+	  $(CHECK_OPENROAD) checks/scan_chains.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' \
+	  | tee $(CHECKS_BUILD)/scan/chains.log
+	@tail -1 $(CHECKS_BUILD)/scan/chains.log | grep -q '^SCAN CHAINS PASS' \
+	  || { echo "SCAN SHIFT FAIL (chain trace)"; exit 1; }
+	@$(call sim_verdict,SCAN SHIFT,$(CHECKS_BUILD)/scan/scan.log,$(SCAN_WALL_S),$(SCAN_SIM) \
+	  -I $(CHECKS_BUILD)/scan --top scan_shift_tb checks/scan_shift_tb.sv $(SCAN_NETLIST) $(LIBRARY_MODELS) \
+	  $$(cat $(CHECKS_BUILD)/scan/chains.args))
 
-# clock controllers of the final netlist at zero delay
+# clock controllers of the final netlist at zero delay, at their outputs and
+# at leaf clock pins picked from the netlist
 check-occ: $(CHECK_SRAMS)
 	$(call need,OCC,$(OCC_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/occ
-	$(GATE_COMPILE) -o $(CHECKS_BUILD)/occ/occ.vvp -s occ_tb checks/occ_tb.sv $(OCC_NETLIST) $(GATE_MODELS)
-	$(GATE_RUN) $(CHECKS_BUILD)/occ/occ.vvp | tee $(CHECKS_BUILD)/occ/occ.log
-	@grep -q '^OCC PASS' $(CHECKS_BUILD)/occ/occ.log
+	CHECK_NETLIST=$(OCC_NETLIST) CHECK_OUTPUT=$(CHECKS_BUILD)/occ/occ_leaves.svh \
+	  $(CHECK_OPENROAD) checks/occ_leaves.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' \
+	  | tee $(CHECKS_BUILD)/occ/leaves.log
+	@tail -1 $(CHECKS_BUILD)/occ/leaves.log | grep -q '^OCC LEAVES PASS' \
+	  || { echo "OCC FAIL (no leaf clock pins)"; exit 1; }
+	@$(call sim_verdict,OCC,$(CHECKS_BUILD)/occ/occ.log,$(OCC_WALL_S),$(OCC_SIM) \
+	  -I $(CHECKS_BUILD)/occ --top occ_tb checks/occ_tb.sv $(OCC_NETLIST) $(LIBRARY_MODELS))
 
 # no unknown control output after reset, RTL and synthesized netlist
 check-xprop: $(CHECK_SRAMS)

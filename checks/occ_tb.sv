@@ -3,14 +3,18 @@
 
 module occ_tb;
 
-  localparam real DSP_HALF = 5.0;
-  localparam real CNV_HALF = 8.138;
-  localparam real HOST_HALF = 20.0;
+  localparam real DSP_PERIOD = 10.0;
+  localparam real CNV_PERIOD = 16.276;
+  localparam real HOST_PERIOD = 40.0;
   localparam real SCAN_HALF = 20.0;
-  localparam real CAPTURE_WINDOW = 600.0;
+  localparam real CAPTURE_MIN = 200.0;
+  localparam int PHASES = 8;
+  localparam int SHIFT_PULSES = 4;
+  localparam int PRINT_LIMIT = 40;
 
-  // no high or low phase at a tree root may be shorter than this
-  localparam real MIN_PHASE = 4.0;
+  // a pulse or gap at a root or leaf must last half the period of its clock
+  localparam real MIN_PHASE [3] = '{DSP_PERIOD / 2, CNV_PERIOD / 2, HOST_PERIOD / 2};
+  localparam string DOMAIN [3] = '{"clk_dsp", "clk_cnv", "clk_host"};
 
   logic clk_dsp;
   logic clk_cnv;
@@ -21,6 +25,7 @@ module occ_tb;
   logic [1:0] test_cap_sel;
 
   int failures;
+  int printed;
 
   utr dut (
     .clk_dsp       (clk_dsp),
@@ -61,7 +66,7 @@ module occ_tb;
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .test_cap_sel  (test_cap_sel),
-    .scan_in       (8'd0),
+    .scan_in       ('0),
     .scan_out      ()
   );
 
@@ -70,73 +75,160 @@ module occ_tb;
   wire cnv_root = dut.\u_occ_cnv.u_scan_mux.u_cell .X;
   wire host_root = dut.\u_host_clock_mux.u_cell .X;
 
+  // leaf clock pins picked from the netlist by checks/occ_leaves.tcl
+  `include "occ_leaves.svh"
+
+  // watched points: the three roots, then the leaves
+  localparam int POINTS = 3 + LEAVES;
+  wire [POINTS-1:0] point = {leaf_clk, host_root, cnv_root, dsp_root};
+
+  function automatic int point_domain(int index);
+    return index < 3 ? index : LEAF_DOMAIN[index - 3];
+  endfunction
+
+  function automatic bit point_gated(int index);
+    return index < 3 ? 1'b0 : LEAF_GATED[index - 3];
+  endfunction
+
+  function automatic string point_name(int index);
+    return index < 3 ? {DOMAIN[index], " root"} : LEAF_NAME[index - 3];
+  endfunction
+
   // free-running PLL and host clocks
   initial begin
     clk_dsp = 0;
-    forever #(DSP_HALF) clk_dsp = !clk_dsp;
+    forever #(DSP_PERIOD / 2) clk_dsp = !clk_dsp;
   end
 
   initial begin
     clk_cnv = 0;
     #(3.1);
-    forever #(CNV_HALF) clk_cnv = !clk_cnv;
+    forever #(CNV_PERIOD / 2) clk_cnv = !clk_cnv;
   end
 
   initial begin
     clk_host = 0;
     #(7.3);
-    forever #(HOST_HALF) clk_host = !clk_host;
+    forever #(HOST_PERIOD / 2) clk_host = !clk_host;
   end
 
-  // rising edges and short phases at each root
-  bit watching;
-  int rises [3];
-  real last_edge [3];
+  // rising edges of the clock pins
+  int source_rises [3];
+  real source_last [3];
+  always @(posedge clk_dsp) begin
+    source_rises[0]++;
+    source_last[0] = $realtime;
+  end
+  always @(posedge clk_cnv) begin
+    source_rises[1]++;
+    source_last[1] = $realtime;
+  end
+  always @(posedge clk_host) begin
+    source_rises[2]++;
+    source_last[2] = $realtime;
+  end
 
-  task automatic note_edge(int root, logic level, string name);
+  task automatic fault(string text);
+    failures++;
+    if (printed < PRINT_LIMIT) begin
+      $display("occ: %.3f ns  %s", $realtime, text);
+    end else if (printed == PRINT_LIMIT) begin
+      $display("occ: further faults are counted, not printed");
+    end
+    printed++;
+  endtask
+
+  // rising edges, unknown levels and short phases at each point
+  bit watching;
+  bit capturing;
+  bit gates_free [3];
+  int rises [POINTS];
+  int unknowns [POINTS];
+  real last_edge [POINTS];
+  int fall_rises [2];
+  int pulse_edge [2][2];
+
+  task automatic note_edge(int index, logic level);
+    int domain;
     real phase;
     if (!watching) begin
       return;
     end
-    phase = $realtime - last_edge[root];
+    domain = point_domain(index);
+    phase = $realtime - last_edge[index];
     if (level !== 1'b0 && level !== 1'b1) begin
-      failures++;
-      $display("occ: %.1f ns  %s root is unknown", $realtime, name);
-    end else if (last_edge[root] >= 0.0 && phase < MIN_PHASE) begin
-      failures++;
-      $display("occ: %.1f ns  %s root glitch, a %s phase of %.3f ns", $realtime, name, level ? "low" : "high", phase);
+      if (point_gated(index) && gates_free[domain]) begin
+        unknowns[index]++;
+      end else begin
+        fault($sformatf("%s is %b", point_name(index), level));
+      end
+    end else if (last_edge[index] >= 0.0 && phase < MIN_PHASE[domain] - 0.001) begin
+      fault($sformatf("glitch at %s, a %s phase of %.3f ns", point_name(index), level ? "low" : "high", phase));
     end
     if (level === 1'b1) begin
-      rises[root]++;
+      rises[index]++;
+
+      // PLL edge of each capture pulse, counted from the fall of scan_en
+      if (capturing && index < 2 && rises[index] <= 2) begin
+        pulse_edge[index][rises[index] - 1] = source_rises[index] - fall_rises[index];
+      end
     end
-    last_edge[root] = $realtime;
+    last_edge[index] = $realtime;
   endtask
 
-  always @(dsp_root) note_edge(0, dsp_root, "clk_dsp");
-  always @(cnv_root) note_edge(1, cnv_root, "clk_cnv");
-  always @(host_root) note_edge(2, host_root, "clk_host");
-
-  // rising edges of the clock pins, for functional mode
-  int source_rises [3];
-  always @(posedge clk_dsp) source_rises[0]++;
-  always @(posedge clk_cnv) source_rises[1]++;
-  always @(posedge clk_host) source_rises[2]++;
+  for (genvar index = 0; index < POINTS; index++) begin : g_watch
+    always @(point[index]) note_edge(index, point[index]);
+  end
 
   task automatic clear_counts();
-    for (int root = 0; root < 3; root++) begin
-      rises[root] = 0;
-      source_rises[root] = 0;
+    for (int index = 0; index < POINTS; index++) begin
+      rises[index] = 0;
+      unknowns[index] = 0;
+    end
+    for (int domain = 0; domain < 3; domain++) begin
+      source_rises[domain] = 0;
     end
   endtask
 
-  task automatic expect_counts(string step, int dsp, int cnv, int host);
+  // Compare the rising edges of every point with those due in its domain.
+  // A clock gate in a tree passes its domain's capture and functional pulses
+  // only where its enable is high, and from unknown flops that enable is
+  // often unknown. Behind a gate a leaf may then give fewer pulses or
+  // unknown ones, which are counted apart.
+  task automatic expect_counts(string step, int due [3]);
+    int low [3];
+    int high [3];
+    int unknown;
     bit ok;
-    ok = (rises[0] == dsp) && (rises[1] == cnv) && (rises[2] == host);
-    if (!ok) begin
-      failures++;
+    bit point_ok;
+    ok = 1;
+    unknown = 0;
+    for (int domain = 0; domain < 3; domain++) begin
+      low[domain] = 1 << 30;
+      high[domain] = -1;
     end
-    $display("occ: %-42s clk_dsp %0d, clk_cnv %0d, clk_host %0d pulses (due %0d, %0d, %0d)  %s",
-             step, rises[0], rises[1], rises[2], dsp, cnv, host, ok ? "ok" : "WRONG");
+    for (int index = 0; index < POINTS; index++) begin
+      int domain;
+      domain = point_domain(index);
+      if (index >= 3) begin
+        low[domain] = rises[index] < low[domain] ? rises[index] : low[domain];
+        high[domain] = rises[index] > high[domain] ? rises[index] : high[domain];
+      end
+      unknown += unknowns[index];
+      if (point_gated(index) && gates_free[domain]) begin
+        point_ok = rises[index] <= due[domain];
+      end else begin
+        point_ok = rises[index] == due[domain];
+      end
+      if (!point_ok) begin
+        ok = 0;
+        fault($sformatf("%s: %0d pulses at %s, %0d due", step, rises[index], point_name(index), due[domain]));
+      end
+    end
+    $display("occ: %s  roots %0d %0d %0d, leaves %0d-%0d %0d-%0d %0d-%0d (due %0d, %0d, %0d)%s  %s",
+             step, rises[0], rises[1], rises[2], low[0], high[0], low[1], high[1], low[2], high[2],
+             due[0], due[1], due[2], unknown > 0 ? $sformatf(", %0d unknown behind gates", unknown) : "",
+             ok ? "ok" : "WRONG");
   endtask
 
   // scan_clk pulses as the tester gives them
@@ -149,86 +241,191 @@ module occ_tb;
     end
   endtask
 
-  // one capture for a select value, scan_en falling at an offset to the PLL clocks
-  task automatic capture(int select, real offset);
+  // Wait for a phase of a PLL clock, a fraction of its period after a rising
+  // edge. Fraction 0 changes scan_en in the time step of the edge, which at
+  // zero delay is a race that the controller must survive either way.
+  task automatic wait_phase(int clock, real fraction);
+    if (clock == 0) begin
+      @(posedge clk_dsp);
+      #(fraction * DSP_PERIOD);
+    end else begin
+      @(posedge clk_cnv);
+      #(fraction * CNV_PERIOD);
+    end
+  endtask
+
+  // phases of scan_en changes against both PLL clocks
+  bit fall_bins [2][PHASES];
+  bit rise_bins [2][PHASES];
+
+  // An edge in this time step may not be counted yet, so a whole period reads as 0.
+  function automatic real pll_phase(int clock);
+    real period;
+    real phase;
+    period = clock == 0 ? DSP_PERIOD : CNV_PERIOD;
+    phase = $realtime - source_last[clock];
+    return phase > period - 0.001 ? 0.0 : phase;
+  endfunction
+
+  function automatic int phase_bin(int clock);
+    int bin;
+    bin = int'($floor((pll_phase(clock) + 0.005) / (clock == 0 ? DSP_PERIOD : CNV_PERIOD) * PHASES));
+    return bin < 0 ? 0 : (bin >= PHASES ? PHASES - 1 : bin);
+  endfunction
+
+  // one shift, capture and shift for a select value
+  task automatic capture(int select, int fall_clock, real fall_fraction, int rise_clock, real rise_fraction,
+                         real window);
+    string name;
     string step;
-    test_mode = 1;
-    scan_en = 1;
+    int due [3];
+    real fall_phase [2];
+    bit host_pulse;
+
+    name = $sformatf("select %0d fall %s+%.2f rise %s+%.2f", select, DOMAIN[fall_clock], fall_fraction,
+                     DOMAIN[rise_clock], rise_fraction);
+    host_pulse = (select == 0) || (select == 3);
     test_cap_sel = 2'(select);
-    #(SCAN_HALF);
 
     // shift
+    #(SCAN_HALF);
     clear_counts();
-    shift_pulses(4);
-    step = $sformatf("select %0d offset %.1f: shift", select, offset);
-    expect_counts(step, 4, 4, 4);
+    shift_pulses(SHIFT_PULSES);
+    due = '{SHIFT_PULSES, SHIFT_PULSES, SHIFT_PULSES};
+    expect_counts({name, ": shift"}, due);
 
-    // capture, with the tester's one scan_clk pulse for the host domain
-    #(10.0 + offset);
+    // capture, scan_clk low for at least 20 ns around each scan_en change
+    #(SCAN_HALF);
+    wait_phase(fall_clock, fall_fraction);
     clear_counts();
+    fall_rises = '{source_rises[0], source_rises[1]};
+    pulse_edge = '{'{-1, -1}, '{-1, -1}};
+    capturing = 1;
+    gates_free = '{select == 1, select == 2, host_pulse};
     scan_en = 0;
-    if (select == 0) begin
-      #(CAPTURE_WINDOW / 2);
+    for (int clock = 0; clock < 2; clock++) begin
+      fall_phase[clock] = pll_phase(clock);
+      fall_bins[clock][phase_bin(clock)] = 1;
+    end
+    if (host_pulse) begin
+      #(CAPTURE_MIN / 2);
       scan_clk = 1;
       #(SCAN_HALF);
       scan_clk = 0;
-      #(CAPTURE_WINDOW / 2 - SCAN_HALF);
+      #(window - CAPTURE_MIN / 2 - SCAN_HALF);
     end else begin
-      #(CAPTURE_WINDOW);
+      #(window);
     end
-    step = $sformatf("select %0d offset %.1f: capture", select, offset);
-    expect_counts(step, select == 1 ? 2 : 0, select == 2 ? 2 : 0, select == 0 ? 1 : 0);
+    wait_phase(rise_clock, rise_fraction);
+    due = '{select == 1 ? 2 : 0, select == 2 ? 2 : 0, host_pulse ? 1 : 0};
+    step = $sformatf("%s: capture, fall at %.2f/%.2f ns", name, fall_phase[0], fall_phase[1]);
+    if (select == 1 || select == 2) begin
+      step = $sformatf("%s, pulses on edges %0d and %0d", step, pulse_edge[select - 1][0], pulse_edge[select - 1][1]);
+    end
+    expect_counts(step, due);
+
+    // launch and capture pulses on consecutive PLL edges, the third and fourth after the fall or one later
+    if (select == 1 || select == 2) begin
+      int clock;
+      int earliest;
+      clock = select - 1;
+      earliest = fall_fraction == 0.0 ? 2 : 3;
+      if (pulse_edge[clock][0] < earliest || pulse_edge[clock][0] > 4 || pulse_edge[clock][1] != pulse_edge[clock][0] + 1) begin
+        fault($sformatf("%s: %s pulses on PLL edges %0d and %0d after the fall, 3 and 4 or 4 and 5 due",
+                        name, DOMAIN[clock], pulse_edge[clock][0], pulse_edge[clock][1]));
+      end
+    end
 
     // back to shift
+    capturing = 0;
     clear_counts();
     scan_en = 1;
-    shift_pulses(4);
-    step = $sformatf("select %0d offset %.1f: back to shift", select, offset);
-    expect_counts(step, 4, 4, 4);
+    gates_free = '{0, 0, 0};
+    for (int clock = 0; clock < 2; clock++) begin
+      rise_bins[clock][phase_bin(clock)] = 1;
+    end
+    step = $sformatf("%s: back to shift, rise at %.2f/%.2f ns", name, pll_phase(0), pll_phase(1));
+    #(SCAN_HALF);
+    shift_pulses(SHIFT_PULSES);
+    due = '{SHIFT_PULSES, SHIFT_PULSES, SHIFT_PULSES};
+    expect_counts(step, due);
   endtask
 
   initial begin
+    int due [3];
+    int fall_hits;
+    int rise_hits;
+
     failures = 0;
+    printed = 0;
     watching = 0;
+    capturing = 0;
     scan_clk = 0;
     scan_en = 1;
     test_mode = 1;
     test_cap_sel = 0;
-    for (int root = 0; root < 3; root++) begin
-      last_edge[root] = -1.0;
+    for (int domain = 0; domain < 3; domain++) begin
+      gates_free[domain] = 0;
     end
+    $display("occ: %0d leaf clock pins watched beside the three roots", LEAVES);
 
     // settle from the unknown start in shift
     #(100.0);
-    for (int root = 0; root < 3; root++) begin
-      last_edge[root] = -1.0;
+    for (int index = 0; index < POINTS; index++) begin
+      last_edge[index] = -1.0;
+      if (point[index] !== 1'b0) begin
+        fault($sformatf("%s is %b after settling in shift", point_name(index), point[index]));
+      end
     end
     watching = 1;
-    $display("occ: roots %b %b %b after settling in shift", dsp_root, cnv_root, host_root);
-    if (dsp_root !== 1'b0 || cnv_root !== 1'b0 || host_root !== 1'b0) begin
-      failures++;
-      $display("occ: a root is unknown in shift");
+
+    // Every select at eight phases of the fall of scan_en and eight of its
+    // rise, against the selected PLL clock. The other clock drifts against
+    // it, and the window grows from the shortest allowed capture.
+    for (int round = 0; round < PHASES; round++) begin
+      real fall_fraction;
+      real rise_fraction;
+      real window;
+      fall_fraction = real'(round) / PHASES;
+      rise_fraction = real'((3 * round + 5) % PHASES) / PHASES;
+      window = CAPTURE_MIN + 47.3 * round;
+      capture(1, 0, fall_fraction, 0, rise_fraction, window);
+      capture(2, 1, fall_fraction, 1, rise_fraction, window);
+      capture(0, 0, fall_fraction, 1, rise_fraction, window);
+      if (round % 2 == 0) begin
+        capture(3, 1, fall_fraction, 0, rise_fraction, window);
+      end
     end
 
-    // every select at several phases of scan_en against the PLL clocks
-    for (int round = 0; round < 3; round++) begin
-      capture(1, 1.7 + 3.3 * round);
-      capture(2, 2.9 + 5.1 * round);
-      capture(0, 0.6 + 4.4 * round);
+    // phase coverage of the scan_en changes
+    for (int clock = 0; clock < 2; clock++) begin
+      fall_hits = 0;
+      rise_hits = 0;
+      for (int bin = 0; bin < PHASES; bin++) begin
+        fall_hits += fall_bins[clock][bin];
+        rise_hits += rise_bins[clock][bin];
+      end
+      $display("occ: scan_en fell in %0d and rose in %0d of %0d phase bins of %s",
+               fall_hits, rise_hits, PHASES, DOMAIN[clock]);
+      if (fall_hits < PHASES || rise_hits < PHASES) begin
+        fault($sformatf("scan_en changes missed phase bins of %s", DOMAIN[clock]));
+      end
     end
 
     // functional mode passes the PLL and host clocks
     watching = 0;
     test_mode = 0;
     scan_en = 0;
+    gates_free = '{1, 1, 1};
     #(50.0);
     clear_counts();
-    for (int root = 0; root < 3; root++) begin
-      last_edge[root] = -1.0;
+    for (int index = 0; index < POINTS; index++) begin
+      last_edge[index] = -1.0;
     end
     watching = 1;
     #(400.0);
-    expect_counts("functional, 400 ns", source_rises[0], source_rises[1], source_rises[2]);
+    due = '{source_rises[0], source_rises[1], source_rises[2]};
+    expect_counts("functional, 400 ns", due);
 
     if (failures == 0) begin
       $display("OCC PASS");

@@ -5,7 +5,6 @@ source [file join $script_dir chains.tcl]
 
 set netlist $::env(CHECK_NETLIST)
 set output $::env(CHECK_OUTPUT)
-set chain_count 8
 
 # read the netlist on the kit's views
 puts "scan chains: reading $netlist"
@@ -24,15 +23,35 @@ read_verilog $netlist
 link_design utr
 set block [ord::get_db_block]
 
+# one chain for each bit of scan_in, and a scan_out bit for each
+set chain_count 0
+set out_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+    incr chain_count
+  } elseif {[regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+    incr out_count
+  }
+}
+puts "scan chains: $chain_count scan inputs, $out_count scan outputs"
+if {$chain_count == 0 || $chain_count != $out_count} {
+  puts "SCAN CHAINS FAIL (scan inputs and outputs do not pair up)"
+  exit 1
+}
+
 # Verilog name of an instance: the database escapes brackets, Verilog escapes the whole name
 proc verilog_name {inst} {
   return "\\[string map {\\ {}} [$inst getName]] "
 }
 
-# trace each chain and write its length and polarity as plusargs, and each
-# chain flop's clock pin for the bench's clock path check and ideal clocks
+# trace each chain and write the chain count, its length and polarity as
+# plusargs, and each chain flop's clock pin for the bench's clock path check
+# and ideal clocks
 set handle [open $output w]
 set clock_dir [file dirname $output]
+set count_handle [open [file join $clock_dir scan_chains.svh] w]
+puts $count_handle "localparam int CHAINS = $chain_count;"
+close $count_handle
 set check_handle [open [file join $clock_dir clock_check.svh] w]
 set force_handle [open [file join $clock_dir clock_force.svh] w]
 set faults 0

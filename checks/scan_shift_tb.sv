@@ -3,14 +3,16 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 8;
+  // chain count of the netlist, written by checks/scan_chains.tcl
+  `include "scan_chains.svh"
+
   localparam int MAX_CYCLES = 16384;
   localparam int MARGIN = 256;
   localparam real QUARTER_PERIOD = 10.0;
 
-  logic       scan_clk;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  logic              scan_clk;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
 
   int length [CHAINS];
   bit inverted [CHAINS];
