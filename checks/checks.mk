@@ -41,7 +41,7 @@ sim_verdict = echo "$(4)"; \
   verdict=$$(grep -e '^$(1) PASS' -e '^$(1) FAIL' $(2) | tail -1); \
   ending=$$(tail -1 $(2)); \
   if [ "$$ending" = "simulator exit 0" ] && [ "$$verdict" = "$(1) PASS" ]; then echo "$(1) PASS"; \
-  else echo "$(1) FAIL ($${verdict:-no verdict}, $$ending)"; exit 1; fi
+  else echo "$(1) FAIL (bench verdict: $${verdict:-none}; $$ending)"; exit 1; fi
 
 .PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases
 

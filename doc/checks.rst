@@ -26,10 +26,10 @@ the flow first. Logs go to ``build/checks``.
      - OpenROAD with the kit's LEF views
    * - ``check-scan``
      - ``SCAN_NETLIST``, the final netlist, else the placed one
-     - OpenROAD to trace the chains, Icarus Verilog to shift them
+     - OpenROAD to trace the chains, the simulator to shift them
    * - ``check-occ``
      - ``OCC_NETLIST``, the final netlist
-     - Icarus Verilog
+     - OpenROAD to pick leaf clock pins, the simulator
    * - ``check-xprop``
      - the RTL and ``XPROP_NETLIST``, the synthesized netlist
      - the simulator, in four states
@@ -112,14 +112,21 @@ netlist.
 Scan shift
 ----------
 
-``checks/scan_chains.tcl`` traces the eight chains in the netlist and writes
-their lengths and polarity. ``checks/scan_shift_tb.sv`` then holds
-``test_mode`` and ``scan_en`` at 1 and the resets released, and shifts a
-different pseudo-random stream into each chain on scan_clk (40 ns) for the
-longest chain plus 256 shifts. A chain passes when its ``scan_out`` shows its
-stream after exactly the traced number of shifts, in every later shift. A chain
-that is shorter, longer, broken or that loses a bit shows the stream at
-another delay, or never, and the bench reports which.
+``checks/scan_chains.tcl`` counts the bits of ``scan_in`` in the netlist,
+which must match those of ``scan_out``, traces one chain from each bit, and
+writes the chain count, their lengths and polarity. Nothing in the check
+assumes eight chains, so a wider scan port needs no edit. The trace follows
+buffers, inverters (``bufinv`` included, which the router's repair places on
+scan hops) and the output gate of each ``scan_out`` bit. A chain that does
+not reach its own scan output stops the check before the simulation.
+
+``checks/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en`` at 1 and
+the resets released, and shifts a different pseudo-random stream into each
+chain on scan_clk (40 ns) for the longest chain plus 256 shifts. A chain
+passes when its ``scan_out`` shows its stream after exactly the traced number
+of shifts, in every later shift. A chain that is shorter, longer, broken or
+that loses a bit shows the stream at another delay, or never, and the bench
+reports which.
 
 Before the shift, the bench raises and lowers scan_clk once and checks that
 the clock pin of every chain flop follows it, through the controllers, the
@@ -131,46 +138,163 @@ netlist seven chains showed their streams 1 to 68 shifts early that way.
 Hold in shift is left to timing sign-off. ``checks/scan_chains.tcl`` writes
 the list of clock pins for both steps next to the chain lengths.
 
+The check passes only when the simulator exits with code 0 and the bench's
+last verdict is ``SCAN SHIFT PASS``. A crash, a run past ``SCAN_WALL_S``
+(1,800 s) or a run without a verdict fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - time
+   * - route-7 final netlist
+     - PASS, eight chains of 5,427 to 5,428 (clk_dsp), 1,913 (clk_cnv) and 86
+       (clk_host) flops, 5,684 shifts
+     - 5.5 minutes, 3 threads
+   * - the same with the clock pin of one chain-2 flop
+       (``u_line_coder.u_line_tx.g_line[17].u_bank.state[18]``) tied low
+     - FAIL before the shift, one clock pin level of a chain flop did not
+       follow scan_clk
+     - 9 seconds
+   * - the same with the scan enable of the first flop of chain 7
+       (``u_host_reset_sync.u_sync.meta``) tied low, which the trace cannot
+       see
+     - FAIL on chain 7, whose ``scan_out`` is 1 at shift 86 where 0 was due
+       and never shows its stream. The other seven chains passed
+     - 6.5 minutes
+
+Before the trace knew ``bufinv`` cells, the route-7 final netlist read as
+chain 1 open after 4,490 flops, at an inverting buffer that the router had
+placed on a hop.
+
 Clock controllers
 -----------------
 
-``checks/occ_tb.sv`` simulates the final netlist at zero delay with clk_dsp
-(10 ns), clk_cnv (16.276 ns) and clk_host (40 ns) running. It counts the
-rising edges at the three tree roots inside the netlist, the outputs of
-``u_occ_dsp.u_scan_mux``, ``u_occ_cnv.u_scan_mux`` and ``u_host_clock_mux``,
-and flags any high or low phase shorter than 4 ns as a glitch. Each capture is
-four scan_clk pulses of shift, ``scan_en`` falling with scan_clk low, a 600 ns
-window, and ``scan_en`` rising again before four more shift pulses. Each
-``test_cap_sel`` value runs at three phases of ``scan_en`` against the PLL
-clocks.
+``checks/occ_tb.sv`` simulates the final netlist at zero delay from unknown
+flops and memories, with clk_dsp (10 ns) and clk_cnv (16.276 ns) free-running
+and asynchronous to each other, and clk_host (40 ns). It watches the three
+tree roots, the outputs of ``u_occ_dsp.u_scan_mux``, ``u_occ_cnv.u_scan_mux``
+and ``u_host_clock_mux``, and leaf clock pins of every tree.
+
+``checks/occ_leaves.tcl`` picks the leaves from the netlist before each run,
+so the bench names no instance of a particular layout. It walks each tree
+down from its root through buffers, inverters and clock gates, and takes six
+flops on plain branches (the shallowest, the deepest and four spread between
+them), two flops behind clock gates and one SRAM clock pin, where the tree
+has them. It also counts the flops that no tree reaches.
+
+Each capture is four scan_clk pulses of shift, ``scan_en`` falling with
+scan_clk low, a window of 200 ns (the shortest the interface allows) to
+531 ns, ``scan_en`` rising, and four more shift pulses. The fall and the rise
+each come at one of eight phases after a rising edge of a PLL clock, 0 to
+7/8 of its period. With ``test_cap_sel`` 1 and 2 that is the selected clock,
+with 0 the fall follows clk_dsp and the rise clk_cnv, and with 3 the reverse.
+The other clock drifts against it. Phase 0 changes ``scan_en`` in the time
+step of the clock edge, a race that the controller must pass either way.
+Selects 1, 2 and 0 run at all eight phases and select 3 at four, 28 captures
+in all. The bench reports the phase of every change against both clocks in
+eighths of their period, and fails if a falling or rising edge of
+``scan_en`` missed any eighth of either clock.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - clk_dsp root
-     - clk_cnv root
-     - clk_host root
+     - rule at the roots and the leaves
    * - shift, before and after each capture
-     - 4
-     - 4
-     - 4
+     - 4 pulses everywhere
    * - capture, ``test_cap_sel`` 1
-     - 2
-     - 0
-     - 0
+     - 2 pulses in the clk_dsp tree, none in the others
    * - capture, ``test_cap_sel`` 2
-     - 0
-     - 2
-     - 0
-   * - capture, ``test_cap_sel`` 0, one scan_clk pulse from the tester
-     - 0
-     - 0
-     - 1
+     - 2 pulses in the clk_cnv tree, none in the others
+   * - capture, ``test_cap_sel`` 0 or 3, one scan_clk pulse from the tester
+     - 1 pulse in the clk_host tree, none in the clk_dsp and clk_cnv trees
+   * - launch and capture pulses
+     - on consecutive PLL edges, the third and fourth after the fall of
+       ``scan_en`` or one later (from the second when the fall shares the
+       time step of an edge)
+   * - glitch
+     - none: every high and low phase lasts at least half the period of the
+       tree's clock (5 ns clk_dsp, 8.138 ns clk_cnv, 20 ns clk_host and
+       scan_clk)
+   * - level
+     - never unknown
    * - functional mode, 400 ns
-     - as clk_dsp
-     - as clk_cnv
-     - as clk_host
+     - each tree as its clock pin
+
+The enables of the clock gates inside the trees come from the mission logic,
+which stays unknown when the simulation starts from unknown flops, even after
+a reset. In a capture of their own domain and in functional mode, the leaves
+behind a gate may therefore give fewer pulses than due, or unknown ones, which
+the bench counts apart. In shift, where ``scan_en`` opens every gate, and in
+captures of the other domains, they follow the same rules as every other
+point.
+
+The check passes only when the simulator exits with code 0 and the bench's
+last verdict is ``OCC PASS``. A crash, a run past ``OCC_WALL_S`` (600 s), a
+run without a verdict, or a tree without a flop on a plain branch fails.
+
+On the route-7 final netlist ``make check-occ`` passed in 10 seconds on three
+threads, 5 for the leaf walk and 4 for the simulation. The walk found the
+flops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - flop clock pins on plain branches
+     - flop clock pins behind clock gates
+     - SRAM clock pins
+     - watched leaves
+   * - clk_dsp
+     - 8,054
+     - 24,512
+     - 24
+     - 9, levels 18 to 22
+   * - clk_cnv
+     - 1,145
+     - 768
+     - 4
+     - 9, levels 7 to 9
+   * - clk_host
+     - 86
+     - 0
+     - 0
+     - 6, level 5
+
+Of the netlist's 34,573 flops, the 8 that no tree reaches are the
+controllers' own sequencer flops on the PLL clocks. All 28 captures gave the
+due pulses at every root and plain leaf, the 16 launch and capture pairs came
+on the third and fourth PLL edges, no phase was short, and both edges of
+``scan_en`` hit every eighth of both clocks. The leaves behind gates gave
+unknown pulses in every capture of their own domain.
+
+Copies of the route-7 final netlist, each edited in the build folder, were
+run through the same target and failed as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulty copy
+     - result
+   * - the clk_dsp gate enable held high up to a count of 3, by an
+       ``and2`` of both count bits on the input of the enable gate that
+       takes ``pulse_count[1]``, so the controller gives three pulses
+     - FAIL, 64 faults: 3 pulses at the clk_dsp root and its plain leaves in
+       each of the eight select-1 captures
+   * - the clk_dsp pulse gate (``sdlclkp_4``) replaced by an ``and2_4`` of
+       the clock and the enable
+     - FAIL, 151 faults: high phases of 0 ns at the clk_dsp root and leaves,
+       3 pulses from the second PLL edge on
+   * - the four sequencer flops of ``u_occ_cnv`` reset by the capture enable
+       of ``u_occ_dsp``
+     - FAIL, 168 faults: 2 pulses in the clk_cnv tree in every select-1
+       capture and none in the select-2 captures
+   * - the clk_cnv pulse gate enable tied high, so the output stays enabled
+     - FAIL, 1,414 faults: a high phase of 7.344 ns at the clk_cnv root and
+       leaves in the first capture, and 13 to 34 clk_cnv pulses in every
+       capture
 
 Unknown outputs after reset
 ---------------------------
