@@ -595,9 +595,19 @@ module utr_tb;
   int pulse_file [32];
   int echo_file [32];
 
+  // post-cursors of the tail channel at the eye centre, 4096 to a symbol
+  localparam int TAIL_CURSOR [2] = '{819, 410};
+
   task automatic load_channel();
     $readmemh("tests/cases/channel_pulse.hex", pulse_file);
     for (int i = 0; i < 32; i++) u_afe.pulse[i] = pulse_file[i];
+
+    // add post-cursors of one and two symbols to the same pulse
+    for (int i = 0; i < 32; i++) begin
+      u_afe.tail_pulse[i] = pulse_file[i];
+      if (i >= 4) u_afe.tail_pulse[i] += pulse_file[i - 4] * TAIL_CURSOR[0] / 4096;
+      if (i >= 8) u_afe.tail_pulse[i] += pulse_file[i - 8] * TAIL_CURSOR[1] / 4096;
+    end
     for (int line = 0; line < 32; line++) begin
       u_afe.sample_phase[line] = (line % 2 + 1) % 4;
       u_afe.lead_symbols[line] = 12 + line % 3;

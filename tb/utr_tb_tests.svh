@@ -50,6 +50,9 @@ endtask
 // ---------------------------------------------------------------------------
 // sustained traffic on every line, with the throughput figure
 
+// lines of the workload whose channel has post-cursor ISI
+localparam logic [31:0] TAIL_LINES = (32'h1 << 2) | (32'h1 << 9) | (32'h1 << 19) | (32'h1 << 28);
+
 task automatic test_workload();
   int frames;
   longint cycles_start;
@@ -62,6 +65,7 @@ task automatic test_workload();
 
   frames = 1;
   void'($value$plusargs("frames=%d", frames));
+  for (int line = 0; line < 32; line++) u_afe.tail_on[line] = TAIL_LINES[line];
   bring_up(line_mask, 12000.0);
   clear_counts();
 
@@ -110,14 +114,22 @@ task automatic test_workload();
   // The channel's post-cursors at the eye centre are below 2 of the 4096 of a symbol, so the
   // first DFE taps that every line has learnt stay near 0. The adaptation noise and the error of
   // the cubic interpolation between FIR outputs keep them inside +-64. A line that samples off the
-  // eye centre learns the ISI of that instant instead.
+  // eye centre learns the ISI of that instant instead. The tail lines have post-cursors of 819
+  // and 410, which their slicers see only after the DFE sum. Their first two taps learn them
+  // from 0 with a time constant of about 13 ms at dfe_step 10, so they must lie between 0 and
+  // the post-cursor, within the same margin.
   for (int line = 0; line < LINES; line++) begin
-    for (int tap = 1; tap <= 4; tap++) begin
+    for (int tap = 1; tap <= (TAIL_LINES[line] ? 2 : 4); tap++) begin
       logic [31:0] word;
       int value;
+      int low;
+      int high;
+      low = -64;
+      high = (TAIL_LINES[line] ? TAIL_CURSOR[tap - 1] : 0) + 64;
       coef_read(8, 16 * line + tap - 1, word);
       value = int'($signed(word[31:16]));
-      if (value > 64 || value < -64) fail($sformatf("workload: line %0d DFE tap %0d reads %0d", line, tap, value));
+      if (TAIL_LINES[line]) $display("workload: tail line %0d DFE tap %0d reads %0d, post-cursor %0d", line, tap, value, high - 64);
+      if (value > high || value < low) fail($sformatf("workload: line %0d DFE tap %0d reads %0d", line, tap, value));
     end
   end
 
