@@ -23,7 +23,7 @@ module afe_model
 
   // channel and echo path, set by the test before traffic
   int pulse [PULSE_TAPS];
-  int tail_pulse [PULSE_TAPS];
+  int line_pulse [32][PULSE_TAPS];
   int echo_delay [ECHO_TAPS];
   int echo_gain [ECHO_TAPS];
   int echo_taps;
@@ -34,7 +34,7 @@ module afe_model
   int sample_phase [32];
   bit far_end_on [32];
   bit echo_on [32];
-  bit tail_on [32];       // channel with post-cursor ISI
+  bit own_pulse [32];     // line_pulse instead of pulse
 
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
@@ -62,10 +62,7 @@ module afe_model
   bit rebase [32];
 
   initial begin
-    for (int i = 0; i < PULSE_TAPS; i++) begin
-      pulse[i] = 0;
-      tail_pulse[i] = 0;
-    end
+    for (int i = 0; i < PULSE_TAPS; i++) pulse[i] = 0;
     for (int i = 0; i < ECHO_TAPS; i++) begin
       echo_delay[i] = 0;
       echo_gain[i] = 0;
@@ -83,7 +80,7 @@ module afe_model
       sample_phase[line] = 0;
       far_end_on[line] = 1;
       echo_on[line] = 1;
-      tail_on[line] = 0;
+      own_pulse[line] = 0;
       reset_line(line);
     end
     afe_rx_valid = 0;
@@ -240,7 +237,7 @@ module afe_model
 
     far_end = 0;
     for (int i = 0; i < 8; i++) begin
-      far_end += symbol_history[line][i] * (tail_on[line] ? tail_pulse[4 * i + phase] : pulse[4 * i + phase]);
+      far_end += symbol_history[line][i] * (own_pulse[line] ? line_pulse[line][4 * i + phase] : pulse[4 * i + phase]);
     end
     far_end = (far_end * far_end_gain) / 1024;
 

@@ -595,19 +595,42 @@ module utr_tb;
   int pulse_file [32];
   int echo_file [32];
 
+  localparam real PI = 3.14159265358979;
+
   // post-cursors of the tail channel at the eye centre, 4096 to a symbol
   localparam int TAIL_CURSOR [2] = '{819, 410};
+
+  // raised cosine of the channel pulse (roll-off 0.5, four AFE samples a symbol) at time t in samples
+  function automatic real raised_cosine(real t);
+    real x;
+    x = t / 4.0;
+    if (x < 1.0e-9 && x > -1.0e-9) return 1.0;
+    if ((x * x - 1.0) < 1.0e-9 && (x * x - 1.0) > -1.0e-9) return 0.0;
+    return $sin(PI * x) / (PI * x) * $cos(0.5 * PI * x) / (1.0 - x * x);
+  endfunction
+
+  // Give a line the channel pulse moved by a fraction of an AFE sample, scaled as the pulse file.
+  // A later pulse moves the line's eye to a later interpolator phase, 2^19 a sample.
+  task automatic move_pulse(int line, real shift);
+    real scale;
+    scale = real'(pulse_file[11]) / raised_cosine(11.0 - 11.5);
+    for (int i = 0; i < 32; i++) u_afe.line_pulse[line][i] = int'(scale * raised_cosine(real'(i) - 11.5 - shift));
+    u_afe.own_pulse[line] = 1;
+  endtask
+
+  // post-cursor channel of a line
+  task automatic give_tail(int line);
+    for (int i = 0; i < 32; i++) begin
+      u_afe.line_pulse[line][i] = pulse_file[i];
+      if (i >= 4) u_afe.line_pulse[line][i] += pulse_file[i - 4] * TAIL_CURSOR[0] / 4096;
+      if (i >= 8) u_afe.line_pulse[line][i] += pulse_file[i - 8] * TAIL_CURSOR[1] / 4096;
+    end
+    u_afe.own_pulse[line] = 1;
+  endtask
 
   task automatic load_channel();
     $readmemh("tests/cases/channel_pulse.hex", pulse_file);
     for (int i = 0; i < 32; i++) u_afe.pulse[i] = pulse_file[i];
-
-    // add post-cursors of one and two symbols to the same pulse
-    for (int i = 0; i < 32; i++) begin
-      u_afe.tail_pulse[i] = pulse_file[i];
-      if (i >= 4) u_afe.tail_pulse[i] += pulse_file[i - 4] * TAIL_CURSOR[0] / 4096;
-      if (i >= 8) u_afe.tail_pulse[i] += pulse_file[i - 8] * TAIL_CURSOR[1] / 4096;
-    end
     for (int line = 0; line < 32; line++) begin
       u_afe.sample_phase[line] = (line % 2 + 1) % 4;
       u_afe.lead_symbols[line] = 12 + line % 3;

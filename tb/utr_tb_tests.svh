@@ -65,7 +65,7 @@ task automatic test_workload();
 
   frames = 1;
   void'($value$plusargs("frames=%d", frames));
-  for (int line = 0; line < 32; line++) u_afe.tail_on[line] = TAIL_LINES[line];
+  for (int line = 0; line < 32; line++) if (TAIL_LINES[line]) give_tail(line);
   bring_up(line_mask, 12000.0);
   clear_counts();
 
@@ -409,6 +409,12 @@ endtask
 // ---------------------------------------------------------------------------
 // clk_cnv drift against clk_dsp
 
+// A line whose eye lies 0.95 T/2 steps after the middle of the interpolator's range, just below
+// the end of the one-symbol acquisition window, where an interpolator without the second symbol
+// of history wrapped.
+localparam int WRAP_LINE = 4;
+localparam real WRAP_SHIFT = 1.9;
+
 task automatic test_drift();
   real slow_us;
   int counts [32][4];
@@ -416,6 +422,8 @@ task automatic test_drift();
   real silent_start;
   logic [31:0] value;
 
+  // That line needs a second acquisition, half a symbol on from the first, before it locks.
+  move_pulse(WRAP_LINE, WRAP_SHIFT);
   bring_up(line_mask, 12000.0);
   clear_counts();
   mark_progress();
@@ -434,7 +442,15 @@ task automatic test_drift();
   void'($value$plusargs("slow_us=%f", slow_us));
   cnv_period = 16.276 * 1.009;
   $display("drift: clk_cnv at %0.3f ns for %0.0f us", cnv_period, slow_us);
-  wait_us(slow_us);
+  fork
+    wait_us(slow_us);
+
+    // move the far end of the wrap line 0.2 samples across the wrap point
+    for (int step = 1; step <= 10; step++) begin
+      wait_us(100.0);
+      move_pulse(WRAP_LINE, WRAP_SHIFT + 0.02 * step);
+    end
+  join
 
   // 1000 ppm fast: the blocks gain on the slots, within the margin of the schedule
   cnv_period = 16.276 * 0.999;
