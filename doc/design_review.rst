@@ -155,9 +155,9 @@ findings S1 to S5. The bench runs are named as in the verification plan.
      - medium
      - The interpolator keeps earlier samples for a range of two symbols,
        starts at the middle of the range at acquisition and never wraps.
-     - bench run ``drift`` moves every line's phase through the range; no
-       run places a far end just below the old wrap point, which stays a gap
-       in the tests
+     - bench run ``drift``, whose line 4 has its eye just below the old wrap
+       point, locks after a second acquisition and is then moved 0.2 AFE
+       samples across that point with every octet checked; passes
    * - S5
      - An asynchronous clear of one FIFO end by the other domain's reset can
        change the valid flag in the setup window of live logic.

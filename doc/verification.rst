@@ -46,6 +46,13 @@ The AFE model answers each DAC code with the same line's receive sample in the
 same clk_cnv cycle, as the AFE timing contract requires. The sample is the far
 end's signal through a raised-cosine channel (roll-off 0.5, peak 4,096 after
 the FIR) plus the echo of the line's own DAC codes through a sparse echo path.
+A run can give a line a pulse of its own. The ``workload`` run adds
+post-cursors of 819 and 410 (one and two symbols after the main cursor of
+4,096) on lines 2, 9, 19 and 28, which close the eye unless the DFE sum is
+subtracted at the slicer. The ``drift`` run moves the pulse of line 4 by 1.9
+AFE samples, computed from the raised cosine, so that its eye lies just below
+the end of the timing loop's acquisition window, where an interpolator with
+one symbol of range wrapped.
 The far end of each line sends frames with its sync word, MMS43 with running
 digital sum, the scrambler x\ :sup:`23` + x\ :sup:`18` + 1 and an M symbol
 that cycles through -1, 0 and +1. It is loop-timed, so each block carries
@@ -115,6 +122,10 @@ Checks
    * - echo coefficients read through the coefficient window
      - within a tolerance of the echo path
      - ``echo`` run
+   * - DFE taps 1 to 4 read through the coefficient window
+     - within 64 of 0, and taps 1 and 2 of the post-cursor lines between
+       0 and their post-cursor, within 64
+     - ``workload`` run
 
 The receive chain (FIR, echo canceller, interpolator, AGC, DFE and slicer) is
 checked end to end only: a line delivers its octets in order only if every
@@ -132,7 +143,8 @@ Runs
      - review finding
    * - ``+test=workload +dsp_slow_ppm=1600``
      - every line active in both directions for a frame after lock, the
-       throughput figure, all three code-word phases, no event counted
+       throughput figure, all three code-word phases, no event counted, four
+       lines with post-cursor ISI that only the DFE removes
      - R3, R12
    * - ``+test=resets``
      - clk_host reset during an access and an access in its first cycle,
@@ -154,8 +166,10 @@ Runs
    * - ``+test=drift``
      - clk_cnv 0.9% slow for 2.3 ms, so every line sees its block drift
        through the whole visit round, then 1,000 ppm fast, with every octet
-       and DAC code checked and idle slots on the way
-     - R1, R2
+       and DAC code checked and idle slots on the way. Line 4's far end lies
+       just below the old wrap point, locks after its second acquisition and
+       moves 0.2 AFE samples across that point while it is tracked
+     - R1, R2, S4
    * - ``+test=echo``
      - echo path whose tail lies on coefficients 122 to 127, far end silent,
        main part loaded through the coefficient window, the tail learnt by
@@ -300,13 +314,13 @@ power-up.
 Results
 -------
 
-The figures below come from the bench check of the sign-off run route-6
-(commit c151e30), which built the bench with Verilator 5.046 and ran its
-nine runs side by side on a machine shared with other jobs. Every run
-passed, 15 of 15 items. The RTL simulates at about 0.17 ms of core time per
-second, and a line needs three sync words (at least 2 ms) to lock, so the
-runs take about 320 s together, far more than the 40 s that sign-off allows
-for all runs of a bench.
+The figures below come from a bench check alone (``signoff run`` with
+``--only bench``) at commit 47338bb, which built the bench with Verilator
+5.046 and ran its nine runs three at a time on a machine shared with other
+jobs. Every run passed, 15 of 15 items. The RTL simulates at about 0.14 ms of
+core time per second, and a line needs three sync words (at least 2 ms) to
+lock, so the runs take about 390 s together, far more than the 40 s that
+sign-off allows for all runs of a bench.
 
 .. list-table::
    :header-rows: 1
@@ -317,40 +331,50 @@ for all runs of a bench.
      - wall time
    * - ``workload``
      - pass, ``FIGURE visit_cycles 78.0``
-     - 4 ms
-     - 27 s
+     - 5 ms
+     - 31 s
    * - ``resets``
      - pass
      - 17 ms
-     - 106 s
+     - 114 s
    * - ``reset_sweep``
      - pass
      - 8 ms
-     - 52 s
+     - 48 s
    * - ``drift``
      - pass
-     - 7 ms
-     - 40 s
+     - 11 ms
+     - 81 s
    * - ``echo``
      - pass
      - 1 ms
-     - 8 s
+     - 9 s
    * - ``octets``
      - pass
      - 11 ms
-     - 74 s
+     - 82 s
    * - ``host``
      - pass
-     - 0.17 ms
-     - 1 s
+     - 0.24 ms
+     - 2 s
    * - ``capture``
      - pass
      - 2 ms
-     - 11 s
+     - 13 s
    * - ``power``
      - pass
-     - 0.36 ms
-     - 3 s
+     - 0.76 ms
+     - 6 s
+
+With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
+reset, and the run takes 5 ms of core time against 4 ms before them. The line
+at the old wrap point brings ``drift`` to sync only 7.2 ms after reset, and
+the run from 7 ms to 11 ms. A probe in a scratch copy of the testbench (not
+committed, because the bench reaches nothing inside the core) read that line's
+timing loop in ``drift``. Its first acquisition ends in a false lock near the
+reset phase, the second settles at about 0x2F6B00, some 38,000 below the end
+of the acquisition window at 0x300000, and during the move the tracked phase
+crosses 0x300000 and reaches 0x31315E with every octet in order.
 
 The checks added after the first mutation run (commit ee9b539) lengthen
 ``host``, ``power``, ``workload`` and ``drift`` by about 1.3 ms of core time
