@@ -133,6 +133,30 @@ task automatic test_workload();
     end
   end
 
+  // The tail lines' taps take about 13 ms to learn their post-cursors at dfe_step 10. At dfe_step
+  // 6 they approach them 16 times as fast, from below. A slicer that takes the in-block taps but
+  // not the DFE sum of the earlier blocks leaves part of the post-cursors in the error of symbol 0,
+  // and the taps then run past the post-cursors.
+  u_reg.write_register(CONTROL, (control_value & ~32'h0000_00F0) | 32'h0000_0060);
+  for (int step = 0; step < 3; step++) begin
+    wait_us(500.0);
+    for (int line = 0; line < LINES; line++) begin
+      if (!TAIL_LINES[line]) continue;
+      for (int tap = 1; tap <= 2; tap++) begin
+        logic [31:0] word;
+        int value;
+        coef_read(8, 16 * line + tap - 1, word);
+        value = int'($signed(word[31:16]));
+        if (verbose) $display("workload: tail line %0d DFE tap %0d reads %0d at dfe_step 6", line, tap, value);
+        if (value > TAIL_CURSOR[tap - 1] + 64 || value < -64) begin
+          fail($sformatf("workload: line %0d DFE tap %0d reads %0d at dfe_step 6, post-cursor %0d", line, tap, value,
+                         TAIL_CURSOR[tap - 1]));
+        end
+      end
+    end
+  end
+  u_reg.write_register(CONTROL, control_value);
+
   expect_progress(line_mask, 16 * frames, "workload");
 endtask
 
