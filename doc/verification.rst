@@ -48,8 +48,9 @@ end's signal through a raised-cosine channel (roll-off 0.5, peak 4,096 after
 the FIR) plus the echo of the line's own DAC codes through a sparse echo path.
 A run can give a line a pulse of its own. The ``workload`` run adds
 post-cursors of 819 and 410 (one and two symbols after the main cursor of
-4,096) on lines 2, 9, 19 and 28, which close the eye unless the DFE sum is
-subtracted at the slicer. The ``drift`` run moves the pulse of line 4 by 1.9
+4,096) on lines 2, 9, 19 and 28. The eye stays open without the DFE, so
+those lines lock as fast as the others, and their DFE taps must learn the
+post-cursors. The ``drift`` run moves the pulse of line 4 by 1.9
 AFE samples, computed from the raised cosine, so that its eye lies just below
 the end of the timing loop's acquisition window, where an interpolator with
 one symbol of range wrapped.
@@ -124,7 +125,8 @@ Checks
      - ``echo`` run
    * - DFE taps 1 to 4 read through the coefficient window
      - within 64 of 0, and taps 1 and 2 of the post-cursor lines between
-       0 and their post-cursor, within 64
+       0 and their post-cursor, within 64, at dfe_step 10 and every 500 us
+       for 1.5 ms at dfe_step 6
      - ``workload`` run
 
 The receive chain (FIR, echo canceller, interpolator, AGC, DFE and slicer) is
@@ -144,7 +146,8 @@ Runs
    * - ``+test=workload +dsp_slow_ppm=1600``
      - every line active in both directions for a frame after lock, the
        throughput figure, all three code-word phases, no event counted, four
-       lines with post-cursor ISI that only the DFE removes
+       lines with post-cursor ISI whose DFE taps must approach it from below,
+       also for 1.5 ms at dfe_step 6 after the window
      - R3, R12
    * - ``+test=resets``
      - clk_host reset during an access and an access in its first cycle,
@@ -367,7 +370,8 @@ sign-off allows for all runs of a bench.
      - 6 s
 
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
-reset, and the run takes 5 ms of core time against 4 ms before them. The line
+reset, and the run takes 5 ms of core time against 4 ms before them. The
+check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
 at the old wrap point brings ``drift`` to sync only 7.2 ms after reset, and
 the run from 7 ms to 11 ms. A probe in a scratch copy of the testbench (not
 committed, because the bench reaches nothing inside the core) read that line's
@@ -376,16 +380,96 @@ reset phase, the second settles at about 0x2F6B00, some 38,000 below the end
 of the acquisition window at 0x300000, and during the move the tracked phase
 crosses 0x300000 and reaches 0x31315E with every octet in order.
 
+Mutation runs
+~~~~~~~~~~~~~
+
 The checks added after the first mutation run (commit ee9b539) lengthen
 ``host``, ``power``, ``workload`` and ``drift`` by about 1.3 ms of core time
 together. Each was seen to catch the mutant that it was written for in a
-single-mutant run. Three mutants of the first run are still not caught: a
-stuck bit in the timing loop's error sum, which biases every line equally
-and needs a bit-exact reference of the receive chain; the DFE feedback into
-the slicer, since the bench channel has no post-cursor ISI to speak of; and
-the receive buffer's both-full case, which the visit schedule's margin never
-reaches. The four-state reset simulation and the scan and controller
-simulations of the netlist are the project's own checks (``doc/checks.rst``).
+single-mutant run.
+
+The rehearsal mutation run, on the RTL and bench before commit e99b7ea,
+caught 28 of the 30 mutants drawn over all modules and 16 of the 20 in control
+logic, a hang counting as caught. Six mutants survived it. The post-cursor
+lines of ``workload`` were written for the DFE feedback (mutant 99, which
+holds the slicer's DFE sum of the earlier blocks at 0 while the in-block taps
+``dfe_tap1`` and ``dfe_tap2`` still act). A full mutation run at commit
+ec5e5b1 (2,910 s) still gave 28 and 16 with the same six survivors, because
+at dfe_step 10 the taps of those lines have learnt only about 150 of their
+post-cursor of 819 by the end of the window, so the missing sum never closes
+the eye. The run therefore drops dfe_step to 6 after the window and bounds
+taps 1 and 2 by their post-cursors. With the sum missing, the error of symbol
+0 keeps the post-cursors, and tap 2 of lines 2, 9 and 28 passes 474 within
+1 ms in a single-mutant build of the RTL under the build folder, while the
+unchanged RTL keeps it below 340 over 2 ms.
+
+Of the other five, three cannot change an output under any input, one only
+with clk_cnv outside the specified tolerance, and one needs a reference that
+the bench does not have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 13
+     - bit 3 of the timing loop's error sum stuck at 1
+     - It adds 8 to the error whenever that bit is 0, a mean bias of about 4.
+       Against a detector slope of roughly 13,000 a symbol, estimated from
+       the raised-cosine pulse, every tracked line settles about 0.0003
+       symbol away from its eye centre. The samples then change by about one
+       LSB, which shows only in the learnt coefficients and needs a
+       bit-exact reference of the receive chain. Not caught
+   * - 24
+     - the transmit unit's distribution register of the line coder passes
+       the synchronized reset through
+     - The transmit unit leaves reset one clk_dsp edge before every other
+       unit. In that cycle the visit scheduler and the register file are still
+       in reset, so ``visit_start`` and every ``line_enable`` bit are 0, and no
+       register of the unit leaves its reset value. The assertion is the same
+       asynchronous edge, and in test mode both follow the pin. Equivalent
+   * - 91
+     - line 9's DFE error word written while ``dec_valid`` is low instead of
+       high
+     - ``dec_valid``, ``dec_line`` and ``dfe_error`` change together and hold
+       until the next ``dec_valid`` (*Tap engine and slicer*, section
+       Slicer). The word is therefore written with the same value from the next cycle until the
+       next decisions, and it is read only in line 9's next visit, a round
+       later. A clk_dsp reset clears the written flag and sets ``dec_line`` to
+       0. Equivalent
+   * - 98
+     - the receive buffer of line 16 stores a sample while both block buffers
+       are full
+     - This differs only when a sample of the line meets two full buffers. A
+       block completes at least 2,496 clk_dsp cycles after the one before it
+       while clk_cnv is no more than 1,600 ppm fast of clk_dsp, because the
+       crossing never shows a later word earlier, and a visit of the line
+       comes every 2,496 cycles. So a block waits at most a round and both
+       buffers are never full when a sample arrives. After a clk_dsp reset the
+       first block completes at least 2,080 cycles after the release, long after
+       the 512 cycles in which the visits wait for the memory clear.
+       Reaching it needs clk_cnv more than 1,600 ppm fast for long enough to
+       delay a block by a round and 416 cycles, outside the PLL tolerance that
+       the specification's margin covers, and the outcome at the ports is
+       then a lost receive block with its frame slip, which the interface
+       specification does not give. Not caught
+   * - 107
+     - the slicer loads its skip register while ``agc_valid`` is low
+     - The skip register then follows ``frame_skip`` one cycle late and
+       holds during ``agc_valid``. ``frame_skip`` is loaded at ``visit_start``
+       and held for the 78-cycle slot, and ``agc_valid`` comes in cycle 50 of
+       the visit, so in the cycle after ``agc_valid``, where the decision loop
+       takes the register, both hold the same value. Equivalent
+
+The last mutation run, at commit aec0506 with every change above (3,255 s,
+three mutants at a time), caught 28 of the 30 mutants over all modules and 17
+of the 20 in control logic (sign-off asks for 26 and 14). Mutant 99 now fails
+``workload`` on tap 2 of lines 2, 9 and 28. The survivors are 13, 24, 91, 98
+and 107, as listed above.
+
+The four-state reset simulation and the scan and controller simulations of
+the netlist are the project's own checks (see *Project checks*).
 
 How to run
 ----------
