@@ -23,6 +23,7 @@ module afe_model
 
   // channel and echo path, set by the test before traffic
   int pulse [PULSE_TAPS];
+  int line_pulse [32][PULSE_TAPS];
   int echo_delay [ECHO_TAPS];
   int echo_gain [ECHO_TAPS];
   int echo_taps;
@@ -33,6 +34,7 @@ module afe_model
   int sample_phase [32];
   bit far_end_on [32];
   bit echo_on [32];
+  bit own_pulse [32];     // line_pulse instead of pulse
 
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
@@ -78,6 +80,7 @@ module afe_model
       sample_phase[line] = 0;
       far_end_on[line] = 1;
       echo_on[line] = 1;
+      own_pulse[line] = 0;
       reset_line(line);
     end
     afe_rx_valid = 0;
@@ -234,7 +237,7 @@ module afe_model
 
     far_end = 0;
     for (int i = 0; i < 8; i++) begin
-      far_end += symbol_history[line][i] * pulse[4 * i + phase];
+      far_end += symbol_history[line][i] * (own_pulse[line] ? line_pulse[line][4 * i + phase] : pulse[4 * i + phase]);
     end
     far_end = (far_end * far_end_gain) / 1024;
 

@@ -50,6 +50,9 @@ endtask
 // ---------------------------------------------------------------------------
 // sustained traffic on every line, with the throughput figure
 
+// lines of the workload whose channel has post-cursor ISI
+localparam logic [31:0] TAIL_LINES = (32'h1 << 2) | (32'h1 << 9) | (32'h1 << 19) | (32'h1 << 28);
+
 task automatic test_workload();
   int frames;
   longint cycles_start;
@@ -62,6 +65,7 @@ task automatic test_workload();
 
   frames = 1;
   void'($value$plusargs("frames=%d", frames));
+  for (int line = 0; line < 32; line++) if (TAIL_LINES[line]) give_tail(line);
   bring_up(line_mask, 12000.0);
   clear_counts();
 
@@ -110,16 +114,48 @@ task automatic test_workload();
   // The channel's post-cursors at the eye centre are below 2 of the 4096 of a symbol, so the
   // first DFE taps that every line has learnt stay near 0. The adaptation noise and the error of
   // the cubic interpolation between FIR outputs keep them inside +-64. A line that samples off the
-  // eye centre learns the ISI of that instant instead.
+  // eye centre learns the ISI of that instant instead. The tail lines have post-cursors of 819
+  // and 410, which their slicers see only after the DFE sum. Their first two taps learn them
+  // from 0 with a time constant of about 13 ms at dfe_step 10, so they must lie between 0 and
+  // the post-cursor, within the same margin.
   for (int line = 0; line < LINES; line++) begin
-    for (int tap = 1; tap <= 4; tap++) begin
+    for (int tap = 1; tap <= (TAIL_LINES[line] ? 2 : 4); tap++) begin
       logic [31:0] word;
       int value;
+      int low;
+      int high;
+      low = -64;
+      high = (TAIL_LINES[line] ? TAIL_CURSOR[tap - 1] : 0) + 64;
       coef_read(8, 16 * line + tap - 1, word);
       value = int'($signed(word[31:16]));
-      if (value > 64 || value < -64) fail($sformatf("workload: line %0d DFE tap %0d reads %0d", line, tap, value));
+      if (TAIL_LINES[line]) $display("workload: tail line %0d DFE tap %0d reads %0d, post-cursor %0d", line, tap, value, high - 64);
+      if (value > high || value < low) fail($sformatf("workload: line %0d DFE tap %0d reads %0d", line, tap, value));
     end
   end
+
+  // The tail lines' taps take about 13 ms to learn their post-cursors at dfe_step 10. At dfe_step
+  // 6 they approach them 16 times as fast, from below. A slicer that takes the in-block taps but
+  // not the DFE sum of the earlier blocks leaves part of the post-cursors in the error of symbol 0,
+  // and the taps then run past the post-cursors.
+  u_reg.write_register(CONTROL, (control_value & ~32'h0000_00F0) | 32'h0000_0060);
+  for (int step = 0; step < 3; step++) begin
+    wait_us(500.0);
+    for (int line = 0; line < LINES; line++) begin
+      if (!TAIL_LINES[line]) continue;
+      for (int tap = 1; tap <= 2; tap++) begin
+        logic [31:0] word;
+        int value;
+        coef_read(8, 16 * line + tap - 1, word);
+        value = int'($signed(word[31:16]));
+        if (verbose) $display("workload: tail line %0d DFE tap %0d reads %0d at dfe_step 6", line, tap, value);
+        if (value > TAIL_CURSOR[tap - 1] + 64 || value < -64) begin
+          fail($sformatf("workload: line %0d DFE tap %0d reads %0d at dfe_step 6, post-cursor %0d", line, tap, value,
+                         TAIL_CURSOR[tap - 1]));
+        end
+      end
+    end
+  end
+  u_reg.write_register(CONTROL, control_value);
 
   expect_progress(line_mask, 16 * frames, "workload");
 endtask
@@ -397,6 +433,12 @@ endtask
 // ---------------------------------------------------------------------------
 // clk_cnv drift against clk_dsp
 
+// A line whose eye lies 0.95 T/2 steps after the middle of the interpolator's range, just below
+// the end of the one-symbol acquisition window, where an interpolator without the second symbol
+// of history wrapped.
+localparam int WRAP_LINE = 4;
+localparam real WRAP_SHIFT = 1.9;
+
 task automatic test_drift();
   real slow_us;
   int counts [32][4];
@@ -404,6 +446,8 @@ task automatic test_drift();
   real silent_start;
   logic [31:0] value;
 
+  // That line needs a second acquisition, half a symbol on from the first, before it locks.
+  move_pulse(WRAP_LINE, WRAP_SHIFT);
   bring_up(line_mask, 12000.0);
   clear_counts();
   mark_progress();
@@ -422,7 +466,15 @@ task automatic test_drift();
   void'($value$plusargs("slow_us=%f", slow_us));
   cnv_period = 16.276 * 1.009;
   $display("drift: clk_cnv at %0.3f ns for %0.0f us", cnv_period, slow_us);
-  wait_us(slow_us);
+  fork
+    wait_us(slow_us);
+
+    // move the far end of the wrap line 0.2 samples across the wrap point
+    for (int step = 1; step <= 10; step++) begin
+      wait_us(100.0);
+      move_pulse(WRAP_LINE, WRAP_SHIFT + 0.02 * step);
+    end
+  join
 
   // 1000 ppm fast: the blocks gain on the slots, within the margin of the schedule
   cnv_period = 16.276 * 0.999;
