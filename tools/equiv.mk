@@ -44,9 +44,9 @@ equiv:
 	$(EQUIV_REF) -o $(EQUIV_DIR)/in/ref_functional.v $(RTL) > $(EQUIV_DIR)/ref_functional.log 2>&1
 	$(EQUIV_REF) --remove-port scan_out -o $(EQUIV_DIR)/in/ref_capture.v $(RTL) > $(EQUIV_DIR)/ref_capture.log 2>&1
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net_functional.v
-	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
+	sed -E -e '/^ *scan_out,$$/d' -e 's/^ output \[([0-9]+):0\] scan_out;$$/ wire [\1:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net_capture.v
-	@grep -q '^ wire \[7:0\] scan_out;$$' $(EQUIV_DIR)/in/net_capture.v || { echo "equiv: scan_out not found in the netlist"; exit 1; }
+	@grep -qE '^ wire \[[0-9]+:0\] scan_out;$$' $(EQUIV_DIR)/in/net_capture.v || { echo "equiv: scan_out not found in the netlist"; exit 1; }
 	@for job in $(EQUIV_JOBS); do \
 	  sed -e "s|@MODE@|$$job|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	    -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv.yaml > $(EQUIV_DIR)/$$job.yaml; \
