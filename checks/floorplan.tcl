@@ -17,8 +17,8 @@ set channel_min 60.0
 set east_channel_min 45.0
 set corner_reach 200.0
 set signal_layers {met1 met2 met3 met4}
-set chain_count 8
 set chain_plan {clk_dsp 12 clk_cnv 1 clk_host 1}
+set chain_count [tcl::mathop::+ {*}[dict values $chain_plan]]
 set chain_limit 3000
 set balance_share 0.01
 
