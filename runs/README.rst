@@ -110,3 +110,43 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 36 (ct.1_b)
      - 96,272 synthesized, 34,573 registers
      - 70.6% placed
+   * - `route-8 <route-8.rst>`_
+     - d90129d to 34cf797
+     - GDS, layout, timing, clock and DRC checks
+     - -0.91 (func, capture)
+     - -7.48 (func)
+     - met
+     - 0
+     - 0
+     - as route-11
+     - 70.7% placed, 78.8% routed
+   * - `cts-2 <cts-2.rst>`_
+     - trials, not committed
+     - clock step, one detailed route stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 230 to 274 (stopped)
+     - as route-8
+     - as route-8
+   * - `route-9, route-10 <route-9-10.rst>`_
+     - b4c2f0d, working tree of b8eb63b
+     - GDS, layout and timing checks
+     - -0.94 / -0.06 (func)
+     - -15.2 / -0.15 (func)
+     - met
+     - 0
+     - not run
+     - as route-8
+     - 78.0% routed
+   * - `route-11 <route-11.rst>`_
+     - b8eb63b
+     - GDS, make signoff from a clean checkout
+     - -0.81 (func, capture), recovery -0.57
+     - -10.5 (func setup)
+     - met (+0.10 ff)
+     - 0
+     - 0
+     - 95,508 synthesized, 34,573 registers
+     - 70.6% placed, 79.1% routed
