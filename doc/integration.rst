@@ -11,7 +11,7 @@ Unless a figure names another run, it comes from the route-7 layout (commit
 f847046) and from the views and checks that ``make handoff`` and ``make
 check-handoff`` made of it. The run records in ``runs/`` give the rest.
 
-.. |chains| replace:: eight
+.. |chains| replace:: 14
 
 Views
 -----
@@ -384,13 +384,12 @@ reset follows its pin.
 Scan test
 ---------
 
-The layout that the figures come from (route-7) has |chains| scan chains, all
+The layout that the chain figures come from (route-11) has |chains| scan chains, all
 shifted on ``scan_clk``. Bit ``i`` of ``scan_in`` enters chain ``i`` and bit
 ``i`` of ``scan_out`` leaves it, gated by ``test_mode`` so that ``scan_out``
 is 0 in the functional mode. The clk_dsp chains come first, then the clk_cnv
-chain and the clk_host chain, and no chain crosses a domain. A later layout
-will have more chains, and the widths of ``scan_in`` and ``scan_out`` follow
-the count.
+chain and the clk_host chain, and no chain crosses a domain. The widths of
+``scan_in`` and ``scan_out`` follow the count.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +397,9 @@ the count.
    * - chains
      - flops each
      - run
-   * - clk_dsp
-     - 5,427 or 5,428
-     - ``make check-floorplan`` on the placement of route-6 and route-7
+   * - clk_dsp, twelve chains
+     - 2,713 or 2,714
+     - ``make check-floorplan`` on the placement of route-11
    * - clk_cnv
      - 1,913
      - the same
@@ -471,18 +470,15 @@ project checks of route-7, unless another run is named.
    * - clock slew, tt
      - 40 register clock pins at up to 159 ps against 150 ps, at leaves of
        the clk_dsp tree
-   * - clock insertion and skew, ss
-     - clk_dsp 9.86 ns (func) and 10.13 ns (capture) against 4.5 ns, clk_cnv
-       4.95 ns and 5.21 ns; clk_dsp skew 0.64 ns against 0.6 ns
+   * - clock insertion and skew, ss, extracted
+     - clk_dsp 11.66 ns (func) and 11.97 ns (capture) against 4.5 ns, clk_cnv
+       4.08 ns and 4.32 ns; clk_dsp skew 1.35 ns against 0.6 ns (route-11)
    * - utilization
      - 70.6% of the free core against the floorplan's 45% to 68%, which the
        7 mm2 limit on the die sets (route-6 and route-7)
-   * - chain length
-     - clk_dsp chains of 5,428 flops against the plan's 3,000; 32,400 clk_dsp
-       flops need 11 chains
    * - gate-level simulation
-     - the testbench's runs need about 3 ms of simulated time and give no
-       verdict within the time limit (route-6)
+     - the final netlist simulates at about 2.2 us a wall second, so the
+       testbench's runs give no verdict within the time limit (route-11)
    * - timing model
      - optimistic on output setup and hold by up to 0.71 ns at ss (section
        Timing at the top); the asynchronous bounds are not in it
