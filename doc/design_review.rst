@@ -33,8 +33,7 @@ findings S1 to S5. The bench runs are named as in the verification plan.
      - Per-line queue of pending symbols in ``tx_shaper``, read on a fixed
        clk_cnv schedule a fixed number of cycles after the receive block.
      - bench runs ``drift`` (DAC codes decoded by the far-end receiver across
-       idle slots) and ``echo``; both pass. The ``resets`` run fails: after a
-       clk_cnv reset alone one idle slot costs a line a transmit block
+       idle slots), ``echo`` and ``resets``; all pass (route-11)
    * - R3
      - Visit blocks lie on the local grid, so a far-end code word can start on
        the second or third symbol of a block and every triple is split.
@@ -130,7 +129,7 @@ findings S1 to S5. The bench runs are named as in the verification plan.
        the FIFO. ``rx_buffer`` starts a block only at position 0 and discards
        partial blocks after either reset.
      - bench run ``resets`` (each fast-domain reset alone in mid-traffic);
-       fails on the transmit block lost after an idle slot (see R2)
+       passes (route-11)
    * - S2
      - The sync word and the M symbol are not MMS43 coded, so a slicer that
        sums every symbol drifts by one each frame and judges valid symbols
