@@ -64,10 +64,14 @@ The project's own checks:
        5978418; on this placed layout the fixed check passes every chain
        item)
    * - scan shift
-     - FAIL: the chain list stopped at 8 chains (fixed with the merged
-       check, which takes the chain count from the netlist)
+     - FAIL: the chain list stopped at 8 chains. The merged check, which
+       takes the chain count from the netlist, was run afterwards on the
+       same final netlist: PASS, 14 chains of 2,713 to 2,714, 1,913 and 86
+       flops
    * - controllers, unknown outputs
-     - pass
+     - pass; the merged controller check (leaves, every select, eight
+       phases) was also run afterwards on the same final netlist: PASS,
+       28 captures
 
 The clock tree is the builder's, as in route-8, and its insertion and skew
 moved by 1.4 and 0.3 ns with the changed synthesis, which again shows how
