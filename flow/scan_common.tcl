@@ -64,7 +64,7 @@ proc clock_source {net} {
         }
       } elseif {[regexp {__s?dlclkp} $master]} {
         set result [clock_source [[$inst findITerm CLK] getNet]]
-      } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+      } elseif {[regexp {__(clk)?(buf|inv|bufinv|bufbuf)_} $master]} {
         set result [clock_source [[$inst findITerm A] getNet]]
       }
     }
