@@ -12,7 +12,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
-SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib)
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LAYOUT_VIEWS := $(foreach name,$(SRAM_NAMES),$(BUILD)/views/$(name).lef $(BUILD)/views/$(name).lib) \
+  $(BUILD)/views/$(notdir $(CELL_LEF))
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
 .PHONY: all synth floorplan place cts route eco finish ci-flow clean FORCE
@@ -38,12 +40,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# views of the SRAMs for layout
-VIEWS_INPUTS := flow/views.tcl $(SRAM_KIT)
+# views of the SRAMs and cells for layout
+VIEWS_INPUTS := flow/views.tcl $(SRAM_KIT) $(CELL_LEF)
 $(BUILD)/views.stamp: FORCE
 	$(call stamp,$(TCLSH),$(VIEWS_INPUTS))
-$(SRAM_VIEWS) &: $(BUILD)/views.stamp
-	$(TCLSH) flow/views.tcl $(SRAM_DIR) $(BUILD)/views
+$(LAYOUT_VIEWS) &: $(BUILD)/views.stamp
+	$(TCLSH) flow/views.tcl $(SRAM_DIR) $(BUILD)/views $(CELL_LEF)
 
 # synthesis
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
@@ -55,9 +57,9 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@cat $(BUILD)/synth_units.rpt
 
 # floorplan, scan replacement, pins, taps and power grid
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SRAM_VIEWS) flow/config.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LAYOUT_VIEWS) flow/config.tcl flow/floorplan.tcl \
   flow/scan_common.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk $(CONSTRAINTS)
-$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(SRAM_VIEWS)
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(LAYOUT_VIEWS)
 	$(call stamp,$(LAYOUT),$(FLOORPLAN_INPUTS))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(BUILD)/logs
@@ -74,7 +76,8 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.stamp
 	$(IMAGE) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 
 # clock trees and timing repair at both corners
-CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl tools/tools.mk $(CONSTRAINTS)
+CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_reorder.tcl \
+  tools/tools.mk $(CONSTRAINTS)
 $(BUILD)/cts.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(LAYOUT),$(CTS_INPUTS))
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
@@ -89,20 +92,31 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# hold repair of the test modes on the routed layout, shift then capture
-ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl tools/tools.mk $(CONSTRAINTS)
+# repair on sign-off's parasitics: shift and capture hold, then the functional
+# mode's slew, capacitance, setup and hold, which the hold rounds' resizing
+# would otherwise undo, twice, since the first functional round's own routes
+# leave a few long nets. Each round extracts the layout that it starts from
+# at every corner.
+ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(CONSTRAINTS)
+ECO_ROUNDS := shift capture func func
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(LAYOUT),$(ECO_INPUTS))
+	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_ROUNDS),$(ECO_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(BUILD)/logs
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco_shift.odb \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift.log
-	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco_shift.odb ECO_OUTPUT=$(BUILD)/eco.odb \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_capture.log
+	@input=$(BUILD)/route; round=0; \
+	for mode in $(ECO_ROUNDS); do \
+	  round=$$((round + 1)); output=$(BUILD)/eco_$${round}_$$mode; \
+	  EXTRACT_DEF=$$input.def EXTRACT_PREFIX=$$input $(EXTRACT) flow/extract.tcl 2>&1 \
+	    | tee $(BUILD)/logs/extract_$${round}.log || exit 1; \
+	  ECO_MODE=$$mode ECO_INPUT=$$input.odb ECO_PARASITICS=$$input ECO_OUTPUT=$$output.odb \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$${round}_$$mode.log || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $$input.odb $(BUILD)/eco.odb
 
-# fill, final database, netlist, GDS and picture
-FINISH_INPUTS := $(BUILD)/eco.odb $(SRAM_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
-  flow/final_image.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
+# fill, final database, netlist, GDS, picture and parasitics at every corner
+FINISH_INPUTS := $(BUILD)/eco.odb $(LAYOUT_VIEWS) flow/config.tcl flow/finish.tcl flow/pin_shapes.py \
+  flow/final_image.tcl flow/extract.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(LAYOUT) $(KLAYOUT),$(FINISH_INPUTS))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/finish.stamp
@@ -110,15 +124,22 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 	$(KLAYOUT) -rd gds=$(BUILD)/final.gds -r flow/pin_shapes.py 2>&1 | tee $(BUILD)/logs/pin_shapes.log
 	$(IMAGE) flow/final_image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log
+	EXTRACT_DEF=$(BUILD)/final.def EXTRACT_PREFIX=$(BUILD)/final $(EXTRACT) flow/extract.tcl 2>&1 \
+	  | tee $(BUILD)/logs/extract_final.log
 
-# hand-off views, one session a corner, then one a mode on those parasitics
+# hand-off views, one session a corner and mode
+# Each corner's functional session comes first, since it extracts the
+# parasitics that the test modes' sessions read.
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
 .PHONY: handoff
 handoff: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/logs
-	HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_slow.log
-	HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_fast.log
-	for mode in func shift capture; do \
-	  HANDOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$$mode.log || exit 1; \
+	@mkdir -p $(BUILD)/logs $(BUILD)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl 2>&1 \
+	      | tee $(BUILD)/logs/handoff_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 
 clean:

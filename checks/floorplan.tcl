@@ -17,8 +17,8 @@ set channel_min 60.0
 set east_channel_min 45.0
 set corner_reach 200.0
 set signal_layers {met1 met2 met3 met4}
-set chain_count 8
-set chain_plan {clk_dsp 6 clk_cnv 1 clk_host 1}
+set chain_plan {clk_dsp 12 clk_cnv 1 clk_host 1}
+set chain_count [tcl::mathop::+ {*}[dict values $chain_plan]]
 set chain_limit 3000
 set balance_share 0.01
 
@@ -426,7 +426,7 @@ if {$check_chains} {
       }
     }
   }
-  item chain_plan [expr {[llength $plan_faults] == 0}] [expr {[llength $plan_faults] ? [join $plan_faults {; }] : "six clk_dsp chains, one clk_cnv, one clk_host"}]
+  item chain_plan [expr {[llength $plan_faults] == 0}] [expr {[llength $plan_faults] ? [join $plan_faults {; }] : "twelve clk_dsp chains, one clk_cnv, one clk_host"}]
   item chain_balance [expr {[llength $balance_faults] == 0}] [expr {[llength $balance_faults] ? [join $balance_faults {; }] : "balanced within each domain"}]
 
   # every scan flop on exactly one chain
@@ -454,7 +454,7 @@ set layer_ok [expr {[setting min_routing_layer] eq "met1" && [setting max_routin
 item routing_layers $layer_ok "signals from [setting min_routing_layer] to [setting max_routing_layer] (met1 to met4)"
 set pin_ok [expr {[setting pin_hor_layer] in $signal_layers && [setting pin_ver_layer] in $signal_layers}]
 item pin_layer_settings $pin_ok "pins on [setting pin_hor_layer] and [setting pin_ver_layer]"
-set plan_ok [expr {[setting scan_chains_dsp] eq "6" && [setting scan_chains_cnv] eq "1" && [setting scan_chains_host] eq "1" \
+set plan_ok [expr {[setting scan_chains_dsp] eq "12" && [setting scan_chains_cnv] eq "1" && [setting scan_chains_host] eq "1" \
   && [string is integer -strict [setting scan_chain_limit]] && [setting scan_chain_limit] <= $chain_limit}]
 item scan_settings $plan_ok "chains [setting scan_chains_dsp]/[setting scan_chains_cnv]/[setting scan_chains_host], limit [setting scan_chain_limit]"
 set channel_ok [expr {[string is double -strict [setting channel]] && [setting channel] >= $channel_min \

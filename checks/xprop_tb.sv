@@ -31,7 +31,7 @@ module xprop_tb;
   logic [7:0]  net_drx_data;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [7:0]  scan_out;
+  logic [13:0] scan_out;
 
   // functional mode, every stream idle
   utr dut (
@@ -73,7 +73,7 @@ module xprop_tb;
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .test_cap_sel  (2'd0),
-    .scan_in       (8'd0),
+    .scan_in       (14'd0),
     .scan_out      (scan_out)
   );
 
@@ -130,7 +130,7 @@ module xprop_tb;
       judge("net_dtx_ready", 32'(net_dtx_ready), 1);
       judge("net_brx_valid", 32'(net_brx_valid), 1);
       judge("net_drx_valid", 32'(net_drx_valid), 1);
-      judge("scan_out", 32'(scan_out), 8);
+      judge("scan_out", 32'(scan_out), 14);
       if (net_brx_valid === 1'b1) begin
         judge("net_brx_line", 32'(net_brx_line), 5);
         judge("net_brx_data", 32'(net_brx_data), 8);

@@ -54,10 +54,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 # bound on every asynchronous path, the clk_dsp period
 set async_bound 10.0
 
-# Each reset is asserted asynchronously and reaches only its domain's reset
-# synchronizer here, so its path is bounded and not held.
+# Each reset is asserted asynchronously at its domain's reset synchronizer,
+# so its path is bounded to the synchronizer's clear pins and not held. From
+# there on the assertion waits for no edge, and the release is timed as
+# recovery from the synchronizer and the reset stages.
 set resets [get_ports {rst_dsp_n rst_cnv_n rst_host_n}]
-set_max_delay $async_bound -ignore_clock_latency -from $resets
+set synchronizer_clears [get_pins -of_objects [get_cells -hierarchical -filter "full_name =~ u_*_reset_sync*" *] -filter "lib_pin_name == RESET_B"]
+set_max_delay $async_bound -ignore_clock_latency -from $resets -to $synchronizer_clears
 # hold of the resets, which no edge samples
 set_false_path -hold -from $resets
 

@@ -36,3 +36,21 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # The tester holds the resets high through shift, since a reset would clear
 # the chains, so they are constants here.
 set_case_analysis 1 [get_ports {rst_dsp_n rst_cnv_n rst_host_n}]
+
+# Crossings in shift
+# Every flop shifts on scan_clk here, so the paths of the crossings run
+# between the trees of different domains on one clock. While scan_en is 1
+# each scan flop takes its scan input (the cell's next state is SCD when SCE
+# is 1), so a D pin is never sampled in shift and the hold checks of the
+# crossings' D paths are false. The scan shift check shifts every chain,
+# these flops included, through their scan inputs.
+set crossing_starts {}
+foreach pattern {u_cdc_*_fifo*write_gray* u_cdc_*_fifo*read_gray* u_cdc_*_fifo*write_alive*
+    u_cdc_*_fifo*read_alive* u_cdc_*_fifo*storage* u_host_if*transfer_req* u_host_if*done_level*
+    u_host_if*transfer_write* u_host_if*transfer_addr* u_host_if*transfer_wdata* u_host_if*rdata_hold*} {
+  lappend crossing_starts {*}[get_cells -hierarchical -filter "full_name =~ $pattern" *]
+}
+set data_inputs [get_pins -hierarchical -filter "lib_pin_name == D" *]
+# hold of the crossings' data inputs, not sampled while scan_en is 1
+set_false_path -hold -from $crossing_starts -to $data_inputs
+

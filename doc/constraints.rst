@@ -176,9 +176,19 @@ latency left out.
      - func, capture
      - Each field is held while its level is high and taken only after the
        synchronized level, two edges later.
-   * - ``rst_*_n``
+   * - ``rst_*_n`` to the clear pins of their reset synchronizers
      - func
-     - Each reset reaches only its domain's reset synchronizer.
+     - Each reset pin asserts its domain at once through the synchronizer's
+       clear. Beyond the synchronizer the release is timed as recovery from
+       its registers, so the bound ends at the clear pins.
+   * - hold from the crossings' launching registers to D pins
+     - shift
+     - Every flop shifts on ``scan_clk``, so the crossings' paths run between
+       the trees of different domains on one clock. While ``scan_en`` is 1
+       each scan flop takes its scan input (the cell's next state is ``SCD``
+       when ``SCE`` is 1), so no D pin is sampled and these hold checks are
+       false. The scan shift check shifts every chain, these flops included,
+       through their scan inputs.
    * - ``rst_*_n``
      - shift, capture
      - Case analysis holds every reset pin at 1. The tester keeps them high
@@ -198,8 +208,8 @@ latency left out.
 
 Case analysis on ``test_mode`` and ``scan_en``, and on the reset pins in the
 test modes, is the only other exception. In shift every other port is a timed
-input or output of ``scan_clk``, and no crossing exists, so the shift file has
-no path exceptions.
+input or output of ``scan_clk``, and the only path exception of the shift
+file is the hold exception of the crossings' D paths above.
 
 The crossings are listed by scheme in the sign-off configuration: the pointer,
 alive and handshake levels as synchronizers, the FIFO words and host fields as

@@ -11,7 +11,7 @@ Unless a figure names another run, it comes from the route-7 layout (commit
 f847046) and from the views and checks that ``make handoff`` and ``make
 check-handoff`` made of it. The run records in ``runs/`` give the rest.
 
-.. |chains| replace:: eight
+.. |chains| replace:: 14
 
 Views
 -----
@@ -384,7 +384,7 @@ reset follows its pin.
 Scan test
 ---------
 
-The layout that the chain figures come from (route-7) has |chains| scan chains, all
+The layout that the chain figures come from (route-11) has |chains| scan chains, all
 shifted on ``scan_clk``. Bit ``i`` of ``scan_in`` enters chain ``i`` and bit
 ``i`` of ``scan_out`` leaves it, gated by ``test_mode`` so that ``scan_out``
 is 0 in the functional mode. The clk_dsp chains come first, then the clk_cnv
@@ -397,9 +397,9 @@ chain and the clk_host chain, and no chain crosses a domain. The widths of
    * - chains
      - flops each
      - run
-   * - clk_dsp, six chains
-     - 5,427 or 5,428
-     - ``make check-floorplan`` on the placement of route-6 and route-7
+   * - clk_dsp, twelve chains
+     - 2,713 or 2,714
+     - ``make check-floorplan`` on the placement of route-11
    * - clk_cnv
      - 1,913
      - the same

@@ -86,7 +86,7 @@ Ports
      - test control, static in the functional mode (all 0)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
+     - 14, 14
      - scan_clk
      - west
      - scan chains (see Test mode). ``scan_out`` is 0 while ``test_mode`` is 0
@@ -909,7 +909,7 @@ reset synchronizers and the clk_dsp distribution registers are bypassed.
      - none
      - scan_clk
 
-``scan_in`` and ``scan_out`` carry eight chains, all shifted on scan_clk.
+``scan_in`` and ``scan_out`` carry 14 chains, all shifted on scan_clk.
 Bit ``i`` of ``scan_in`` enters chain ``i`` and bit ``i`` of ``scan_out`` is the
 last flop of chain ``i`` gated by ``test_mode``, so ``scan_out`` is 0 while
 ``test_mode`` is 0.
@@ -919,11 +919,11 @@ last flop of chain ``i`` gated by ``test_mode``, so ``scan_out`` is 0 while
 
    * - bits
      - chains
-   * - 0 to 5
-     - clk_dsp flops, cut into six chains of equal length from west to east
-   * - 6
+   * - 0 to 11
+     - clk_dsp flops, cut into twelve chains of equal length from west to east
+   * - 12
      - clk_cnv flops
-   * - 7
+   * - 13
      - clk_host flops
 
 The chains are stitched in the layout, so in a simulation of the RTL

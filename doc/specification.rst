@@ -138,7 +138,7 @@ only crossings are the two sample FIFOs and the register handshake.
 
 In the functional mode (``test_mode`` 0) each controller passes its PLL clock.
 In scan shift (``test_mode`` 1, ``scan_en`` 1) every flop shifts on scan_clk
-through eight chains: six in clk_dsp, one in clk_cnv and one in clk_host. In
+through 14 chains: twelve in clk_dsp, one in clk_cnv and one in clk_host. In
 at-speed capture (``test_mode`` 1, ``scan_en`` 0) the controller that
 ``test_cap_sel`` selects (1 for clk_dsp, 2 for clk_cnv) passes exactly two
 pulses of its PLL clock, and with ``test_cap_sel`` 0 the clk_host flops take one

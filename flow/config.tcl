@@ -4,14 +4,21 @@
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 set sram_gds [glob $sram_dir/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds]
 set klayout_tech $platform_dir/sky130hd.lyt
 set rc_rules $platform_dir/rcx_patterns.rules
+
+# extraction of the sign-off corners
+# The kit's rule decks by corner, and its via resistances, which the
+# layout's technology LEF leaves at the platform's values.
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+array set corner_rules {slow max typical nom fast min}
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # The macro views are run-time copies in the build folder, because the
 # kit's 40 ps slew limit on the address and mask pins stops repair at the
@@ -20,6 +27,10 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set build_dir build/utr
 set macro_lefs [glob $build_dir/views/sky130_sram_*.lef]
 set macro_libs [glob $build_dir/views/sky130_sram_*.lib]
+
+# The cell LEF is a run-time copy too, with the mcon that the platform's
+# copy leaves out of one landing of some set, reset and clock pins.
+set cell_lef $build_dir/views/sky130_fd_sc_hd_merged.lef
 
 # read views, at the slow corner alone or at both
 # The SRAMs have a typical view only, which both corners take.
@@ -36,12 +47,27 @@ proc read_views {{corners slow}} {
     }
     return
   }
-  define_corners slow fast
+  if {$corners eq "all"} {
+    define_corners slow typical fast
+    read_liberty -corner typical $::typical_lib
+    foreach lib $::macro_libs {
+      read_liberty -corner typical $lib
+    }
+  } else {
+    define_corners slow fast
+  }
   read_liberty -corner slow $::slow_lib
   read_liberty -corner fast $::fast_lib
   foreach lib $::macro_libs {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
+  }
+}
+
+# parasitics of every corner, extracted from the routed layout as sign-off does
+proc read_corner_parasitics {prefix} {
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
 
@@ -54,7 +80,7 @@ proc read_constraints {} {
 }
 
 # shift paths into hold repair
-# The mission constraints hold scan_en low, which leaves the scan data pins
+# The functional constraints hold scan_en low, which leaves the scan data pins
 # untimed. Left free from the clock trees on, the short hops of the chains
 # get hold repair, which shift mode needs.
 proc free_scan_enable {} {
@@ -110,15 +136,20 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
 set hold_margin 0.1
 
-# hold margin of the test modes' repair on the routed layout
-set eco_hold_margin 0.1
+# margins of the repair on the routed layout
+# Its timing matched sign-off's within 1 ps on the same parasitics
+# (route-7), so the margins only cover the wires that the repair itself adds.
+set eco_hold_margin 0.05
+set eco_setup_margin 0.05
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # placement
 set place_density 0.62
 set tie_cell {sky130_fd_sc_hd__conb_1}
 
 # scan
-set scan_chains_dsp 6
+set scan_chains_dsp 12
 set scan_chains_cnv 1
 set scan_chains_host 1
 set scan_chain_limit 3000

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # scan_clk as a clock of its own
-# The mission constraints leave it out. As a clock here, its net from the
+# The functional constraints leave it out. As a clock here, its net from the
 # west edge to the two controllers and the host clock mux is buffered as a
 # clock net while the trees are built.
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
@@ -100,6 +100,9 @@ foreach item $sram_clock_pins {
   lassign $item iterm register
   $iterm connect [[$register findITerm CLK] getNet]
 }
+
+# scan chains in the order of the tree
+source flow/scan_reorder.tcl
 
 # controller sequencers back on their port nets, behind a buffer of their own
 # A clock of a few registers with no cell between pin and registers, and

@@ -1,8 +1,8 @@
-# Hold repair of one test mode on the routed layout
+# Repair of one mode on the routed layout
 
 source flow/config.tcl
 set mode $::env(ECO_MODE)
-read_views both
+read_views all
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -12,30 +12,33 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# timing of the mode on extracted wires
-# The routing step repairs the functional mode alone. Shift times the data
-# pins of the synchronizers' first stages between the trees of different
-# domains, and capture clocks the register port's flops by scan_clk, so a
-# few hold misses are left to this step.
-extract_parasitics -ext_model_file $rc_rules
+# timing of the mode on sign-off's parasitics
+# The layout tool's own extraction read about 14% less capacitance on the
+# clock nets than sign-off's, which hid shift hold misses of 0.15 ns between
+# the trees (route-7). The parasitics of every corner are therefore
+# extracted from this layout as sign-off does it and read here, and the
+# typical corner is repaired as well.
+read_corner_parasitics $::env(ECO_PARASITICS)
 puts "eco: $mode before repair"
 report_worst_slack -min
 report_tns -min
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators
 
-# hold cells on the failing ends, routed incrementally
+# repair, routed incrementally
+# The functional mode repairs slew, capacitance and setup on the real wires
+# first. Every mode then repairs hold.
 global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -verbose 1
-
-# timing of the mode after repair
-extract_parasitics -ext_model_file $rc_rules
-puts "eco: $mode after repair"
-report_worst_slack -min
-report_tns -min
-report_worst_slack -max
-report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 3 > $build_dir/eco_${mode}_hold.rpt
+detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
 
 write_db $::env(ECO_OUTPUT)
+write_def [file rootname $::env(ECO_OUTPUT)].def

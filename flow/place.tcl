@@ -20,7 +20,7 @@ source flow/scan_stitch.tcl
 # The clock inputs and the test pins held by case analysis get none.
 buffer_ports -inputs -outputs
 
-# Buffer the nets over their limits, scan_en among them. The mission
+# Buffer the nets over their limits, scan_en among them. The functional
 # constraints hold the scan enable by case analysis, which would leave its
 # net unbuffered, so it is freed first.
 free_scan_enable

@@ -64,7 +64,7 @@ proc clock_source {net} {
         }
       } elseif {[regexp {__s?dlclkp} $master]} {
         set result [clock_source [[$inst findITerm CLK] getNet]]
-      } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+      } elseif {[regexp {__(clk)?(buf|inv|bufinv|bufbuf)_} $master]} {
         set result [clock_source [[$inst findITerm A] getNet]]
       }
     }
@@ -93,3 +93,37 @@ proc flop_domain {inst} {
 set scan_clock_port scan_clk
 set scan_enable_port scan_en
 set test_mode_port test_mode
+
+# move a plain flop to the end where a synchronizer's first stage ends the chain
+proc fix_chain_end {chain} {
+  set last [lindex $chain end]
+  if {![is_sync_first_stage $last]} {
+    return $chain
+  }
+  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {![is_sync_first_stage $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan: chain of synchronizer stages only"
+}
+
+proc output_net {inst pin name} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}

@@ -47,40 +47,6 @@ proc order_chain {members} {
   return $ordered
 }
 
-# move a plain flop to the end where a synchronizer's first stage ends the chain
-proc fix_chain_end {chain} {
-  set last [lindex $chain end]
-  if {![is_sync_first_stage $last]} {
-    return $chain
-  }
-  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $chain $index]
-    if {![is_sync_first_stage $inst]} {
-      return [concat [lreplace $chain $index $index] [list $inst]]
-    }
-  }
-  error "scan: chain of synchronizer stages only"
-}
-
-proc output_net {inst pin name} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $net eq ""} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
 # hook a scan output port: its buffer's input, or the port net itself
 proc scan_output_net {port} {
   global block

@@ -58,8 +58,8 @@ module utr #(
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [1:0]  test_cap_sel,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [13:0] scan_in,
+  output logic [13:0] scan_out
 );
 
   logic dsp_clk;
@@ -203,7 +203,7 @@ module utr #(
   );
 
   // scan chains are stitched in the layout
-  assign scan_out = 8'h00;
+  assign scan_out = '0;
 
   // front end in clk_cnv
   logic        fir_in_valid;

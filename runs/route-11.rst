@@ -77,20 +77,3 @@ The clock tree is the builder's, as in route-8, and its insertion and skew
 moved by 1.4 and 0.3 ns with the changed synthesis, which again shows how
 far this layout moves with small changes. At the end 79.1% of the free core
 is used, with 9,016 hold delay cells (1,741 from the tree step).
-
-Builds after route-11
----------------------
-
-With the reset terms put back, eight builds of the same flow were tried and
-none routed: the first global route or the one after the last repair round
-overflowed (GRT-0116), with about 1,400 to 1,480 nets to cross the south
-edge of the north band against 1,149 tracks. The tries were the flow as it
-stood, placement density 0.58 and 0.60, global-route capacity cuts of 0.25
-and 0.20 on met2 (0 on met4), the platform's cell LEF in place of the copy,
-the reset bound as before commit 65a9e24, no second ordering of the
-chains, and the last global-route repair round without timing repair. With
-0.60 one build passed global routing and its detailed routing stopped at
-about 370 violations. A longer first release in the bench (2 us) made the
-random-start run fail on more lines, so the state that survives the reset
-grows while the design runs from its random start. The layout work was
-then taken back out of main (see the README).

@@ -33,8 +33,8 @@ module utr_tb;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [1:0] test_cap_sel = 0;
-  logic [7:0] scan_in = 0;
-  logic [7:0] scan_out;
+  logic [13:0] scan_in = 0;
+  logic [13:0] scan_out;
 
   // ports
   logic        afe_rx_valid;
@@ -380,7 +380,7 @@ module utr_tb;
 
   // scan outputs stay 0 in the functional mode
   always @(posedge clk_dsp) begin
-    if (test_mode == 0 && scan_out != 8'h00) fail("scan_out not 0 in the functional mode");
+    if (test_mode == 0 && scan_out != '0) fail("scan_out not 0 in the functional mode");
   end
 
   // AFE bus: one code every fourth cycle, in line order
