@@ -3,8 +3,9 @@ Floorplan
 
 The block is a rectangle of 3,234 x 2,156 um (6.97 mm2, an aspect ratio of
 1.5) with its origin at the southwest corner. Eleven coefficient banks line
-the north and east edges, the symbol memory sits near the centre and the two
-FIR memories stand north of the AFE pins. The logic fills the core between them. This page gives the
+the north and east edges, the symbol memory stands on the south edge between
+the front end and DFE bank 0, and the two FIR memories stand north of the AFE
+pins. The logic fills the core between them. This page gives the
 places and sizes that ``flow/floorplan.tcl``, ``flow/pins.tcl`` and
 ``flow/pdn.tcl`` build, and how they follow from the data flow.
 
@@ -85,19 +86,19 @@ memory of ``u_tap_engine`` (symbol memory) and the two of ``u_rx_fir``.
      - 511.74
    * - DFE bank 0
      - southeast corner of the core, west of the east column
-     - 1,747.54, 95.20
+     - 1,747.08, 95.20
      - 511.74
    * - symbol memory
-     - centre, a channel west of DFE bank 0
-     - 1,207.50, 590.24
-     - 987.74
+     - south edge, a channel west of DFE bank 0
+     - 1,207.50, 65.28
+     - 462.78
    * - FIR memory, even phase
      - west, north of the AFE pins
      - 74.98, 334.56
      - 732.06
    * - FIR memory, odd phase
      - west, north of the AFE pins
-     - 614.56, 334.56
+     - 615.02, 334.56
      - 732.06
 
 The east column stands 45 um inside the core's east edge. The band's top
@@ -115,11 +116,16 @@ the band towards the centre. DFE bank 0 holds taps 1 and 2, which the slicer
 uses in its one-cycle decision loop, so it takes the slot nearest the centre.
 DFE banks 1 and 2 stand beside it at the south end of the east column, where
 the decisions and DFE errors from the slicer have the shortest way. The symbol
-memory feeds every lane at the start of a pass and sits near the centre,
-next to the slicer and the accumulators. It stands clear of DFE bank 0 in
-x: stacked over that bank, as first planned, the two left the logic between
-the west half and the east column two ways of about 120 um, and global
-routing overflowed there. The FIR memories belong to the clk_cnv
+memory feeds every lane at the start of a pass. It first stood near the
+centre, next to the slicer and the accumulators, with the north band above
+it and the FIR memories to its west. The logic west of it then sat in a
+pocket whose edges gave about 1,670 routing tracks to 1,935 nets that had to
+leave it, and global routing overflowed there whenever synthesis changed a
+little. On the south edge, a channel west of DFE bank 0, the memory leaves
+the centre of the core open from the front end to the east column, and the
+global router's excess over its adjusted capacity fell from 34,380 to 22,706
+tracks (route-12). Its read data take about 600 um more wire to the centre,
+which the 10 ns clk_dsp period carries. The FIR memories belong to the clk_cnv
 front end, which lies between them and the AFE pins on the south edge.
 
 Channels and pin registers
@@ -159,7 +165,8 @@ edges), at least two tracks apart. met5 carries only the supply.
      - 40 to 160, next to the clock controllers
    * - ``afe_*``
      - south
-     - 200 to 1,400, in order, under the front end
+     - 200 to 1,150, in order, under the front end, west of the symbol
+       memory
    * - ``scan_*``, ``test_*``, ``rst_dsp_n``, ``rst_cnv_n``
      - west
      - 40 to 400

@@ -113,16 +113,16 @@ foreach x $band_x top [lrange $echo_banks 0 2] bottom [lrange $echo_banks 3 5] {
 place_column $east_x [list [lindex $dfe_banks 1] [lindex $dfe_banks 2] [lindex $echo_banks 7] [lindex $echo_banks 6]] $south_y
 place_column [expr {$east_x - $channel - $site_width - $bank_width}] [list [lindex $dfe_banks 0]] $south_y
 
-# the symbol memory near the centre, the FIR memories north of the AFE pins
+# the symbol memory on the south edge, the FIR memories north of the AFE pins
 # A site of margin keeps each channel at 60 um or more after snapping to the
 # site grid, which otherwise took 0.2 um off two of them.
-# The symbol memory stands a channel west of DFE bank 0 and clear of it in
-# x. Stacked over that bank, the two left the logic between the west half
-# and the east column two ways of about 120 um, which global routing
-# overflowed.
+# The symbol memory stands on the south edge a channel west of DFE bank 0.
+# Near the centre, with the north band above it and the FIR memories to the
+# west, it closed the pocket of logic west of it to about 1,670 tracks
+# against 1,935 nets that had to leave, and global routing overflowed there.
 set symbol_width 479.78
 set symbol_x [expr {$east_x - 2 * $channel - $bank_width - $symbol_width}]
-place_column $symbol_x $symbol_memories 590.0
+place_column $symbol_x $symbol_memories $south_y
 place_column 75.0 [lrange $fir_memories 0 0] 330.0
 place_column [expr {75.0 + $symbol_width + $channel + $site_width}] [lrange $fir_memories 1 1] 330.0
 

@@ -20,7 +20,7 @@ proc ports_like {pattern} {
 set_io_pin_constraint -pin_names {clk_dsp clk_cnv} -region bottom:40-160
 
 # AFE buses on the south edge under the front end
-set_io_pin_constraint -pin_names [ports_like afe_*] -region bottom:200-1400 -group -order
+set_io_pin_constraint -pin_names [ports_like afe_*] -region bottom:200-1150 -group -order
 
 # test pins and the domain resets on the west edge near its south end
 set test_pins [concat [ports_like scan_*] [ports_like test_*] rst_dsp_n rst_cnv_n]
