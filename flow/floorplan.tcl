@@ -80,9 +80,11 @@ puts "floorplan: [llength $echo_banks] echo banks, [llength $dfe_banks] DFE bank
 # edge, so each top row lane crosses the bottom row twice, and 60 um
 # channels there sent its nets round the band.
 proc place_column {x insts target} {
-  global dbu channel
+  global dbu channel core_lly
   set x [snap_x $x]
-  set floor [expr {$target - 25.0}]
+
+  # keep a whole channel to the core's south edge
+  set floor [expr {max($target - 25.0, $core_lly + $channel)}]
   foreach inst $insts {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [sram_y $target $floor $height]
