@@ -87,6 +87,8 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+set clock_ports {clk_dsp clk_cnv clk_host scan_clk}
+
 # cells the layout must not use
 set dont_use_cells {
   sky130_fd_sc_hd__probe*

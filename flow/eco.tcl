@@ -31,7 +31,13 @@ report_check_types -max_slew -max_capacitance -violators
 # first. Every mode then repairs hold.
 global_route -start_incremental
 if {$mode eq "func"} {
+
+  # Free test_mode for the slew repair. Held constant by case analysis, its
+  # 1.6 mm net to the reset bypass muxes was left at 1.6 ns of slew, which
+  # sign-off counts in every mode.
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

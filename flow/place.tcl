@@ -20,6 +20,25 @@ source flow/scan_stitch.tcl
 # The clock inputs and the test pins held by case analysis get none.
 buffer_ports -inputs -outputs
 
+# keep every port buffer
+# Timing repair otherwise rebuffers a port net and can leave logic on it, as
+# it left the reset bypass mux on rst_dsp_n, which sign-off refuses.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match *__buf_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+}
+
 # Buffer the nets over their limits, scan_en among them. The functional
 # constraints hold the scan enable by case analysis, which would leave its
 # net unbuffered, so it is freed first.
