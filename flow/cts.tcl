@@ -96,9 +96,23 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
 
 # SRAM clock pins onto the register trees
+# The builder sized each leaf for its registers alone. A leaf that takes an
+# SRAM clock pin as well gets the largest clock buffer, since the pin's load
+# and wire left its registers at up to 157 ps of clock slew at tt against
+# 150 ps.
+set largest_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
 foreach item $sram_clock_pins {
   lassign $item iterm register
-  $iterm connect [[$register findITerm CLK] getNet]
+  set leaf [[$register findITerm CLK] getNet]
+  $iterm connect $leaf
+  foreach driver [$leaf getITerms] {
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[$driver isOutputSignal] && $master_name in $clock_buffers
+        && $master_name ne [$largest_clock_buffer getName]} {
+      [$driver getInst] swapMaster $largest_clock_buffer
+      puts "cts: [[$driver getInst] getName] from $master_name to [$largest_clock_buffer getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
 }
 
 # scan chains in the order of the tree
