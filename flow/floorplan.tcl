@@ -113,7 +113,8 @@ foreach x $band_x top [lrange $echo_banks 0 2] bottom [lrange $echo_banks 3 5] {
   place_column $x [list $bottom $top] $band_y
 }
 place_column $east_x [list [lindex $dfe_banks 1] [lindex $dfe_banks 2] [lindex $echo_banks 7] [lindex $echo_banks 6]] $south_y
-place_column [expr {$east_x - $channel - $site_width - $bank_width}] [list [lindex $dfe_banks 0]] $south_y
+set dfe_x [expr {$east_x - $channel - $site_width - $bank_width}]
+place_column $dfe_x [list [lindex $dfe_banks 0]] $south_y
 
 # the symbol memory on the south edge, the FIR memories north of the AFE pins
 # A site of margin keeps each channel at 60 um or more after snapping to the
@@ -123,7 +124,7 @@ place_column [expr {$east_x - $channel - $site_width - $bank_width}] [list [lind
 # west, it closed the pocket of logic west of it to about 1,670 tracks
 # against 1,935 nets that had to leave, and global routing overflowed there.
 set symbol_width 479.78
-set symbol_x [expr {$east_x - 2 * $channel - $bank_width - $symbol_width}]
+set symbol_x [expr {$dfe_x - $channel - $site_width - $symbol_width}]
 place_column $symbol_x $symbol_memories $south_y
 place_column 75.0 [lrange $fir_memories 0 0] 330.0
 place_column [expr {75.0 + $symbol_width + $channel + $site_width}] [lrange $fir_memories 1 1] 330.0
