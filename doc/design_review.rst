@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below names the case
 that fails, its severity, the change made (or the reason for none) and the test
 or run that covers it, with its result. A second review of the plan gave the
-findings S1 to S5. The bench runs are named as in the verification plan.
+findings S1 to S5, and a review of the floorplan change that moved the
+symbol memory to the south edge gave F1 to F3. The bench runs are named as in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,32 @@ findings S1 to S5. The bench runs are named as in the verification plan.
        minimum reset length covers that sequence.
      - bench run ``reset_sweep`` (clk_cnv reset at each cycle around a FIFO
        transfer, from a random start state); passes
+   * - F1
+     - On the south edge the symbol memory's read port stands about 616 um
+       from the core's centre (91 um before), so the history that each lane
+       takes at the start of a pass runs up to about 2.4 mm to the farthest
+       bank with no added register stage, and the plan's floorplan places the
+       memory near the slicer.
+     - medium
+     - No stage added. The plan's one stage per millimetre covers the lane to
+       accumulator and error to lane paths, and the history path is one
+       clk_dsp cycle, which sign-off times at ss with 5% OCV. The floorplan
+       page gives the new place and its reason.
+     - slack check of route-12
+   * - F2
+     - The symbol memory's first place on the south edge (y 65.28) left a
+       48.96 um channel to the core's south edge, under the 60 um minimum, on
+       the edge that carries its whole write port.
+     - low
+     - The column placement keeps a whole channel to the core's south edge;
+       the memory stands at y 114.24 with its top edge level with DFE bank 0.
+     - macros check and ``make check-floorplan`` (channels) of route-12
+   * - F3
+     - Two channels measure 59.80 um, not 60: the west edge and DFE bank 0 to
+       the east column.
+     - low
+     - DFE bank 0 to the east column is 60.26 um with the site of margin, and
+       so is the symbol memory to DFE bank 0. The band's columns start at
+       x 74.98 on the site grid, 59.8 um from the core's west edge and 74.98
+       um from the die's, and the floorplan page says so.
+     - ``make check-floorplan`` (channels, edge channels) of route-12

@@ -40,7 +40,8 @@ pins on all four sides: port 0 on the bottom edge and the lower part of the
 left edge, port 1 on the top edge, the lower part of the right edge and the
 bottom edge near the right corner. The macro blocks met1 to met4, so every
 macro keeps a channel of at least 60 um on each side (45 um along the east
-edge of the die, which carries only the right-edge pins of the east column).
+edge of the die, which carries only the right-edge pins of the east column,
+and 59.8 um to the core's west edge, where the band starts on the site grid).
 
 Each macro's bottom edge lies on a row boundary, so the rows beside it are
 whole and keep their taps. Among those places the script takes the one
@@ -122,10 +123,13 @@ it and the FIR memories to its west. The logic west of it then sat in a
 pocket whose edges gave about 1,670 routing tracks to 1,935 nets that had to
 leave it, and global routing overflowed there whenever synthesis changed a
 little. On the south edge, a channel west of DFE bank 0, the memory leaves
-the centre of the core open from the front end to the east column, and the
-global router's excess over its adjusted capacity fell from 34,380 to 22,706
-tracks (route-12). Its read data take about 600 um more wire to the centre,
-which the 10 ns clk_dsp period carries. The FIR memories belong to the clk_cnv
+the centre of the core open from the front end to the east column. In the
+first build so placed (route-12a), the global router's demand over its
+adjusted capacity (the capacity left after the layer adjustments, with free
+tracks still on every edge) fell from 34,380 to 22,706 tracks, and every
+global route passed. Its read data take about 500 um more wire to the lanes
+and the slicer, which the slack check of route-12 times.
+The FIR memories belong to the clk_cnv
 front end, which lies between them and the AFE pins on the south edge.
 
 Channels and pin registers
