@@ -27,10 +27,7 @@ module agc #(
     logic gain_clk;
     logic [21:0] gain_bank;
 
-    // Keep the gate open during reset as well, so that the bank takes its
-    // reset value on clock edges and not only on a falling reset edge, which a
-    // reset held low from power-up never shows in simulation.
-    assign gain_enable = !rst_n || (gain_write && (agc_line == 5'(line)));
+    assign gain_enable = gain_write && (agc_line == 5'(line));
 
     clock_gate u_gain_gate (
       .clk         (clk),

@@ -83,12 +83,8 @@ module interp #(
     logic [CONTROL_BITS-1:0] control_bank;
     logic [DATA_BITS-1:0]    data_bank;
 
-    // Keep the gates open during reset as well, so that the flags and the
-    // control bank take their reset values on clock edges and not only on a
-    // falling reset edge, which a reset held low from power-up never shows in
-    // simulation.
-    assign history_enable = !rst_n || rx_flush || (echo_valid && (echo_line == 5'(line)));
-    assign loop_enable    = !rst_n || rx_flush || (loop_write_enable && !flush_window && (loop_write_line == 5'(line)));
+    assign history_enable = rx_flush || (echo_valid && (echo_line == 5'(line)));
+    assign loop_enable    = rx_flush || (loop_write_enable && !flush_window && (loop_write_line == 5'(line)));
 
     clock_gate u_history_gate (
       .clk         (clk),

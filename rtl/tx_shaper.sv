@@ -195,10 +195,7 @@ module tx_shaper #(
       logic symbol_enable;
       logic queue_enable;
 
-      // Keep both gates open during reset as well, so that the banks take
-      // their reset values on clock edges and not only on a falling reset
-      // edge, which a reset held low from power-up never shows in simulation.
-      assign symbol_enable = !rst_n || (line_write && (select == 5'(line)));
+      assign symbol_enable = line_write && (select == 5'(line));
       assign queue_enable = symbol_enable || shaper_flush;
 
       clock_gate u_symbol_gate (

@@ -67,6 +67,9 @@ module far_end_rx
   bit trace;
   int print_limit;
 
+  // codes are taken only while the bench listens
+  bit listening = 1;
+
   initial begin
     if (!$value$plusargs("print_limit=%d", print_limit)) print_limit = 20;
     trace = $test$plusargs("trace");
@@ -385,7 +388,7 @@ module far_end_rx
       for (int line = 0; line < 32; line++) begin
         if (code_count[line] != 0) restart(line);
       end
-    end else if (afe_tx_valid) begin
+    end else if (afe_tx_valid && listening) begin
       take_code(int'(afe_tx_line), int'($signed(afe_tx_data)));
     end
   end

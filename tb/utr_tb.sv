@@ -575,8 +575,22 @@ module utr_tb;
   endtask
 
   // power-up: every reset low, then released at the minimum length
+  //
+  // The simulator resets a register on the falling edge of its reset. A reset synchronizer that
+  // starts low from its random start value gives its domain no falling edge, so flops behind a
+  // closed clock gate would keep their random start values. The first reset is therefore
+  // released until every synchronizer has risen and then asserted again. The far end ignores
+  // the DAC codes of that first release, which may still come from those start values.
   task automatic power_up();
+    u_far_rx.listening = 0;
     assert_all_resets();
+    #(RESET_NS + 20.0);
+    rst_cnv_n = 1;
+    rst_dsp_n = 1;
+    rst_host_n = 1;
+    #(4.0 * host_period);
+    assert_all_resets();
+    u_far_rx.listening = 1;
     #(RESET_NS + 20.0);
     rst_cnv_n = 1;
     #(7.0);
