@@ -37,10 +37,14 @@ The clocks run at 10.0 ns (clk_dsp, or ``+period_ns``), 16.276 ns (clk_cnv, or
 ``+cnv_period_ns``), 40 ns (clk_host) and 40 ns (scan_clk). A run may change
 the clk_cnv period while it runs.
 
-The three reset pins are high at time 0 and are first asserted 1 ns later. An
-asynchronous reset that is low from time 0 has no falling edge in simulation,
-so flops behind a closed clock gate would keep their random start values and
-the run would not show what a reset does on silicon.
+The three reset pins are high at time 0 and are first asserted 1 ns later. A
+reset synchronizer whose random start value is low gives its domain no
+falling edge, so flops behind a closed clock gate keep their random start
+values in simulation, where silicon clears them on the reset level. The
+power-up therefore releases every reset once, until every synchronizer has
+risen, and then asserts them again. The far-end receiver takes DAC codes only
+from that second assertion on, because a line's first codes in the first
+release may still come from start values.
 
 The AFE model answers each DAC code with the same line's receive sample in the
 same clk_cnv cycle, as the AFE timing contract requires. The sample is the far
@@ -470,6 +474,24 @@ and 107, as listed above.
 
 The four-state reset simulation and the scan and controller simulations of
 the netlist are the project's own checks (see *Project checks*).
+
+Known weaknesses
+----------------
+
+* Under the team's simulator the bench fails every run at time 0 with "far-end
+  symbols differ from the reference model": the main initial block calls the
+  AFE model's check before the model's own initial block has set up its
+  state. Verilator, which sign-off uses, runs them in the other order. A
+  ``#0`` at the start of the main initial block served as a local stand-in
+  and is not committed, so the bench does not yet run there as it stands.
+* The simulator exits 0 on ``BENCH FAIL``; a verdict must be read from the
+  last line of the log, as sign-off does.
+* With a single power-up reset, besides the gated banks, the register port's
+  per-line counters, the receive buffer's flags, the slicer's line interval
+  and the error store's flags kept random start values to the end of reset,
+  and bring-up took up to 10 ms instead of about 3.2 ms in ``reset_sweep``.
+  The double power-up reset clears them; the design clears them on silicon
+  by the reset level.
 
 How to run
 ----------
