@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import front_end  # noqa: E402
 import gen_cases  # noqa: E402
 import line_code  # noqa: E402
-import receive  # noqa: E402
+import receive_chain  # noqa: E402
 import tap_engine  # noqa: E402
 
 
@@ -57,14 +57,14 @@ class FarEnd:
         return sum(self.history[i] * self.pulse[4 * i + phase] for i in range(8))
 
 
-def run(line, rounds, echo_pairs, echo_step, dfe_step, adapt=True, far_end_on=True, trace=False, offset=0):
-    """Run one line for a number of rounds; offset moves the far end by quarter symbols."""
+def run(line, rounds, echo_pairs, echo_step, dfe_step, adapt=True, far_end_on=True, trace=False, offset=0,
+        visits=None):
+    """Run one line for a number of rounds; offset moves the far end by quarter symbols.
+
+    visits, a list, receives the inputs of each visit of the line."""
     pulse, _ = gen_cases.channel_pulse()
     far_end = FarEnd(line, 12 + line % 3, (line % 2 + 1 + offset) % 4, pulse, far_end_on)
-    taps = tap_engine.TapLine()
-    slicer = tap_engine.Slicer()
-    interp = receive.Interpolator()
-    agc = receive.Agc()
+    chain = receive_chain.ReceiveChain()
 
     dac_history = [0] * 1024
     samples = []
@@ -115,28 +115,26 @@ def run(line, rounds, echo_pairs, echo_step, dfe_step, adapt=True, far_end_on=Tr
         m = round_index // 12
 
         # visit of receive block m
-        residual, dfe_sum, tap1, tap2 = taps.visit(block, echo_step, dfe_step, adapt)
-        tx_symbols = [0, 0, 0]
         if not tx_block_symbols:
             frame = encoder.frame([0] * 16, [0] * 2)
             tx_block_symbols = list(frame)
         tx_symbols = tx_block_symbols[:3]
         tx_block_symbols = tx_block_symbols[3:]
         tx_queue[m] = tx_symbols
-        taps.push_tx(tx_symbols)
-
-        y = interp.samples(residual)
-        x = agc.scale(y)
+        tx_codes = [tap_engine.CODE[a] for a in tx_symbols]
         skip = 0
         if sync_mode != "HUNT":
             for i in range(3):
                 frame_symbol = (position + i) % 120
                 if frame_symbol <= 10 or frame_symbol == 119:
                     skip |= 1 << i
-        decisions, slicer_input, errors = slicer.resolve(x, dfe_sum, tap1, tap2, skip, sync_mode == "LOCKED")
-        taps.push_decisions(decisions, errors)
-        interp.update(decisions, slicer_input)
+        locked = sync_mode == "LOCKED"
+        result = chain.visit(line, block, tx_codes, skip, locked, echo_step, dfe_step, adapt)
+        decisions = result["decisions"]
         decided.extend(decisions)
+        if visits is not None:
+            visits.append({"samples": list(block), "tx_codes": tx_codes, "skip": skip, "locked": locked,
+                           "echo_step": echo_step, "dfe_step": dfe_step, "adapt": adapt})
 
         # frame sync of line_rx
         for symbol in decisions:
@@ -166,9 +164,11 @@ def run(line, rounds, echo_pairs, echo_step, dfe_step, adapt=True, far_end_on=Tr
 
         if trace and m < 40:
             print("block %d residual %s interp %s agc %s decisions %s gain %d phase %d" % (
-                m, residual, y, x, decisions, agc.gain, interp.phase))
+                m, result["echo_residual"], result["interp_sample"], result["agc_sample"], decisions,
+                chain.agcs[line].gain, chain.interps[line].phase))
 
-    return {"locked_at_round": locked_at, "taps": taps, "interp": interp, "agc": agc, "decided": decided}
+    return {"locked_at_round": locked_at, "taps": chain.taps[line], "interp": chain.interps[line],
+            "agc": chain.agcs[line], "decided": decided}
 
 
 def main():

@@ -1,5 +1,12 @@
 # Interpolator, timing loop and AGC reference model
 
+PHASE_RESET = 1 << 21
+PHASE_LIMIT = 1 << 22
+TRACKING = 127
+GAIN_RESET = 65536
+GAIN_MIN = 4096
+GAIN_MAX = 4194303
+
 
 def sat16(value):
     return max(-32768, min(32767, value))
@@ -14,21 +21,33 @@ class Interpolator:
     """Cubic Lagrange interpolator and Mueller-Muller timing loop of one line."""
 
     def __init__(self):
+        self.events = None
+        self.reset()
+
+    def count(self, name):
+        if self.events is not None:
+            self.events[name] += 1
+
+    def reset(self):
+        """Reset values, also written by a receive flush.
+
+        The flush marks the stored residuals as unwritten, and an unwritten
+        residual reads as its reset value 0."""
         self.stored = [0] * 5
-        self.phase = 1 << 21
+        self.phase = PHASE_RESET
         self.integ = 0
         self.acq_count = 0
         self.quality = 0
         self.last_decision = 0
         self.last_sample = 0
-        self.m = (0, 0, 0)
 
     def samples(self, residual):
         """Three symbol-spaced samples of a block of six residuals."""
         window = self.stored + list(residual)
         self.stored = list(residual[1:6])
         ip = self.phase >> 20
-        m1, m2, m3 = self.m
+        m1, m2, m3 = weights((self.phase >> 10) & 1023)
+        self.count("interpolator at integer part %d" % ip)
         out = []
         for k in range(3):
             j = 2 * k + ip
@@ -36,7 +55,10 @@ class Interpolator:
             c1 = -2 * a - 3 * b + 6 * c - d
             c2 = a - 2 * b + c
             c3 = -a + 3 * b - 3 * c + d
-            out.append(sat16(b + ((c1 * m1 + c2 * m2 + c3 * m3 + 8192) >> 14)))
+            y = b + ((c1 * m1 + c2 * m2 + c3 * m3 + 8192) >> 14)
+            out.append(sat16(y))
+            if out[-1] != y:
+                self.count("interpolator output saturated")
         return out
 
     def update(self, decisions, slicer_input):
@@ -46,11 +68,13 @@ class Interpolator:
         error = sum(previous_a[k] * slicer_input[k] - decisions[k] * previous_s[k] for k in range(3))
         quality_block = sum(min(abs(s - 4096 * a), 2047) for s, a in zip(slicer_input, decisions))
 
-        tracking = self.acq_count == 127
+        tracking = self.acq_count == TRACKING
         proportional = error * (2 if tracking else 8)
         integral = error >> (6 if tracking else 2)
 
         integ_new = max(-131072, min(131071, self.integ + integral))
+        if integ_new != self.integ + integral:
+            self.count("loop integrator limited")
         raw = self.phase + proportional + integ_new
         quality_new = self.quality + quality_block if 96 <= self.acq_count <= 126 else 0
 
@@ -58,22 +82,28 @@ class Interpolator:
             integer = 2 if (raw >> 20) & 1 else 1
             self.phase = (integer << 20) | (raw & 0xFFFFF)
             self.acq_count = 0
+            self.count("false lock, phase moved by half a symbol")
         elif not tracking:
             integer = 1 if (raw >> 20) & 1 else 2
             self.phase = (integer << 20) | (raw & 0xFFFFF)
+            if not 1 << 20 <= raw < 3 << 20:
+                self.count("acquisition phase moved by a symbol")
             self.acq_count += 1
+            if self.acq_count == TRACKING:
+                self.count("acquisition ended in tracking")
         else:
             if raw < 0:
                 self.phase = 0
                 self.acq_count = 0
-            elif raw >= 1 << 22:
-                self.phase = (1 << 22) - 1
+                self.count("tracked phase held at 0")
+            elif raw >= PHASE_LIMIT:
+                self.phase = PHASE_LIMIT - 1
                 self.acq_count = 0
+                self.count("tracked phase held at the top")
             else:
                 self.phase = raw
         self.integ = integ_new
         self.quality = quality_new
-        self.m = weights((self.phase >> 10) & 1023)
         self.last_decision = decisions[2]
         self.last_sample = slicer_input[2]
 
@@ -82,12 +112,23 @@ class Agc:
     """Per-line gain with peak-based adaptation."""
 
     def __init__(self):
-        self.gain = 65536
+        self.gain = GAIN_RESET
+        self.events = None
+
+    def count(self, name):
+        if self.events is not None:
+            self.events[name] += 1
 
     def scale(self, samples):
         g16 = self.gain >> 6
-        out = [sat16((x * g16 + 512) >> 10) for x in samples]
+        products = [(x * g16 + 512) >> 10 for x in samples]
+        out = [sat16(value) for value in products]
+        if out != products:
+            self.count("AGC output saturated")
         peak = max(abs(y) for y in out)
         error = 4096 - peak
-        self.gain = max(4096, min(4194303, self.gain + ((error * g16) >> 12)))
+        total = self.gain + ((error * g16) >> 12)
+        self.gain = max(GAIN_MIN, min(GAIN_MAX, total))
+        if self.gain != total:
+            self.count("gain held at %s" % ("1/16" if total < GAIN_MIN else "its top"))
         return out
