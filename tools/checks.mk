@@ -9,3 +9,6 @@ SCAN_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREAD
 
 # lines of the simulator's own that the logs leave out
 SIM_NOISE := warning
+
+# receive chain units against the reference cases, at RTL
+RECEIVE_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY=
