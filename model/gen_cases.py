@@ -110,6 +110,10 @@ def main():
     print("echo tail coefficients 0..3 %s, 124..127 %s" % (
         " ".join("%.1f" % c for c in tail[:4]), " ".join("%.1f" % c for c in tail[124:])))
 
+    # per-visit cases of the receive chain
+    import receive_cases
+    receive_cases.write_cases(CASES)
+
 
 if __name__ == "__main__":
     main()
