@@ -5,15 +5,20 @@ SIGNOFF_CONFIG := signoff/utr.toml
 SIGNOFF_OUT := build/signoff
 CI_CORES := 8
 
-.PHONY: ci ci-function ci-layout ci-early ci-floorplan ci-equivalence
+.PHONY: ci ci-function ci-receive ci-layout ci-early ci-floorplan ci-equivalence
 
-ci: ci-function ci-early ci-floorplan ci-layout ci-equivalence
+ci: ci-function ci-receive ci-early ci-floorplan ci-layout ci-equivalence
 	@echo "ci: every step passed"
 
 # lock, design, every bench run on the RTL with coverage, and mutants
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
+
+# receive chain units against the reference cases, and the rejection of a
+# corrupted case
+ci-receive:
+	$(MAKE) --no-print-directory check-receive check-receive-fault
 
 # constraints and taps of the placed layout in every mode and corner
 ci-early: $(BUILD)/placed.def

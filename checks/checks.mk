@@ -43,9 +43,10 @@ sim_verdict = echo "$(4)"; \
   if [ "$$ending" = "simulator exit 0" ] && [ "$$verdict" = "$(1) PASS" ]; then echo "$(1) PASS"; \
   else echo "$(1) FAIL (bench verdict: $${verdict:-none}; $$ending)"; exit 1; fi
 
-.PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases
+.PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases check-receive \
+  check-receive-fault
 
-checks: check-floorplan check-scan check-occ check-xprop check-clocks
+checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive
 
 # Run-time copies of the SRAM models. The kit's models print every access
 # and declare their memory after its first use, which Icarus refuses.
@@ -103,6 +104,37 @@ check-xprop: $(CHECK_SRAMS)
 	  2>&1 | grep -v warning | tee $(CHECKS_BUILD)/xprop/netlist.log
 	@grep -q '^XPROP PASS' $(CHECKS_BUILD)/xprop/rtl.log && grep -q '^XPROP PASS' $(CHECKS_BUILD)/xprop/netlist.log \
 	  && echo "XPROP PASS (RTL and netlist)" || { echo "XPROP FAIL"; exit 1; }
+
+# Receive chain units visit by visit against the reference cases. The cases
+# are written again from the model first and must equal the committed ones.
+RECEIVE_BUILD := $(CHECKS_BUILD)/receive
+RECEIVE_CASE_FILES := receive_visits.hex receive_preload.hex receive_final.hex
+RECEIVE_WALL_S := 300
+RECEIVE_RUN = $(RECEIVE_SIM) --top receive_tb tb/receive_tb.sv $(sort $(wildcard rtl/*.sv)) $(LIBRARY_MODELS)
+check-receive: $(CHECK_SRAMS)
+	@mkdir -p $(RECEIVE_BUILD)
+	python3 model/receive_cases.py $(RECEIVE_BUILD)/cases | tee $(RECEIVE_BUILD)/cases.log
+	@for file in $(RECEIVE_CASE_FILES); do \
+	  cmp -s $(RECEIVE_BUILD)/cases/$$file tests/cases/$$file \
+	    || { echo "RECEIVE FAIL (tests/cases/$$file differs from the model's)"; exit 1; }; \
+	done
+	@$(call sim_verdict,BENCH,$(RECEIVE_BUILD)/receive.log,$(RECEIVE_WALL_S),$(RECEIVE_RUN) +cases=tests/cases)
+	@echo "RECEIVE PASS"
+
+# The same bench on a copy of the cases with one AGC sample of visit 700 one
+# LSB off, which it must reject at that visit.
+check-receive-fault: $(CHECK_SRAMS)
+	@mkdir -p $(RECEIVE_BUILD)/fault
+	cp tests/cases/receive_*.hex $(RECEIVE_BUILD)/fault/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  index = [i for i, line in enumerate(lines) if line and not line.startswith("//")][700]; \
+	  words = lines[index].split(); words[25] = "%04x" % ((int(words[25], 16) + 1) % 65536); \
+	  lines[index] = " ".join(words); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  tests/cases/receive_visits.hex $(RECEIVE_BUILD)/fault/receive_visits.hex
+	-@$(call sim_verdict,BENCH,$(RECEIVE_BUILD)/fault.log,$(RECEIVE_WALL_S),$(RECEIVE_RUN) +cases=$(RECEIVE_BUILD)/fault)
+	@grep -q '^BENCH FAIL: visit 700 (line 23): agc_sample\[1\]' $(RECEIVE_BUILD)/fault.log \
+	  && echo "RECEIVE FAULT PASS (the corrupted case is rejected at visit 700)" \
+	  || { echo "RECEIVE FAULT FAIL (the corrupted case was not rejected at visit 700)"; exit 1; }
 
 # Clock trees in func and capture at the slow corner, and clock-path slew at
 # both corners in every mode where the constraints limit it.

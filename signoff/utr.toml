@@ -65,6 +65,14 @@ reason = "Scan flops are swapped in after the floorplan and stitched after place
 [power]
 workload = "test=power"
 
+# The receive chain's units against the reference model's cases, visit by
+# visit. It drives the units themselves, because the core's bench sees no
+# decision at the ports.
+[[extra_bench]]
+top = "receive_tb"
+files = ["tb/receive_tb.sv"]
+plusargs = ["+cases=tests/cases"]
+
 # Crossings
 # Each is bounded in the constraints by set_max_delay without clock latency,
 # with its hold check false.
