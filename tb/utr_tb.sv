@@ -736,6 +736,10 @@ module utr_tb;
   bit verbose = 0;
   initial begin
     real period;
+
+    // Wait for every component to set its defaults, because the order of
+    // the initial blocks at time 0 is free and a simulator may start here.
+    #0;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", period)) dsp_period = period;
     if ($value$plusargs("cnv_period_ns=%f", period)) cnv_period = period;
