@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, equivalence and the testbench. Five short checks
+Sign-off judges timing, layout, equivalence and the testbench. Six short checks
 of the project cover what it does not measure: the floorplan and scan targets,
 a scan shift through every chain, the clock controllers in the final netlist,
-unknown outputs after reset, and the clock trees. Each check prints its
+unknown outputs after reset, the clock trees, and the receive chain's units
+against the reference model. Each check prints its
 progress, ends with a PASS or FAIL line and exits non-zero when it fails or
 when its input is missing. A check that cannot run fails.
 
@@ -13,7 +14,7 @@ Running the checks
 
 The make targets stand in ``checks/checks.mk``, which the top Makefile
 includes. They read the layout build folder and never rebuild it, so you run
-the flow first. Logs go to ``build/checks``.
+the flow first. ``check-receive`` needs only the RTL. Logs go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,10 @@ the flow first. Logs go to ``build/checks``.
        synthesis, else the placed one; ``CLOCKS_SPEF_ss`` and
        ``CLOCKS_SPEF_ff`` where extracted parasitics exist
      - OpenROAD
+   * - ``check-receive``
+     - the RTL and the cases in ``tests/cases``
+     - the reference model, the simulator (see the verification section,
+       Receive chain against the reference)
    * - ``checks``
      - all of the above
      -
@@ -399,6 +404,10 @@ missing.
    * - clock trees
      - the placed layout, which has no tree
      - FAIL on the tree items, skew and insertion in func and capture
+   * - receive chain
+     - the cases with one AGC sample of visit 700 one LSB off
+       (``check-receive-fault``)
+     - FAIL at visit 700, line 23, ``agc_sample`` element 1
 
 Results
 -------

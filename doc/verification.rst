@@ -7,6 +7,10 @@ of ``utr`` (instance ``dut``, ``LINES`` at its default of 32) and reaches
 nothing inside it. Every run ends with the line ``BENCH PASS``, or prints
 ``BENCH FAIL`` with the reason for each failed check.
 
+A second bench, ``receive_tb``, drives the four units of the visit (tap
+engine, interpolator, AGC and slicer) and compares every value of every visit
+with the reference model (see Receive chain against the reference).
+
 Testbench
 ---------
 
@@ -32,6 +36,9 @@ Testbench
      - a sink and checker for ``net_brx`` or ``net_drx``
    * - ``tb/reg_master.sv``
      - the four-phase register port master
+   * - ``tb/receive_tb.sv``
+     - the receive chain bench, a bench of its own (see Receive chain
+       against the reference)
 
 The clocks run at 10.0 ns (clk_dsp, or ``+period_ns``), 16.276 ns (clk_cnv, or
 ``+cnv_period_ns``), 40 ns (clk_host) and 40 ns (scan_clk). A run may change
@@ -128,11 +135,17 @@ Checks
        0 and their post-cursor, within 64, at dfe_step 10 and every 500 us
        for 1.5 ms at dfe_step 6
      - ``workload`` run
+   * - echo residuals, DFE sums and in-block taps, interpolator and AGC
+       samples, decisions, slicer inputs and DFE errors of every visit, and
+       the coefficients and history after the visits
+     - bit-exact against the reference model, with the cycle of each output
+     - ``receive_tb``
 
-The receive chain (FIR, echo canceller, interpolator, AGC, DFE and slicer) is
-checked end to end only: a line delivers its octets in order only if every
-decision of the line is right. The reference model gives the same decisions
-bit for bit, but the testbench sees no decision at the ports.
+At the ports of the core the receive chain (FIR, echo canceller,
+interpolator, AGC, DFE and slicer) is checked end to end: a line delivers its
+octets in order only if every decision of the line is right. The core's bench
+sees no decision at the ports, so the arithmetic of the units is checked by
+``receive_tb`` instead.
 
 Runs
 ----
@@ -281,13 +294,20 @@ Reference model
    * - ``front_end.py``
      - decimating FIR, pulse shaper, clk_cnv grid, raised-cosine pulse
    * - ``tap_engine.py``
-     - echo canceller, DFE, block LMS and slicer with the running digital sum
+     - echo canceller, DFE, block LMS, history and stored errors of a line,
+       and the slicer with the running digital sum
    * - ``receive.py``
      - Farrow interpolator, timing loop and AGC
+   * - ``receive_chain.py``
+     - the four units of the visit for every line, the coefficient window
+       and the receive flush
    * - ``line_model.py``
      - one line in a closed loop with the testbench's far end and AFE
    * - ``gen_cases.py``
      - writes the testbench inputs into ``tests/cases``
+   * - ``receive_cases.py``
+     - writes the per-visit cases of ``receive_tb``, called by
+       ``gen_cases.py``
    * - ``check_model.py``
      - checks the model against the specification's own properties (table
        bounds, round trips, coefficient sums)
@@ -307,12 +327,184 @@ value 0x0000_01AD gives ``echo_step`` 13, ``dfe_step`` 10 and adaptation on,
 and the runs with traffic write that value again after every reset. Only the
 ``echo`` run uses steps of 5, as its reference figures do.
 
+What the model fixes
+~~~~~~~~~~~~~~~~~~~~
+
+The model is bit-exact wherever the specification fixes the arithmetic: the
+line code, the FIR and the pulse shaper, and per visit the tap engine's pass
+(echo filter, DFE sums, in-block taps), the block LMS update of every
+coefficient word, the history and error updates, the interpolator and its
+timing loop, the AGC and the slicer with its running-sum interval. It models
+a visit whole and in order, from ``visit_start`` to ``dec_valid``, because
+every per-line state of these units has one writer per visit and every write
+lands before the line's next visit. It does not model cycles, the visit
+schedule, the receive buffer, host accesses during a pass or a reset inside
+a visit.
+
+The model keeps the history as symbol codes, so a code 2'b10 counts as 0 in
+every sum and reads back through the coefficient window as it was written.
+
+The specification leaves these points open, and the model takes them as
+stated here:
+
+* A receive flush marks the interpolator's stored residuals as unwritten
+  without saying what an unwritten residual reads as. The model reads it as
+  0, its reset value, as the RTL does.
+* Bits 255:254 of the history are "always written 0". The model keeps a
+  host write to them until the next decision shift, which rewrites word 7 of
+  the line. Every visit makes that shift, so only a read between a host write
+  and the line's next visit would show it, and no case makes one.
+* The timing loop stores ``integ_new`` at every update, also on a false lock
+  and when the tracked phase is held at an end, since the steps of the update
+  write it before they choose the phase. The cases reach both branches and
+  the RTL agrees.
+
+Two statements of the specification do not hold as written:
+
+* The AGC's lower gain limit (4096, a gain of 1/16) can never bind. The gain
+  falls only while the block peak M is above 4096, which needs ``g16`` above
+  128, and it then falls by at most 7 ``g16`` (M = 32768), so from any gain
+  of 8192 or more it stays above 7,296. The limit is kept in the model, and
+  no case can reach it.
+* The visit timeline of the receive path gives ``echo_valid`` at cycle 40 at
+  the latest, ``interp_valid`` at cycle 49 and ``dec_valid`` at cycle 56, but
+  40 + 9 + 4 + 6 is 59. The tap engine's timeline puts ``echo_valid`` at
+  cycle 37, which gives 46, 50 and 56, and ``receive_tb`` checks those.
+
 The far end runs in real time. While the core sends no DAC code in a line's
 slot (during its clk_cnv reset) the far end's sample is skipped, so its symbol
 timing keeps its place against clk_cnv. After a clk_cnv reset of the core the
 far end moves on to its next symbol start, so every line starts its timing
 loop at the phase that the run chose and locks in about 2.3 ms, as at
 power-up.
+
+Receive chain against the reference
+-----------------------------------
+
+``tb/receive_tb.sv`` holds the tap engine, interpolator, AGC and slicer with
+the clk_dsp memory clear, wired as in the core with ``LINES`` at 32 and one
+reset, and compares them with the reference model visit by visit. It reads
+three case files from ``tests/cases`` (``+cases=DIR`` names another folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``receive_visits.hex``
+     - one visit a line: the line, ``echo_step``, ``dfe_step``,
+       ``adapt_enable``, ``tx_symbols``, ``frame_skip``, ``frame_locked``, a
+       flush before the visit and ``visit_samples``, then the 24 values that
+       the units must give
+   * - ``receive_preload.hex``
+     - coefficient window writes before the first visit
+   * - ``receive_final.hex``
+     - coefficient window reads after the last visit, with the words
+       expected
+
+Each file ends with an end mark and its count of records. A file that is
+missing, unreadable or cut short fails the run before the first visit.
+
+After the memory clear the bench writes the preload and runs the visits 78
+cycles apart. A visit raises ``visit_start`` with the line and the steps in
+cycle 0, and holds ``visit_samples``, ``frame_skip`` and ``frame_locked`` from
+cycle 1, as the receive buffer and ``line_rx`` do. From cycle 1 the steps and
+``adapt_enable`` are inverted, because the tap engine must sample them with
+``visit_start``. ``tx_valid`` comes in one of cycles 1 to 8, in turn. A flush
+is a one-cycle ``rx_flush`` pulse 13 cycles before its visit. Inputs change on
+the falling edge.
+
+Each output is checked when its valid is high: ``echo_valid`` in cycle 37,
+``interp_valid`` 9 cycles later, ``agc_valid`` 4 cycles after that and
+``dec_valid`` 6 cycles after that, each once in the slot, with its line tag
+and its values. After the visits the bench reads the coefficients and history
+of every line of the cases through the window. The run stops at the first
+difference and names it, for example::
+
+   BENCH FAIL: visit 700 (line 23): agc_sample[1] is -4973 (0xec93), the case gives -4972 (0xec94) at 568265000
+
+The cases interleave six lines, 1,560 visits in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - stimulus
+     - reaches
+   * - 2
+     - closed loop with the bench's channel and short echo path, steps 13
+       and 10
+     - frame lock and skipped symbols, tracking after the acquisition
+   * - 9
+     - the same with the echo tail, far end half a symbol from the starting
+       phase
+     - false lock, phase moved by half a symbol
+   * - 12, 16
+     - chosen visit by visit with the model: noise that drives the loop
+       integrator to its upper (12) or lower (16) limit, then a level of
+       exactly 4096 at the slicer through the error check
+     - tracked phase held at the top and at 0, interpolation at integer
+       parts 0 and 3
+   * - 23
+     - random samples, transmit codes (2'b10 among them), frame flags,
+       steps 0 to 15 and ``adapt_enable``, from random coefficients and
+       history
+     - saturation of residuals, DFE sums, coefficient words, slicer inputs,
+       DFE errors, interpolator and AGC outputs, both replacements by the
+       running-sum interval
+   * - 31
+     - samples of +-1 for 280 visits, then +-24,000
+     - gain held at its top
+
+Every line takes a flush before visit round 290. ``receive_cases.py`` counts
+how often the cases reach each of 22 corner cases of the arithmetic and fails
+when one is not reached. The committed cases reach each of them, from once
+for each end of the tracked phase to 3,865 saturated echo coefficient
+updates. The AGC's lower gain limit is not among them, because no input can
+reach it (see What the model fixes).
+
+``make check-receive`` writes the cases again from the model into
+``build/checks/receive``, fails if they differ from the committed ones, and
+runs the bench in the simulator. Sign-off runs the bench in Verilator as an
+extra bench of its coverage and mutant checks, which do not count it at a
+release. ``make check-receive-fault`` runs it on a copy of the cases with
+element 1 of ``agc_sample`` of visit 700 one LSB off, and passes only when the
+bench rejects that visit. ``make ci`` runs both targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit 42626ed)
+     - result
+     - time
+   * - ``receive_tb`` in Verilator 5.046
+     - pass, 1,560 visits and 1,104 window words, 38,544 values
+     - 1.3 s for 1.06 ms of core time, 7 s to build
+   * - ``make check-receive`` (simulator, three threads)
+     - pass, cases equal to the model's
+     - 2.7 s with the case generation
+   * - ``make check-receive-fault``
+     - the corrupted value rejected at visit 700
+     - 0.6 s
+   * - Verilator, visits file cut 100 visits short
+     - rejected before the first visit, no end mark
+     -
+   * - Verilator, one final window word one LSB off (bank 8, address 368)
+     - rejected after the visits at that word
+     -
+   * - Verilator, RTL copy with mutant 13 (bit 3 of the timing error stuck
+       at 1)
+     - rejected at visit 58
+     -
+   * - sign-off coverage with both benches
+     - 99.2% of lines and 98.8% of branches, against 97.9% and 97.5% by the
+       core's bench alone
+     - 252 s for all runs of both benches
+
+The bench covers the four units and nothing around them. The visit schedule
+and the receive buffer, which the specification also fixes to the bit, host
+accesses during a pass, a reset inside a visit and ``LINES`` = 16 are left to
+the core's bench, and the AGC's lower gain limit is checked nowhere.
 
 Results
 -------
@@ -369,6 +561,15 @@ sign-off allows for all runs of a bench.
      - 0.76 ms
      - 6 s
 
+At commit 5e1aed5 the bench check of sign-off passed again (15 of 15 items,
+279 s of runs), and the team's simulator passed all nine runs too, in 78 s
+together (commands and times in tools/README.rst). Before that commit every
+run failed in the simulator at time 0, on the check of the far end's symbols,
+because the bench's main sequence and the AFE model set the channel in
+initial blocks at time 0, whose order is free, and the simulator ran the main
+sequence first. The main sequence now waits for the other blocks with
+``#0``.
+
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
 reset, and the run takes 5 ms of core time against 4 ms before them. The
 check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
@@ -404,8 +605,8 @@ taps 1 and 2 by their post-cursors. With the sum missing, the error of symbol
 unchanged RTL keeps it below 340 over 2 ms.
 
 Of the other five, three cannot change an output under any input, one only
-with clk_cnv outside the specified tolerance, and one needs a reference that
-the bench does not have:
+with clk_cnv outside the specified tolerance, and one needs a bit-exact
+reference of the receive chain, which ``receive_tb`` now gives:
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +621,9 @@ the bench does not have:
        the raised-cosine pulse, every tracked line settles about 0.0003
        symbol away from its eye centre. The samples then change by about one
        LSB, which shows only in the learnt coefficients and needs a
-       bit-exact reference of the receive chain. Not caught
+       bit-exact reference of the receive chain. Not caught by the core's
+       bench. ``receive_tb`` rejects a single-mutant copy of the RTL at
+       visit 58, where ``interp_sample`` element 0 of line 23 is off by 17
    * - 24
      - the transmit unit's distribution register of the line coder passes
        the synchronized reset through
@@ -485,3 +688,8 @@ where ``CELLS`` and ``SRAMS`` are the kit's cell and SRAM model folders. Then
 run ``obj_dir/Vutr_tb +test=NAME`` for each line of the table. ``+verbose``
 prints the line sync register while a run waits, and ``+watchdog_us=N``
 changes the time limit of 30 ms.
+
+The receive chain bench builds the same way with ``--top-module receive_tb``,
+the RTL and ``tb/receive_tb.sv`` alone, and runs as
+``obj_dir/Vreceive_tb`` from the project's root. ``make check-receive`` runs
+it in the simulator.
