@@ -56,7 +56,7 @@ def realistic_visits(line, echo_pairs, offset):
 
 
 def timing_visits(generator, target):
-    """Stimulus chosen visit by visit to steer the timing loop to both ends of its range.
+    """Stimulus chosen visit by visit to steer the timing loop to the top (target 1) or 0 of its range.
 
     Noise picked for its timing error drives the loop integrator to one limit while
     the line acquires. A level of exactly +4096 at the slicer, which has no timing
@@ -67,6 +67,7 @@ def timing_visits(generator, target):
     for block in range(TIMING_VISITS):
         interp = chain.interps[0]
         g16 = chain.agcs[0].gain >> 6
+        # switch to the level some updates before the error check sums from update 96
         if interp.acq_count >= 88 or abs(interp.integ) >= 131071 and (interp.integ > 0) == (target > 0):
             candidates = [[(4096 * 1024 + g16 - 1) // g16] * 6]
         else:
