@@ -197,9 +197,11 @@ module receive_tb;
   int errors = 0;
   longint compared = 0;
 
+  // Report the first failure only, because $finish lets the current time
+  // step run on.
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL: %s at %0t", message, $time);
+    if (errors == 1) $display("BENCH FAIL: %s at %0t", message, $time);
     $finish;
   endfunction
 
