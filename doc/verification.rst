@@ -467,7 +467,12 @@ reach it (see What the model fixes).
 ``build/checks/receive``, fails if they differ from the committed ones, and
 runs the bench in the simulator. Sign-off runs the bench in Verilator as an
 extra bench of its coverage and mutant checks, which do not count it at a
-release. ``make check-receive-fault`` runs it on a copy of the cases with
+release. It adds to coverage, but it cannot catch a mutant there, because the
+mutant check mutates the flattened top, ``utr``, which this bench does not
+instantiate. It then runs unmutated units and passes. A mutant of the four
+units is therefore caught or missed by the core's bench alone in sign-off's
+count, and the bench's own mutant figure below comes from a hand-made copy
+of the RTL. ``make check-receive-fault`` runs it on a copy of the cases with
 element 1 of ``agc_sample`` of visit 700 one LSB off, and passes only when the
 bench rejects that visit. ``make ci`` runs both targets.
 
@@ -492,9 +497,9 @@ bench rejects that visit. ``make ci`` runs both targets.
    * - Verilator, one final window word one LSB off (bank 8, address 368)
      - rejected after the visits at that word
      -
-   * - Verilator, RTL copy with mutant 13 (bit 3 of the timing error stuck
-       at 1)
-     - rejected at visit 58
+   * - Verilator, RTL copy with mutant 13 (bit 3 of ``term[0] + term[1]``
+       of the timing error stuck at 1)
+     - rejected at visit 8, line 12, ``interp_sample`` element 0 off by 43
      -
    * - sign-off coverage with both benches
      - 99.2% of lines and 98.8% of branches, against 97.9% and 97.5% by the
@@ -622,8 +627,12 @@ reference of the receive chain, which ``receive_tb`` now gives:
        symbol away from its eye centre. The samples then change by about one
        LSB, which shows only in the learnt coefficients and needs a
        bit-exact reference of the receive chain. Not caught by the core's
-       bench. ``receive_tb`` rejects a single-mutant copy of the RTL at
-       visit 58, where ``interp_sample`` element 0 of line 23 is off by 17
+       bench. ``receive_tb`` rejects a hand-made single-mutant copy of the
+       RTL (bit 3 of ``term[0] + term[1]`` stuck at 1) at visit 8, where
+       ``interp_sample`` element 0 of line 12 is off by 43, but sign-off
+       still counts mutant 13 as a survivor, because its
+       mutant check cannot reach ``receive_tb`` (see Receive chain against
+       the reference)
    * - 24
      - the transmit unit's distribution register of the line coder passes
        the synchronized reset through
@@ -670,6 +679,11 @@ three mutants at a time), caught 28 of the 30 mutants over all modules and 17
 of the 20 in control logic (sign-off asks for 26 and 14). Mutant 99 now fails
 ``workload`` on tap 2 of lines 2, 9 and 28. The survivors are 13, 24, 91, 98
 and 107, as listed above.
+
+The mutation run at commit a54b738, with ``receive_tb`` as an extra bench
+(2,713 s, three mutants at a time), drew the same mutants and gave the same
+result: 28 of 30 over all modules and 17 of 20 in control logic, with
+survivors 13, 24, 91, 98 and 107.
 
 The four-state reset simulation and the scan and controller simulations of
 the netlist are the project's own checks (see *Project checks*).

@@ -67,7 +67,9 @@ workload = "test=power"
 
 # The receive chain's units against the reference model's cases, visit by
 # visit. It drives the units themselves, because the core's bench sees no
-# decision at the ports.
+# decision at the ports. It counts for coverage only: the mutant check
+# mutates the flattened top, which this bench does not instantiate, so there
+# it runs unmutated units and can catch no mutant.
 [[extra_bench]]
 top = "receive_tb"
 files = ["tb/receive_tb.sv"]
