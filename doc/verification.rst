@@ -695,12 +695,11 @@ the netlist are the project's own checks (see *Project checks*).
 Known weaknesses
 ----------------
 
-* Under the team's simulator the bench fails every run at time 0 with "far-end
-  symbols differ from the reference model": the main initial block calls the
-  AFE model's check before the model's own initial block has set up its
-  state. Verilator, which sign-off uses, runs them in the other order. A
-  ``#0`` at the start of the main initial block served as a local stand-in
-  and is not committed, so the bench does not yet run there as it stands.
+* Under the team's simulator, ``reset_sweep`` starts from unknown values and
+  not from random ones, since its random-start options are Verilator's.
+* The team's simulator warns of a second writer at lines 61 and 62 of
+  ``rtl/interp_loop.sv``; Verilator and synthesis do not, and the warning has
+  not been followed up.
 * The simulator exits 0 on ``BENCH FAIL``; a verdict must be read from the
   last line of the log, as sign-off does.
 * With a single power-up reset, besides the gated banks, the register port's
