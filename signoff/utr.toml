@@ -3,6 +3,11 @@
 include = "signoff/utr.limits.toml"
 design = "design.json"
 
+# The final netlist simulates at about 2.3 us a second, so its resets run
+# (16.8 ms) takes about two hours against the 20 minutes that the gate-level
+# check gives a run at patience 1.
+patience = 8
+
 [files]
 synth = "build/utr/synth.v"
 def = "build/utr/final.def"
