@@ -250,9 +250,10 @@ Power workload
 
 The power analysis simulates the final netlist at gate level with the
 ``power`` run and takes the activity of every pin from it. The ``workload``
-run cannot serve there, because its lines need about 3 ms of core time to reach
-frame sync before its window starts, and a gate-level simulation of the whole
-core does not get through that in the time that sign-off allows.
+run would serve poorly there, because its lines need about 3 ms of core time
+to reach frame sync before its window starts, which the final netlist takes
+about 20 minutes to simulate (2.3 us a second, route-7's final netlist), and
+the power check is one run.
 
 The ``power`` run therefore keeps every line busy from power-up without waiting
 for frame sync. It runs clk_dsp at the period that sign-off passes with
