@@ -150,3 +150,13 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 95,508 synthesized, 34,573 registers
      - 70.6% placed, 79.1% routed
+   * - `route-12 <route-12.rst>`_
+     - 6d667f3
+     - GDS, make signoff from a clean checkout
+     - -0.022 (func), -0.042 (capture), recovery met
+     - -0.079 (capture setup)
+     - met (+0.10 ff)
+     - 0
+     - 0
+     - 95,508 synthesized, 34,573 registers
+     - 70.6% placed, 78.6% routed

@@ -67,3 +67,74 @@ sign-off on the routed layout (``--only`` with its own output folder).
      - demand 30,324 tracks, every round passed; 0 router violations
      - clocks (27 of 27), slack within 42 ps on two ends, electrical pass;
        this is route-12's source
+
+make signoff
+------------
+
+``make signoff`` ran on a clean checkout of commit 6d667f3 (build 12f), from
+synthesis to GDS and through every check of the sign-off command and the
+project's own checks, in 1 h 43 min at 8 threads. Its final netlist is the
+same file as build 12f's (same SHA-256), so the flow repeats exactly.
+Verdict: **SIGNOFF FAIL** (not signed off), 27 checks passed; failed: slack,
+record; open: gatesim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-11
+     - route-12
+   * - slack
+     - setup -0.81 ns on 69 ends, recovery -0.57 ns on 17 ends
+     - setup -0.022 ns (func) and -0.042 ns (capture) at ss on two network
+       input port ends; recovery met; hold met everywhere (+0.10 ns at ff)
+   * - electrical
+     - 4 slew pins (worst 3.0 ns), 1 capacitance pin
+     - pass
+   * - clocks (sign-off)
+     - pass, leaf slew 140 ps at tt
+     - pass, leaf slew 125 ps at tt
+   * - drc, lvs, antenna, routing
+     - pass
+     - pass (0 router violations, 0 DRC markers)
+   * - mutants
+     - fail (the unmutated reading failed ``reset_sweep``)
+     - pass, 28 of 30 and 17 of 20
+   * - gatesim
+     - open, no verdict
+     - open: synthesized netlist 9 of 9 runs pass; the final netlist's runs
+       time out
+   * - record
+     - fail, 12 figures missing
+     - fail, 12 figures missing (recorded afterwards, see below)
+   * - own clock check, clk_dsp insertion / skew
+     - 11.66 / 1.35 ns
+     - 10.40 / 0.96 ns (func ss); clk_cnv 3.65 / 0.25 ns meets both
+   * - own floorplan check
+     - utilization 70.6%
+     - utilization 70.6% (open), channels at least 60.3 um, chains pass
+   * - scan shift, controllers, unknown outputs
+     - pass
+     - pass
+
+The failing setup ends, from the slack report at ss (func)::
+
+   Startpoint: net_dtx_data[5] (input port clocked by clk_dsp)
+   Endpoint: u_line_coder.u_net_if.d_in_data[5]$_DFFE_PP0P_
+       9.9005 ^ u_regs.g_line[17].g_kind[3].count[6]$_DFF_P_/CLK (reference)
+      15.7930 v hold34402/X (sky130_fd_sc_hd__dlygate4sd1_1)
+      17.3728 v hold21238/X (sky130_fd_sc_hd__dlygate4sd3_1)
+      17.9000 v hold30169/X (sky130_fd_sc_hd__dlygate4sd1_1)
+      -0.0219   slack (VIOLATED)
+
+These two paths carry 2.3 ns of hold delay cells while their hold slack is
+0.45 ns or more in every mode and corner. The repair rounds on the routed
+layout repair setup only in the functional mode, where the layout tool read
++0.18 ns on this end; the capture mode, where sign-off reads -0.042 ns, gets
+hold repair alone. Setup repair in the capture round, or resizing these
+delay cells in a scripted last round, is the next step; why the layout tool
+and sign-off differ by 0.2 ns on the functional path was not established.
+
+Not checked in this run: the final netlist's gate-level runs (time-out at
+patience 1; see ``tools/README.rst``), and the hand-off views
+(``make handoff`` and ``make check-handoff`` were not run on route-12).
