@@ -106,7 +106,9 @@ record; open: gatesim.
        time out
    * - record
      - fail, 12 figures missing
-     - fail, 12 figures missing (recorded afterwards, see below)
+     - fail, 12 figures missing; written afterwards by
+       ``signoff run --only placement,routing,slack,power,sdc,constrained,exceptions
+       --record`` on the same build, and committed in ``runs/signoff.csv``
    * - own clock check, clk_dsp insertion / skew
      - 11.66 / 1.35 ns
      - 10.40 / 0.96 ns (func ss); clk_cnv 3.65 / 0.25 ns meets both
