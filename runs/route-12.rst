@@ -133,9 +133,12 @@ These two paths carry 2.3 ns of hold delay cells while their hold slack is
 0.45 ns or more in every mode and corner. The repair rounds on the routed
 layout repair setup only in the functional mode, where the layout tool read
 +0.18 ns on this end; the capture mode, where sign-off reads -0.042 ns, gets
-hold repair alone. Setup repair in the capture round, or resizing these
-delay cells in a scripted last round, is the next step; why the layout tool
-and sign-off differ by 0.2 ns on the functional path was not established.
+hold repair alone. A trial build with setup repair in the capture round as
+well (not committed) left this end at -0.043 ns and moved a functional end
+(u_interp.u_loop.quality_sum[17]) to -0.032 ns, because the layout tool reads
+these ends as met. Why the layout tool and sign-off differ by up to 0.2 ns on
+these paths is the question to answer first; resizing the delay cells in a
+scripted last round, judged by sign-off's own timing, would then close them.
 
 Not checked in this run: the final netlist's gate-level runs (time-out at
 patience 1; see ``tools/README.rst``), and the hand-off views
