@@ -4,13 +4,6 @@ source flow/config.tcl
 set mode $::env(ECO_MODE)
 read_views all
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # timing of the mode on sign-off's parasitics
 # The layout tool's own extraction read about 14% less capacitance on the
@@ -19,6 +12,18 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # extracted from this layout as sign-off does it and read here, and the
 # typical corner is repaired as well.
 read_corner_parasitics $::env(ECO_PARASITICS)
+
+# Read the constraints after the parasitics. The port budgets take their
+# reference register from the clock arrivals at the time the SDC is read.
+# Read before the parasitics, they took another register, and a network
+# input end read +0.18 ns here against -0.02 ns at sign-off (route-12).
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
 puts "eco: $mode before repair"
 report_worst_slack -min
 report_tns -min
@@ -27,8 +32,8 @@ report_tns -max
 report_check_types -max_slew -max_capacitance -violators
 
 # repair, routed incrementally
-# The functional mode repairs slew, capacitance and setup on the real wires
-# first. Every mode then repairs hold.
+# The functional mode repairs slew and capacitance on the real wires first,
+# the functional and capture modes then setup, and every mode hold.
 global_route -start_incremental
 if {$mode eq "func"} {
 
@@ -38,6 +43,11 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# Setup in capture too. Its clock passes the controller's capture mux, and
+# two network input ends missed there by 0.04 ns while met in func (route-12).
+if {$mode in {func capture}} {
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

@@ -26,4 +26,6 @@ run_hook gds
 check_antennas -report_file $build_dir/final_antennas.rpt
 report_utilization
 extract_parasitics -for_timing -ext_model_file $rc_rules
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage final

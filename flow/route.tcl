@@ -31,8 +31,18 @@ proc global_route_or_stop {stage} {
   }
 }
 
+# Read the constraints again on each new set of wires. The port budgets
+# take their reference register from the clock arrivals at the time the SDC
+# is read, which were those of the tree without wires until now.
+proc constraints_on_wires {} {
+  read_constraints
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+}
+
 global_route_or_stop grt
 estimate_parasitics -global_routing
+constraints_on_wires
 report_stage grt_before_repair
 
 # Repair in rounds, each followed by a new global route of all nets.
@@ -47,6 +57,7 @@ proc repair_round {stage} {
   detailed_placement
   global_route_or_stop $stage
   estimate_parasitics -global_routing
+  constraints_on_wires
 }
 
 # clock trees evened out on their global routes, by the router's own command
