@@ -160,3 +160,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 95,508 synthesized, 34,573 registers
      - 70.6% placed, 78.6% routed
+   * - `eco-1 <eco-1.rst>`_
+     - 54499ff
+     - repair rounds and GDS again on route-12's routed layout, sign-off
+       slack and electrical
+     - +0.019 (func, capture)
+     - 0
+     - met (+0.100 ff)
+     - 0
+     - 0
+     - 95,508 synthesized, 34,573 registers
+     - as route-12
