@@ -72,8 +72,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# timing model of the mode
-write_timing_model -library_name utr_$view -cell_name utr $handoff_dir/utr_$view.lib
+# timing model of the mode, before its output arcs are derated
+file mkdir $handoff_dir/work
+write_timing_model -library_name utr_$view -cell_name utr $handoff_dir/work/utr_$view.lib
 
 # drivers as the constraints have them, for the port constraints
 # Without a driver the clock port sees an ideal edge, and the trees are
@@ -93,6 +94,20 @@ proc clock_arrival {object clock} {
   return [list $early $late]
 }
 
+# early and late clock arrival at a register's clock pin, from the clock port
+proc insertion {pin clock} {
+  lassign [clock_arrival [get_pins $pin] $clock] early late
+  set source [get_full_name [get_property [get_clocks $clock] sources]]
+  set port_early Inf
+  set port_late Inf
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $source]] -filter "direction == input"] {
+    lassign [clock_arrival $load $clock] load_early load_late
+    set port_early [expr {min($port_early, $load_early)}]
+    set port_late [expr {min($port_late, $load_late)}]
+  }
+  return [list [expr {$early - $port_early}] [expr {$late - $port_late}]]
+}
+
 # Port constraints for a top that places the block from its abstract and
 # timing model. Budgets that count from a register nearest the mean clock
 # arrival count from the block's clock pin instead, so that the top's own
@@ -104,7 +119,6 @@ proc clock_arrival {object clock} {
 # Lines that name the block's cells, pins or libraries, the derates, which
 # the model already carries, and the drivers, which are the top's, are left out.
 set written $handoff_dir/work/utr_$view.sdc
-file mkdir [file dirname $written]
 write_sdc -digits 4 $written
 set file [open $written]
 set text [read $file]
@@ -112,9 +126,11 @@ close $file
 regsub -all {\\\n\s*} $text { } text
 
 set kept {}
+set bounds {}
 set moved 0
 set dropped 0
 set arrivals [dict create]
+set derates [dict create]
 foreach line [split $text "\n"] {
   if {$line eq "" || [string match "#*" $line] || [string match "current_design*" $line]} {
     continue
@@ -124,15 +140,7 @@ foreach line [split $text "\n"] {
     regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $head -> clock
     set source [get_full_name [get_property [get_clocks $clock] sources]]
     if {![dict exists $arrivals $pin]} {
-      lassign [clock_arrival [get_pins $pin] $clock] early late
-      set port_early Inf
-      set port_late Inf
-      foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $source]] -filter "direction == input"] {
-        lassign [clock_arrival $load $clock] load_early load_late
-        set port_early [expr {min($port_early, $load_early)}]
-        set port_late [expr {min($port_late, $load_late)}]
-      }
-      dict set arrivals $pin [list $clock [list [expr {$early - $port_early}] [expr {$late - $port_late}]]]
+      dict set arrivals $pin [list $clock [insertion $pin $clock]]
     }
     lassign [lindex [dict get $arrivals $pin] 1] early late
     set late_side [string match "*-max*" "$head $tail"]
@@ -145,11 +153,64 @@ foreach line [split $text "\n"] {
     incr moved
     continue
   }
+  if {[regexp {^set_timing_derate -(early|late) (\S+)$} $line -> side factor]} {
+    dict set derates $side $factor
+  }
+  if {[regexp {^set_max_delay -ignore_clock_latency .*get_ports} $line]} {
+    lappend bounds $line
+    continue
+  }
   if {[regexp {get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate|set_driving_cell} $line]} {
     incr dropped
     continue
   }
   lappend kept $line
+}
+
+# Bounds on the asynchronous ports, for each port from the block's clock pin
+# The model checks an input against the clock pin, so its arc holds the
+# capturing register's early clock arrival, and its clock-to-output arc holds
+# the launching register's late arrival. The block's bound ignores clock
+# latency, so at the top it is written less that early arrival on an input
+# and plus that late arrival on an output, from the register of the port's
+# worst bounded path. Inner pins of a bound are left to the model's arc.
+set bounded 0
+set bound_lines {}
+foreach line $bounds {
+  regexp {(\S+)\s*$} $line -> bound
+  foreach port [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+    if {[string match "get_ports*" $port]} {
+      continue
+    }
+    set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+    if {$input} {
+      set ends [find_timing_paths -from [get_ports $port] -path_delay max]
+    } else {
+      set ends [find_timing_paths -to [get_ports $port] -path_delay max]
+    }
+    if {![llength $ends]} {
+      error "no bounded path through $port for: $line"
+    }
+    set worst [lindex [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]] 0 1]
+    set end [get_property $worst [expr {$input ? "endpoint" : "startpoint"}]]
+    set register [get_pins -of_objects [get_cells -of_objects $end] -filter is_register_clock]
+    if {[llength $register] != 1} {
+      error "no register clock pin at [get_full_name $end], the end of the bound on $port"
+    }
+    set clock [get_name [lindex [get_property $register clocks] 0]]
+    set register [get_full_name $register]
+    lassign [insertion $register $clock] early late
+    if {$input} {
+      set figure [expr {$bound - $early}]
+      set side -from
+    } else {
+      set figure [expr {$bound + $late}]
+      set side -to
+    }
+    lappend bound_lines [format "# %s bound %.4f ns from %s (%s)" $port $bound $register $clock]
+    lappend kept [format "set_max_delay %.4f -ignore_clock_latency %s \[get_ports {%s}\]" $figure $side $port]
+    incr bounded
+  }
 }
 
 set file [open $handoff_dir/utr_$view.sdc w]
@@ -165,13 +226,84 @@ puts $file "# block's constraints drive it."
 puts $file "# Name your instance's clock pin in place of each reference port: a port as"
 puts $file "# reference loses its driver delay in OpenSTA. Derates and the block's inner"
 puts $file "# exceptions are in the timing model utr_$view.lib."
+puts $file "# A bound on an asynchronous port (set_max_delay -ignore_clock_latency) is"
+puts $file "# the block's bound less the capturing register's early clock arrival on an"
+puts $file "# input, and plus the launching register's late arrival on an output,"
+puts $file "# because the model's arcs count from the clock pin and hold those arrivals."
 dict for {pin arrival} $arrivals {
   lassign $arrival clock times
   puts $file [format "# %s reference register %s, clock arrival %.4f ns early, %.4f ns late" $clock $pin {*}$times]
 }
+if {[llength $bound_lines]} {
+  puts $file [join $bound_lines "\n"]
+}
 puts $file [join $kept "\n"]
 close $file
-puts "handoff: utr_$view.sdc with $moved port delays moved to the clock pins, $dropped inner lines left out"
+puts "handoff: utr_$view.sdc with $moved port delays moved to the clock pins, $bounded port bounds, $dropped inner lines left out"
+
+# Clock-to-output arcs of the model, with the block's derates
+# The model writer puts the derates into the input arcs but leaves each
+# clock-to-output arc at the undivided delay of clock tree and data path,
+# which launched outputs up to 0.69 ns too early for setup and too late for
+# hold at ss. Every output has an early arc (the group with an sdf_cond) and
+# a late one, which a top's timer takes for hold and setup, so the early
+# arcs are scaled by the early derate and the late ones by the late derate.
+# Transitions and the input arcs stay as written.
+if {![dict exists $derates late] || ![dict exists $derates early]} {
+  error "no design-wide late and early derate in $written"
+}
+set file [open $handoff_dir/work/utr_$view.lib]
+set model [split [read $file] "\n"]
+close $file
+set lines {}
+set group {}
+set scaled [dict create early 0 late 0]
+set note [format "  /* Clock-to-output arcs derated by flow/handoff.tcl, early %s and late %s. */" \
+  [dict get $derates early] [dict get $derates late]]
+foreach line $model {
+  if {![llength $group] && [regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+    set group [list $line]
+    continue
+  }
+  if {![llength $group]} {
+    lappend lines $line
+    if {[string match "library (*" $line]} {
+      lappend lines $note
+    }
+    continue
+  }
+  lappend group $line
+  if {$line ne "$indent\}"} {
+    continue
+  }
+  set text [join $group "\n"]
+  if {![regexp {timing_type : (rising|falling)_edge;} $text]} {
+    lappend lines {*}$group
+    set group {}
+    continue
+  }
+  set side [expr {[string match "*sdf_cond :*" $text] ? "early" : "late"}]
+  set factor [dict get $derates $side]
+  set table ""
+  foreach entry $group {
+    if {[regexp {^\s*(\w+)\(\w*\) \{$} $entry -> name]} {
+      set table $name
+    } elseif {$table in {cell_rise cell_fall} && [regexp {^\s*(values\()?"} $entry]} {
+      set entry [regsub -all {\-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?} $entry {[format %.5f [expr {\0 * $factor}]]}]
+      set entry [subst -nobackslashes -novariables $entry]
+    }
+    lappend lines $entry
+  }
+  dict incr scaled $side
+  set group {}
+}
+if {[dict get $scaled early] != [dict get $scaled late]} {
+  error "the model has [dict get $scaled early] early and [dict get $scaled late] late clock-to-output arcs"
+}
+set file [open $handoff_dir/utr_$view.lib w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "handoff: utr_$view.lib with [dict get $scaled late] clock-to-output arcs derated late ([dict get $derates late]) and early ([dict get $derates early])"
 if {$mode ne "func" || $corner ne "ss"} {
   exit
 }
