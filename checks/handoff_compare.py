@@ -46,8 +46,8 @@ def read_table(path):
     return table
 
 
-# clock ports by clock, ports with budgets by clock, and the ports under bounds
-# alone or held constant
+# clock ports by clock, ports with budgets by clock, the ports under bounds
+# alone, and the ports held constant
 def read_constraints(path):
     clocks, budgets, bounds, constants = {}, {}, set(), set()
     with open(path) as lines:
@@ -65,7 +65,8 @@ def read_constraints(path):
             elif line.startswith("set_case_analysis"):
                 constants |= ports
     budgets = {port: port_clocks for port, port_clocks in budgets.items() if port not in constants}
-    return clocks, budgets, (bounds | constants) - set(budgets) - set(clocks.values())
+    others = set(budgets) | set(clocks.values())
+    return clocks, budgets, bounds - constants - others, constants - others
 
 
 # timing types of the model's arcs, as {pin: {(related pin, type)}}
@@ -104,7 +105,7 @@ def model_faults(arcs, clocks, budgets, timed):
 print(f"handoff compare: top slack less flat slack by port, ns; the top may gain at most {tolerance} ns")
 print(f"{'mode':8} {'corner':13} {'ports':>5} {'setup gain':>22} {'setup loss':>22} "
       f"{'hold gain':>22} {'hold loss':>22}")
-bound_lines = []
+constant_lines = []
 for corner in corners:
     for mode in modes:
         paths = [os.path.join(checks_dir, f"{role}_{mode}_{corner}.txt") for role in ("flat", "top")]
@@ -112,7 +113,8 @@ for corner in corners:
         try:
             flat, top = (read_table(path) for path in paths)
             flat_setup, top_setup = (read_setup(f"{path}.setup") for path in paths)
-            clocks, budgets, bounds = read_constraints(os.path.join(handoff_dir, f"utr_{mode}_{corner}.sdc"))
+            clocks, budgets, bounds, constants = read_constraints(
+                os.path.join(handoff_dir, f"utr_{mode}_{corner}.sdc"))
         except (OSError, ValueError) as error:
             print(f"{mode:8} {corner:13} unread input: {error}")
             failures.append(f"{mode}/{corner}")
@@ -132,14 +134,14 @@ for corner in corners:
             faults.append(f"no model: {error}")
         for warning, name in sorted(top_setup):
             port = name.removeprefix("u_utr/")
-            if port in timed and port not in clocks.values() and port not in bounds:
+            if port in timed and port not in clocks.values() and port not in bounds | constants:
                 faults.append(f"top: {warning}: {name}")
 
-        # gains and losses of the ports with budgets
+        # gains and losses of the ports with budgets or bounds
         extremes = []
         for index, check in enumerate(("setup", "hold")):
             gains = []
-            for port in sorted(set(flat) - set(clocks.values()) - bounds):
+            for port in sorted(set(flat) - set(clocks.values()) - constants):
                 flat_slack, top_slack = flat[port][index], top.get(port, (math.inf, math.inf))[index]
                 if math.isinf(flat_slack) and math.isinf(top_slack):
                     continue
@@ -151,8 +153,8 @@ for corner in corners:
                 gains.append((top_slack - flat_slack, port))
             gains = gains or [(0.0, "-")]
             extremes += [max(gains), min(gains)]
-        for port in sorted(bounds):
-            bound_lines.append(f"{mode:8} {corner:13} {port:16} flat {flat[port][0]:8.3f}, top {top[port][0]:8.3f}")
+        for port in sorted(constants):
+            constant_lines.append(f"{mode:8} {corner:13} {port:16} flat {flat[port][0]:8.3f}, top {top[port][0]:8.3f}")
         if faults:
             print(f"{mode:8} {corner:13} " + "\n    ".join(faults[:10]))
             failures.append(f"{mode}/{corner}")
@@ -162,11 +164,10 @@ for corner in corners:
         if extremes[0][0] > tolerance or extremes[2][0] > tolerance:
             failures.append(f"{mode}/{corner}")
 
-# Ports under set_max_delay alone have no clocked check in the model, and
-# ports held by case analysis none at all, so they are listed and left out of
-# the verdict.
-print("handoff compare: setup slack of the ports under bounds alone or held constant, not judged")
-for line in bound_lines:
+# Ports held by case analysis have no check in the model, so they are listed
+# and left out of the verdict.
+print("handoff compare: setup slack of the ports held constant, not judged")
+for line in constant_lines:
     print(f"  {line}")
 
 if failures:
