@@ -259,5 +259,9 @@ check-handoff-cases:
 	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
 	expect_fail model check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing-model HANDOFF_CHECKS=$(HANDOFF_BAD)/model-check \
 	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
+	expect_fail derates check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing-derates HANDOFF_CHECKS=$(HANDOFF_BAD)/derates-check \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
+	expect_fail bounds check-handoff-timing HANDOFF_DIR=$(HANDOFF_BAD)/timing-bounds HANDOFF_CHECKS=$(HANDOFF_BAD)/bounds-check \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CORNER_NAMES=ff_n40C_1v95; \
 	if [ -n "$$failed" ]; then echo "HANDOFF CASES FAIL (accepted:$$failed )"; exit 1; fi; \
 	echo "HANDOFF CASES PASS"

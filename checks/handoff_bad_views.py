@@ -95,3 +95,35 @@ text, removed = re.subn(r"      timing\(\) \{\n[^}]*?timing_type : m(?:in|ax)_cl
 with open(os.path.join(model_dir, model), "w") as bad:
     bad.write(text)
 print(f"bad views: timing-model/{model} without its {removed} clock insertion arcs")
+
+# timing views whose fast functional model keeps the clock-to-output arcs as
+# the model writer leaves them, without the block's derates
+derate_dir = os.path.join(bad_dir, "timing-derates")
+os.makedirs(derate_dir, exist_ok=True)
+for name in os.listdir(handoff_dir):
+    link = os.path.join(derate_dir, name)
+    if os.path.lexists(link):
+        os.remove(link)
+    if name not in ("work", model):
+        os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
+shutil.copy(os.path.join(handoff_dir, "work", model), os.path.join(derate_dir, model))
+print(f"bad views: timing-derates/{model} with the clock-to-output arcs undivided")
+
+# Timing views whose fast functional constraints keep each asynchronous bound
+# at the block's figure, which the model's arcs count from the clock pin.
+bound_dir = os.path.join(bad_dir, "timing-bounds")
+os.makedirs(bound_dir, exist_ok=True)
+for name in os.listdir(handoff_dir):
+    link = os.path.join(bound_dir, name)
+    if os.path.lexists(link):
+        os.remove(link)
+    if name not in ("work", constraints):
+        os.symlink(os.path.abspath(os.path.join(handoff_dir, name)), link)
+with open(os.path.join(handoff_dir, constraints)) as written:
+    text = written.read()
+figures = dict(re.findall(r"^# (\S+) bound (\S+) ns from ", text, re.M))
+text, changed = re.subn(r"^set_max_delay \S+ (-ignore_clock_latency -(?:from|to) \[get_ports \{([^}]+)\}\])",
+                        lambda match: f"set_max_delay {figures[match.group(2)]} {match.group(1)}", text, flags=re.M)
+with open(os.path.join(bound_dir, constraints), "w") as bad:
+    bad.write(text)
+print(f"bad views: timing-bounds/{constraints} with {changed} bounds at the block's figure")
