@@ -72,8 +72,14 @@ with open(os.path.join(handoff_dir, "work", constraints)) as written:
 kept = []
 for line in text.splitlines():
     line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\] ", "", line)
+    if line.startswith("set_max_delay"):
+        continue
     if not re.search(r"get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate|set_driving_cell|current_design", line):
         kept.append(line)
+
+# the bounds as the real file has them, so that only the budgets are at fault
+with open(os.path.join(handoff_dir, constraints)) as real:
+    kept += [line.rstrip("\n") for line in real if line.startswith("set_max_delay")]
 with open(os.path.join(timing_dir, constraints), "w") as bad:
     bad.write("\n".join(kept) + "\n")
 print(f"bad views: timing/{constraints} with the budgets counted from the clock edge")
