@@ -44,11 +44,12 @@ so the corners are never written together.
      - extracted parasitics of the routed block
      - flat timing with ``utr.v``
    * - ``utr_MODE_CORNER.lib``
-     - timing model of the block in one mode at one corner
+     - timing model of the block in one mode at one corner, with the block's
+       derates in its input and clock-to-output arcs
      - timing of the top with the block as one cell
    * - ``utr_MODE_CORNER.sdc``
-     - the block's constraints at its ports, budgets counted from its clock
-       pins
+     - the block's constraints at its ports, budgets and the bounds of the
+       asynchronous ports counted from its clock pins
      - constraining the block's ports at the top
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and MODE is
@@ -195,10 +196,11 @@ clock mux, which choose between the functional clock and ``scan_clk`` by
 
 The block's clock trees are built and balanced inside it. Expect the
 insertion below between the clock pin and the registers, counted with
-``sky130_fd_sc_hd__buf_4`` driving the pin. The reference register is the one
-nearest the mean arrival, against which the port budgets count (next
-section), and the range is the timing model's clock tree path at 10 ps of
-input slew.
+``sky130_fd_sc_hd__buf_4`` driving the pin (eco-1, from the hand-off
+sessions). The reference register is the one nearest the mean arrival,
+against which the port budgets count (next section), and the range is the
+timing model's clock tree path at 10 ps of input slew, which carries no
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -209,40 +211,40 @@ input slew.
      - ff (ns)
      - model range, ss (ns)
    * - ``clk_dsp``, func
-     - 8.34 / 9.22
-     - 4.58 / 5.07
-     - 2.97 / 3.29
-     - 0.24 to 9.45
+     - 8.69 / 9.61
+     - 4.76 / 5.26
+     - 3.06 / 3.38
+     - 0.24 to 9.46
    * - ``clk_cnv``, func
-     - 3.99 / 4.41
-     - 2.16 / 2.39
-     - 1.40 / 1.55
-     - 0.25 to 4.20
+     - 2.95 / 3.27
+     - 1.61 / 1.78
+     - 1.07 / 1.18
+     - 0.24 to 3.08
    * - ``clk_host``, func
-     - 2.89 / 3.20
-     - 1.57 / 1.74
-     - 1.02 / 1.13
-     - 2.83 to 2.95
+     - 3.13 / 3.46
+     - 1.72 / 1.90
+     - 1.11 / 1.23
+     - 3.15 to 3.23
    * - ``clk_dsp``, capture
-     - 8.61 / 9.52
-     - 4.70 / 5.20
-     - 3.05 / 3.37
-     - 0.24 to 9.73
+     - 8.88 / 9.82
+     - 4.84 / 5.35
+     - 3.11 / 3.43
+     - 0.24 to 9.66
    * - ``clk_cnv``, capture
-     - 4.26 / 4.71
-     - 2.29 / 2.53
-     - 1.47 / 1.63
-     - 0.25 to 4.48
+     - 3.21 / 3.55
+     - 1.73 / 1.91
+     - 1.14 / 1.26
+     - 0.24 to 3.34
    * - ``scan_clk``, capture
-     - 7.96 / 8.80
-     - 4.32 / 4.78
-     - 2.84 / 3.14
-     - 8.22 to 8.35
+     - 7.87 / 8.69
+     - 4.33 / 4.78
+     - 2.85 / 3.15
+     - 8.21 to 8.29
    * - ``scan_clk``, shift
-     - 8.26 / 9.13
-     - 4.54 / 5.02
-     - 2.96 / 3.27
-     - 8.13 to 9.47
+     - 8.39 / 9.27
+     - 4.60 / 5.09
+     - 2.97 / 3.29
+     - 7.52 to 9.35
 
 The short end of the ``clk_dsp`` and ``clk_cnv`` ranges (0.24 ns at ss) is the
 controller's own capture sequencer, whose registers hang on one buffer at the
@@ -296,20 +298,28 @@ Your top sees the block as one cell, so its registers are gone, and
 clock arrival to each input delay and takes it from each output delay, the
 late arrival for a maximum and the early one for a minimum, as the timer reads
 a reference pin in the flat timing. In func at ss the ``afe_rx_*`` maximum is
-therefore 6.0 + 4.41 = 10.41 ns after the clock at the ``clk_cnv`` pin. When
-you instantiate the block, replace each reference port by the block's clock
-pin (for example ``u_utr/clk_cnv``), so that your latency up to the pin
-counts. Left on a port, the reference loses the port's driver delay in
+therefore 6.0 + 3.27 = 9.27 ns after the clock at the ``clk_cnv`` pin
+(eco-1). When you instantiate the block, replace each reference port by the
+block's clock pin (for example ``u_utr/clk_cnv``), so that your latency up to
+the pin counts. Left on a port, the reference loses the port's driver delay in
 OpenSTA. The file leaves out the block's inner exceptions, its derates (the
 model carries them) and the drivers, which are your cells.
 
-The asynchronous inputs carry a bound of 10 ns (``set_max_delay
--ignore_clock_latency``) from the pin to the registers they reach, and no
-clocked budget: the resets in func, ``scan_in`` in func and capture, and
-``test_cap_sel`` in capture, with ``scan_out`` bounded at 10 ns to the pin in
-capture. The timing model cannot carry these bounds, so the top's timer does
-not check them. Keep your part of each path within the flat slack below
-(func, ss, route-7, from the flat timing of ``make check-handoff``).
+The asynchronous ports carry a bound of 10 ns (``set_max_delay
+-ignore_clock_latency``) and no clocked budget: the resets in func from the
+pin to their synchronizers, ``scan_in`` in func and capture and
+``test_cap_sel`` in capture from the pin to the registers they reach, and
+``scan_out`` in capture from its register to the pin. The timing model checks
+an input against the clock pin and times an output from it, so each of its
+arcs holds the clock insertion of the register at the far end.
+``utr_MODE_CORNER.sdc`` therefore bounds every such port on its own line: an
+input with 10 ns less the early clock arrival at the register that its worst
+path reaches, and an output with 10 ns plus the late clock arrival at the
+register that launches it. A comment above the constraints names that
+register for each port. Your timer then reads the bound through the model as
+the block's flat timing does. The flat slack at ss is what your part of each
+path may use (func and capture, eco-1, from the flat timing of ``make
+check-handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -317,24 +327,48 @@ not check them. Keep your part of each path within the flat slack below
    * - port
      - flat slack of the 10 ns bound at ss (ns)
    * - ``rst_dsp_n``
-     - -0.10, already missed inside the block (listed below)
+     - 4.63
    * - ``rst_cnv_n``
-     - 8.61
+     - 9.62
    * - ``rst_host_n``
-     - 7.75
+     - 8.67
    * - ``scan_in``
-     - 6.57 to 8.47
+     - 6.07 to 8.61
+   * - ``test_cap_sel``
+     - 8.87 and 8.90
+   * - ``scan_out``
+     - 4.74 to 6.89
 
 Timing at the top
 -----------------
 
+Your top reads the block as one cell of ``utr_MODE_CORNER.lib``, beside the
+cell library of the same corner, and constrains its ports with
+``utr_MODE_CORNER.sdc`` after you replace each reference port by your
+instance's clock pin (section Port budgets). Set your derates on your own
+cells and nets and 1.0 on the block's instance, since the model already
+carries the block's.
+
+The model's setup and hold arcs at the inputs hold the block's derates (5%,
+and 10% on the SRAMs) as the model writer computes them. The writer leaves the
+clock-to-output arcs at the undivided delay of clock tree and data path, so
+``make handoff`` scales them: each output has an early arc, the timing group
+with an ``sdf_cond``, scaled by 0.95, and a late arc scaled by 1.05. A timer
+takes the late arc for setup and the early one for hold, as OpenSTA does. One
+derate scales the whole arc, which is right only for a path without an SRAM,
+whose delay carries 10%. The outputs' agreement with the flat timing (below)
+shows no such path on eco-1, and a later layout with one would show a gain in
+the check. The clock insertion arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``) stay undivided, as section Clocks gives them.
+
 ``make check-handoff`` times a small top that holds the block as one instance
 of its timing model, wired port to port, with ``buf_4`` drivers on the top's
 inputs, 5% derates on everything but the block, and the hand-off constraints
-with the instance's clock pins as references. It compares each port's worst slack there with the slack through the same port
-in the block's flat timing (``utr.v`` with the corner's SPEF and the block's
-own constraints). A gain is slack that the top shows and the flat timing does
-not.
+with the instance's clock pins as references. It compares each port's worst
+slack there with the slack through the same port in the block's flat timing
+(``utr.v`` with the corner's SPEF and the block's own constraints). A gain is
+slack that the top shows and the flat timing does not. The table gives the
+largest gain and loss of eco-1.
 
 .. list-table::
    :header-rows: 1
@@ -342,31 +376,32 @@ not.
    * - mode
      - setup gain / loss, ss (ns)
      - hold gain / loss, ss (ns)
-     - largest gain, tt / ff (ns)
+     - largest hold gain, tt / ff (ns)
    * - func
-     - +0.60 (``net_dtx_ready``) / -0.02
-     - +0.58 (``net_dtx_ready``) / -0.03
-     - 0.32 / 0.21
+     - +0.009 / -0.155 (``reg_wdata[16]``)
+     - +0.143 (``reg_wdata[16]``) / -0.030
+     - 0.080 / 0.043
    * - shift
-     - +0.71 (``scan_out``) / -0.02
-     - +0.70 (``scan_out``) / -0.03
-     - 0.38 / 0.25
+     - +0.005 / -0.159 (``reg_wdata[16]``)
+     - +0.145 (``reg_wdata[16]``) / -0.032
+     - 0.083 / 0.045
    * - capture
-     - +0.62 (``reg_rdata``) / -0.02
-     - +0.62 (``reg_rdata``) / -0.03
-     - 0.34 / 0.22
+     - +0.009 / -0.159 (``reg_wdata[16]``)
+     - +0.147 (``reg_wdata[16]``) / -0.031
+     - 0.082 / 0.044
 
-Inputs agree with the flat timing within 35 ps. Outputs gain in setup and in
-hold alike, because the model's clock-to-output arcs carry almost none of the
-derates of the block's clock tree: for ``net_dtx_ready`` at ss its early and
-late arcs lie 16 ps apart (11.65 and 11.66 ns at the lightest slew and load),
-where the flat timing launches 0.9 ns apart (early 8.58 ns, late 9.49 ns at
-the launching register). At the top the output then arrives 0.6 ns too early
-for setup and 0.58 ns too late for hold. Until the model carries that spread,
-keep 0.71 ns (ss), 0.38 ns (tt) and 0.25 ns (ff) of margin on the setup and
-hold of every block output that you read through the model, or time the block
-flat. Flat timing at the top takes ``utr.v`` and the corner's SPEF, read with
-``read_spef -path`` and your instance's name.
+Every other port agrees with the flat timing within +9 and -32 ps in each
+mode and corner, the bounded ports within +5 and -13 ps, and the largest
+setup gain at tt and ff is 5 ps. ``reg_wdata[16]`` is the one port beyond
+the check's limit of 0.05 ns. Its pin drives 1,040 um of wire (253 fF) to
+its first buffer (``rebuffer14509`` at x = 2,193.7 um), and the model holds
+that wire as one capacitance at the pin. The top therefore reads the port's
+data about 0.15 ns later than the flat timing at ss, which is pessimistic for
+setup and optimistic for hold. Keep 0.15 ns (ss), 0.09 ns (tt) and 0.05 ns
+(ff) of hold margin on ``reg_wdata[16]``, or time the block flat, until the
+layout places a buffer at that pin. Flat timing at the top takes ``utr.v``
+and the corner's SPEF, read with ``read_spef -path`` and your instance's
+name.
 
 Resets
 ------
@@ -508,7 +543,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 
    * - target
      - what it does
-     - route-7
+     - eco-1
    * - ``check-handoff-layout``
      - Reads the GDS in KLayout and the LEF. The GDS has one top cell
        ``utr`` with the LEF's size as its boundary, no empty cell, one label
@@ -521,38 +556,40 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        met5 pin shapes. met1 to met4 are obstructed everywhere except within
        1 um of a pin and never over one, block metal left open near a pin
        touches that pin, and no met5 obstruction covers a supply pin
-     - PASS: 206 signal pins, 156 supply straps
+     - PASS: 218 signal pins, 156 supply straps
    * - ``check-handoff-route``
      - Builds a top in OpenROAD with the block from its LEF on the top's
        tracks, 20 um from a die edge on every side, places a top pin for each
        port next to the block's, and routes them with the global and detailed
        router on met1 to met4. Every net must be routed with no violation
-     - PASS: 206 nets, no violation
+     - PASS: 218 nets, no violation
    * - ``check-handoff-netlist``
      - Parses both netlists and the flow's ``final.v``. The supply netlist adds
        exactly the ``VPWR`` and ``VGND`` ports, all three hold the same
        instances with the same signal connections, and every supply pin of
        every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
        ``VGND`` as its use says, and absent from ``utr.v``
-     - PASS: 385,532 instances, 1,459,390 supply pins
+     - PASS: 383,511 instances, 1,451,258 supply pins
    * - ``check-handoff-spef``
      - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
        the same nets, and the total capacitance falls from ss to ff. With a
        reference folder, each corner's total lies nearest the reference of its
        own corner, and no net is missing
-     - PASS: 131,217 nets, with 1,920, 1,723 and 1,512 pF
+     - PASS: 126,508 nets, with 1,858, 1,689 and 1,490 pF
    * - ``check-handoff-timing``
      - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
        corner's SPEF and the block's own SDC, where every loaded net must be
        annotated, and the top on the timing model with the hand-off SDC.
-       Fails on a port with a budget that the flat timing checks and the top
-       does not, on a ``check_setup`` item of the top for such a port, and on
-       a top gain over 0.05 ns. The model must have clock insertion arcs on
-       every clock pin, and setup and hold or clock-to-output arcs from the
-       budget's clock on every port that the flat timing checks. Clock ports
-       are left out of the slack comparison, and the ports under bounds alone
-       are printed and not judged
-     - FAIL in every mode and corner, with output gains up to 0.71 ns
+       Fails on a port with a budget or a bound that the flat timing checks
+       and the top does not, on a ``check_setup`` item of the top for a port
+       with a budget, and on a top gain over 0.05 ns. The model must have
+       clock insertion arcs on every clock pin, and setup and hold or
+       clock-to-output arcs from the budget's clock on every port that the
+       flat timing checks. Clock ports are left out of the slack comparison,
+       and the ports held by case analysis are printed and not judged
+     - FAIL at ss and tt in every mode, on the hold gain of
+       ``reg_wdata[16]`` (0.143 to 0.147 ns at ss, 0.080 to 0.083 ns at tt;
+       section Timing at the top); PASS at ff
        (section Timing at the top); the model's arcs and the ports without a
        model arc pass
 
@@ -563,7 +600,8 @@ views at a top, and a gate-level simulation on ``utr.v``.
 
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
-fail. It ran on the route-7 views with this result:
+fail. The timing cases are run in func at ff, where the real views pass. It
+ran on the eco-1 views with this result:
 
 .. list-table::
    :header-rows: 1
@@ -571,14 +609,14 @@ fail. It ran on the route-7 views with this result:
    * - faulty view
      - check
      - result
-   * - ``utr.gds`` with the drawing copy of the 206 met2 and met3 pin shapes
+   * - ``utr.gds`` with the drawing copy of the 218 met2 and met3 pin shapes
        removed
      - layout
      - FAIL: pin shapes with no drawing copy on met2 and met3
    * - ``utr.lef`` as the router writes it, with obstructions over the whole
        die on every layer
      - layout
-     - FAIL: obstructions over the 102 met2 and 104 met3 pins and over the
+     - FAIL: obstructions over the 102 met2 and 116 met3 pins and over the
        supply pins
    * - ``utr.lef`` with the obstructions' design rule width removed
      - route
@@ -592,11 +630,20 @@ fail. It ran on the route-7 views with this result:
    * - ``utr_func_ff_n40C_1v95.sdc`` with the budgets kept and the reference
        registers dropped
      - timing
-     - FAIL: setup gain 3.39 ns and hold gain 3.27 ns at the inputs, which
-       agree within 35 ps with the real file
+     - FAIL: setup gain 3.50 ns (``net_brx_ready``) and hold gain 3.16 ns
+       (``net_drx_line[3]``)
    * - ``utr_func_ff_n40C_1v95.lib`` without its six clock insertion arcs
      - timing
      - FAIL: no clock insertion on ``clk_dsp``, ``clk_cnv`` and ``clk_host``
+   * - ``utr_func_ff_n40C_1v95.lib`` as the model writer leaves it, with
+       undivided clock-to-output arcs
+     - timing
+     - FAIL: setup gain 0.206 ns (``net_brx_line[0]``) and hold gain 0.202 ns
+       (``net_brx_data[0]``) at the outputs
+   * - ``utr_func_ff_n40C_1v95.sdc`` with every asynchronous bound at the
+       block's 10 ns
+     - timing
+     - FAIL: setup gain 3.10 ns on ``scan_in[2]``
 
 The abstract as the router writes it, with obstructions over the pins, routes
 clean in the route check, since OpenROAD's router lets a block's own pins
