@@ -77,6 +77,18 @@ module reg_master (
     accesses++;
   endtask
 
+  // A request held by the test, for runs in which the test clocks clk_host itself
+  task automatic hold_request(input bit is_write, input logic [11:0] address, input logic [31:0] value);
+    write = is_write;
+    addr = address;
+    wdata = value;
+    req = 1'b1;
+  endtask
+
+  task automatic drop_request();
+    req = 1'b0;
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit ok;

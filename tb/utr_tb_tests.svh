@@ -842,9 +842,69 @@ task automatic test_host();
   end
 endtask
 
-// capture with each test_cap_sel setting, then back to the functional mode
-task automatic capture(int select);
-  int first_code;
+// capture windows in test mode, then back to the functional mode
+
+// rises of the port signals that the capture windows watch
+int capture_codes = 0;
+int capture_acks = 0;
+always @(posedge afe_tx_valid) if (test_mode) capture_codes++;
+always @(posedge reg_ack) if (test_mode) capture_acks++;
+
+// One capture window with scan_clk stopped: test_cap_sel set while scan_en is high, scan_en low
+// for 260 ns, and one scan_clk pulse for clk_host if asked. The stopped scan clock generator
+// clears scan_clk on its 20 ns steps, so a window starts 10 ns after a step and keeps its pulse
+// between steps. After the window the ports must show the given DAC codes, transmit ready and
+// acknowledge.
+task automatic capture_window(int select, bit host_pulse, int codes, int code_line, bit ready, bit ack, string step);
+  int codes_start;
+  int acks_start;
+  bit ack_before;
+  codes_start = capture_codes;
+  acks_start = capture_acks;
+  ack_before = reg_ack === 1'b1;
+  test_cap_sel = 2'(select);
+  #(40.0);
+  scan_en = 0;
+  #(100.0);
+  if (host_pulse) begin
+    scan_clk = 1;
+    #(20.0);
+    scan_clk = 0;
+    #(140.0);
+  end else begin
+    #(160.0);
+  end
+  scan_en = 1;
+  #(40.0);
+
+  if (capture_codes - codes_start != codes) begin
+    fail($sformatf("capture: %0d DAC codes with test_cap_sel %0d (%s), expected %0d", capture_codes - codes_start,
+                   select, step, codes));
+  end else if (codes != 0 && afe_tx_line !== 5'(code_line)) begin
+    fail($sformatf("capture: DAC code for line %0d with test_cap_sel %0d (%s), expected line %0d", afe_tx_line,
+                   select, step, code_line));
+  end
+  if (afe_tx_valid !== 1'b0) fail($sformatf("capture: afe_tx_valid %b after test_cap_sel %0d (%s)", afe_tx_valid,
+                                            select, step));
+  if ({net_btx_ready, net_dtx_ready} !== {2{ready}}) begin
+    fail($sformatf("capture: transmit ready B %b D %b after test_cap_sel %0d (%s), expected %0d", net_btx_ready,
+                   net_dtx_ready, select, step, ready));
+  end
+  if (reg_ack !== ack || capture_acks - acks_start != int'(ack && !ack_before)) begin
+    fail($sformatf("capture: reg_ack %b (%0d rises) after test_cap_sel %0d (%s), expected %0d", reg_ack,
+                   capture_acks - acks_start, select, step, ack));
+  end else if (ack && reg_rdata !== {16'h5554, 8'h01, 3'b0, 5'(LINES)}) begin
+    fail($sformatf("capture: ID reads 0x%08x after test_cap_sel %0d (%s)", reg_rdata, select, step));
+  end
+endtask
+
+// The capture is judged at the ports alone, in windows with scan_clk stopped. A scan_clk pulse
+// with scan_en high shifts the chains of the final netlist instead of clocking its functional
+// logic, so no shift pulse is counted on. Each clk_cnv window moves the DAC codes by two edges
+// (line 0 leaves with edge 3 and line 1 with edge 7), transmit ready rises with the first clk_dsp
+// edge, and a read of ID is acknowledged after two clk_host edges, seven clk_dsp edges and three
+// more clk_host edges. A missing pulse, or a pulse in another domain's window, moves one of them.
+task automatic capture();
   scan_clock_run = 1;
 
   // test mode is changed only while every domain is in reset
@@ -856,7 +916,6 @@ task automatic capture(int select);
   // shift with the resets held, then release them with scan_clk stopped
   @(negedge scan_clk);
   scan_en = 1;
-  test_cap_sel = 2'(select);
   repeat (8) @(posedge scan_clk);
   @(negedge scan_clk);
   scan_clock_run = 0;
@@ -864,44 +923,44 @@ task automatic capture(int select);
   rst_dsp_n = 1;
   rst_cnv_n = 1;
   rst_host_n = 1;
-  #(50.0);
-  if (net_btx_ready) fail("capture: net_btx_ready high before the capture pulses");
+  u_reg.hold_request(1'b0, ID, 32'h0);
+  #(40.0);
+  if ({net_btx_ready, net_dtx_ready} !== 2'b00) fail("capture: transmit ready high before the capture pulses");
+  if (afe_tx_valid !== 1'b0) fail("capture: afe_tx_valid high before the capture pulses");
+  if (reg_ack !== 1'b0) fail("capture: reg_ack high before the capture pulses");
+  $display("capture: windows from %0.1f us", $realtime / 1000.0);
 
-  // capture window: only the selected domain pulses
-  scan_en = 0;
-  #(100.0);
-  if (select == 0) begin
-    scan_clk = 1;
-    #(20.0);
-    scan_clk = 0;
-  end
-  #(150.0);
-  if (select == 1 && !net_btx_ready) fail("capture: clk_dsp took no capture pulse with test_cap_sel 1");
-  if (select != 1 && net_btx_ready) fail($sformatf("capture: clk_dsp pulsed with test_cap_sel %0d", select));
-  scan_en = 1;
-  #(30.0);
+  // clk_host edges 1 and 2 take the request towards clk_dsp
+  capture_window(0, 1, 0, 0, 0, 0, "clk_host edge 1");
+  capture_window(0, 1, 0, 0, 0, 0, "clk_host edge 2");
 
-  // Shift pulses after the capture count the clk_cnv edges since the reset, which in test mode
-  // is the pin. The first DAC code (line 0) leaves with the third edge, so it takes the third
-  // shift pulse, or the first after the two capture pulses of test_cap_sel 2. The pulses fall
-  // between the steps of the stopped scan clock generator, which would clear them.
-  if (afe_tx_valid) fail($sformatf("capture: DAC code before the shift pulses with test_cap_sel %0d", select));
-  first_code = 0;
-  #(5.0);
-  for (int pulse = 1; pulse <= 4 && first_code == 0; pulse++) begin
-    scan_clk = 1;
-    #(10.0);
-    if (afe_tx_valid) begin
-      first_code = pulse;
-      if (afe_tx_line != 5'd0) fail($sformatf("capture: first DAC code for line %0d", afe_tx_line));
-    end
-    scan_clk = 0;
-    #(30.0);
-  end
-  if (first_code != (select == 2 ? 1 : 3)) begin
-    fail($sformatf("capture: first DAC code with shift pulse %0d after test_cap_sel %0d, expected %0d", first_code,
-                   select, select == 2 ? 1 : 3));
-  end
+  // clk_cnv edges 1 to 4, the first DAC code with edge 3
+  capture_window(2, 0, 0, 0, 0, 0, "clk_cnv edges 1 and 2");
+  capture_window(2, 0, 1, 0, 0, 0, "clk_cnv edges 3 and 4");
+
+  // clk_dsp edges 1 to 6, the read not yet done
+  capture_window(1, 0, 0, 0, 1, 0, "clk_dsp edges 1 and 2");
+  capture_window(1, 0, 0, 0, 1, 0, "clk_dsp edges 3 and 4");
+  capture_window(1, 0, 0, 0, 1, 0, "clk_dsp edges 5 and 6");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 3");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 4");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 5");
+
+  // clk_dsp edges 7 and 8 end the read, acknowledged with the third clk_host edge after them
+  capture_window(1, 0, 0, 0, 1, 0, "clk_dsp edges 7 and 8");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 6");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 7");
+  capture_window(0, 1, 0, 0, 1, 1, "clk_host edge 8");
+
+  // clk_cnv edges 5 to 8, the second DAC code with edge 7
+  capture_window(2, 0, 0, 0, 1, 1, "clk_cnv edges 5 and 6");
+  capture_window(2, 0, 1, 1, 1, 1, "clk_cnv edges 7 and 8");
+
+  // the acknowledge falls with the second clk_host edge after the request
+  u_reg.drop_request();
+  capture_window(0, 1, 0, 0, 1, 1, "clk_host edge 9");
+  capture_window(0, 1, 0, 0, 1, 0, "clk_host edge 10");
+  $display("capture: %0d DAC codes and %0d acknowledges in the windows", capture_codes, capture_acks);
 
   // back to the functional mode through reset
   rst_dsp_n = 0;
@@ -915,13 +974,8 @@ task automatic capture(int select);
 endtask
 
 task automatic test_capture();
-  logic [31:0] value;
-  for (int select = 0; select < 3; select++) begin
-    capture(select);
-    for (int line = 0; line < 32; line++) u_far_rx.restart(line);
-    power_up();
-    u_reg.read_register(CONTROL, value);
-  end
+  capture();
+  for (int line = 0; line < 32; line++) u_far_rx.restart(line);
 
   // the core resumes in the functional mode: every line's transmit frames reach the far end
   // with the network side's octets in order
