@@ -207,9 +207,14 @@ Runs
        ``LINES`` when built with fewer lines
      - R4
    * - ``+test=capture``
-     - a capture with ``test_cap_sel`` 0, 1 and 2: only clk_dsp with 1 takes
-       the pulses that release ``net_btx_ready``; back in the functional mode
-       the core sends every line's frames and octets again
+     - 18 capture windows with ``test_cap_sel`` 0, 1 and 2 and scan_clk
+       stopped between them, judged at the ports, so that the RTL and both
+       netlists give the same result: two clk_cnv windows bring the first DAC
+       code (line 0) and two more the next (line 1), transmit ready stays low
+       until the first clk_dsp window, and a read of ``ID`` is acknowledged
+       exactly after two clk_host pulses, four clk_dsp windows and three more
+       clk_host pulses. Back in the functional mode the core sends every
+       line's frames and octets again
      - R9
    * - ``+test=power``
      - every line active in both directions for 300 us at the nominal clocks,
@@ -224,6 +229,54 @@ parameter of the core in its sign-off runs. Define ``UTR_BENCH_LINES=16`` for
 the build, and run ``+test=host`` and ``+test=workload``. That build sends
 AFE samples in the empty slots with tags 16 to 31 and octets with such tags
 on both transmit streams. With 32 lines no tag can reach ``LINES``.
+
+Capture run
+-----------
+
+The ``capture`` run sets ``test_mode`` with every reset held, shifts eight
+scan_clk pulses, releases the resets with scan_clk stopped and then gives 18
+capture windows. In each window ``test_cap_sel`` is set while ``scan_en`` is
+high, ``scan_en`` falls for 260 ns, and a clk_host window (``test_cap_sel``
+0) has one scan_clk pulse 100 ns after the fall. Between the windows scan_clk
+stays low, so nothing shifts. The run never relies on a shift pulse, because a
+scan_clk pulse with ``scan_en`` high clocks the functional logic of the RTL
+and the synthesized netlist but only shifts the chains of the final netlist.
+
+Every window is judged at the ports, from the number of edges that each
+domain has taken since the reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - edges that the ports show
+     - expected after the windows
+   * - clk_cnv
+     - the first DAC code (line 0) leaves with edge 3, the next (line 1)
+       with edge 7, each for one cycle
+     - one code in the second and in the fourth clk_cnv window, none in any
+       other window, ``afe_tx_valid`` low after every window
+   * - clk_dsp
+     - both transmit readies rise with edge 1
+     - low until the first clk_dsp window, high after it
+   * - clk_host and clk_dsp
+     - a read of ``ID``, requested at the release, needs two clk_host edges,
+       then seven clk_dsp edges, then three clk_host edges
+     - ``reg_ack`` low after three clk_dsp windows and three clk_host
+       pulses, rising with the third clk_host pulse after the fourth clk_dsp
+       window with the ``ID`` value, and falling with the second clk_host
+       pulse after the request drops
+
+The windows run in this order: two clk_host, two clk_cnv, three clk_dsp,
+three clk_host, one clk_dsp, three clk_host, two clk_cnv and two clk_host. A
+controller that passes one or three pulses moves the code or the
+acknowledge into another window. A clk_dsp pulse in a clk_host or clk_cnv
+window before the first clk_dsp window raises transmit ready, one in the
+clk_host windows between the clk_dsp windows brings the acknowledge early,
+and a clk_cnv pulse in the clk_dsp or clk_host windows moves the second code
+out of the fourth clk_cnv window or to another line. The run then returns to
+the functional mode through reset and checks that every line's frames and
+octets reach the far end again.
 
 Throughput figure
 -----------------
@@ -703,6 +756,12 @@ Known weaknesses
   not been followed up.
 * The simulator exits 0 on ``BENCH FAIL``; a verdict must be read from the
   last line of the log, as sign-off does.
+* The ``capture`` run cannot see a stray pulse in the windows after the last
+  window of the domain that would show it: a clk_dsp pulse in the last two
+  clk_cnv windows, or a clk_cnv pulse in the last two clk_host windows. A
+  controller fault that repeats in every window of its setting is seen in
+  the earlier windows. A clk_host edge without a scan_clk pulse shows only
+  where it brings the acknowledge early.
 * With a single power-up reset, besides the gated banks, the register port's
   per-line counters, the receive buffer's flags, the slicer's line interval
   and the error store's flags kept random start values to the end of reset,
