@@ -633,6 +633,10 @@ initial blocks at time 0, whose order is free, and the simulator ran the main
 sequence first. The main sequence now waits for the other blocks with
 ``#0``.
 
+With the capture windows (commit de917b7) the bench check passed again, 15
+of 15 items (160 s, 356 s of runs), and the team's simulator passed all nine
+runs one at a time on one thread each, ``capture`` in 5 s.
+
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
 reset, and the run takes 5 ms of core time against 4 ms before them. The
 check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
@@ -742,6 +746,15 @@ The mutation run at commit a54b738, with ``receive_tb`` as an extra bench
 (2,713 s, three mutants at a time), drew the same mutants and gave the same
 result: 28 of 30 over all modules and 17 of 20 in control logic, with
 survivors 13, 24, 91, 98 and 107.
+
+The mutation run with the capture windows (bench of commit de917b7,
+3,184 s, three mutants at a time) caught 28 of the 30 mutants over all
+modules and 17 of the 20 in control logic. Its survivors are the five changes
+listed above, numbered 97 and 106 in this draw for 98 and 107. The
+``capture`` run caught both mutants of the clk_cnv controller's pulse count:
+with ``pulse_count[1]`` inverted in the gate enable (mutant 18) no code came
+in the second clk_cnv window, and with ``!pulse_count[1]`` stuck at 1
+(mutant 99) three codes came in the first.
 
 The four-state reset simulation and the scan and controller simulations of
 the netlist are the project's own checks (see *Project checks*).
