@@ -164,12 +164,16 @@ through an AND gate with ``test_mode``, so ``scan_out`` is 0 while
 
    * - chains
      - flops
-   * - 0 to 5
-     - clk_dsp, cut into six chains of equal length from west to east
-   * - 6
+   * - 0 to 11
+     - clk_dsp, cut into twelve chains of equal length
+   * - 12
      - clk_cnv
-   * - 7
+   * - 13
      - clk_host
+
+Each chain holds at most 3,000 flops, which sets the count at the measured
+34,573 flops (route-6). The clk_dsp chains are stitched by location and
+ordered after the clock tree, so neighbouring flops share a leaf.
 
 No chain ends on the first stage of a synchronizer.
 
