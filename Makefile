@@ -76,8 +76,8 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.stamp
 	$(IMAGE) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 
 # clock trees and timing repair at both corners
-CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_reorder.tcl \
-  tools/tools.mk $(CONSTRAINTS)
+CTS_INPUTS := $(BUILD)/placed.odb flow/config.tcl flow/cts.tcl flow/clock_pads.tcl flow/scan_common.tcl \
+  flow/scan_reorder.tcl tools/tools.mk $(CONSTRAINTS)
 $(BUILD)/cts.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(LAYOUT),$(CTS_INPUTS))
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
@@ -85,7 +85,8 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 # global route, repair, antennas and detailed route
-ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl flow/clock_pads.tcl tools/tools.mk $(HOOKS) \
+  $(CONSTRAINTS)
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(LAYOUT),$(ROUTE_INPUTS))
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp

@@ -16,11 +16,8 @@ set dbu [$block getDbUnitsPerMicron]
 # clock net while the trees are built.
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
-proc is_register {inst} {
-  return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
-}
-
 source flow/scan_common.tcl
+source flow/clock_pads.tcl
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -110,17 +107,6 @@ set hub_fanout 4
 set gate_copy_least 3
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 
-# delay cells ahead of early taps and gates, with their delay at ss there
-set pad_cells {
-  {sky130_fd_sc_hd__clkdlybuf4s50_2 0.81}
-  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.52}
-  {sky130_fd_sc_hd__clkdlybuf4s15_2 0.39}
-  {sky130_fd_sc_hd__clkbuf_2 0.20}
-  {sky130_fd_sc_hd__clkbuf_1 0.16}
-}
-set pad_tolerance 0.05
-set pad_rounds 6
-
 set dsp_mux [$block findInst u_occ_dsp.u_scan_mux.u_cell]
 set dsp_root [[$dsp_mux findITerm X] getNet]
 set dsp_sinks {}
@@ -143,10 +129,6 @@ foreach iterm $dsp_sinks {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
-
-proc is_clock_gate {inst} {
-  return [regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]
-}
 
 proc median {values} {
   set sorted [lsort -real $values]
@@ -555,145 +537,9 @@ foreach item $sram_clock_pins {
 }
 puts "cts: $number SRAM clock pins behind buffers of their own"
 
-# taps and clock gates balanced
-# Each tap is padded with delay cells ahead of its buffer until its latest
-# clock pin is as late as the latest of all taps, and each clock gate ahead
-# of its clock pin until its latest register is as late as the latest of
-# its tap. The arrivals are the placement's estimate, which the trunk, laid
-# round the macros, follows.
-proc clock_pins_below {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [is_register $inst]} {
-      lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    } elseif {[is_clock_gate $inst]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins {*}[clock_pins_below [[$inst findITerm GCLK] getNet]]
-      }
-    } else {
-      lappend pins {*}[clock_pins_below [[net_driver_output $inst] getNet]]
-    }
-  }
-  return $pins
-}
-
-proc net_driver_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc clock_gates_below {net} {
-  set gates {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[is_clock_gate $inst]} {
-      lappend gates $inst
-    } else {
-      lappend gates {*}[clock_gates_below [[net_driver_output $inst] getNet]]
-    }
-  }
-  return $gates
-}
-
-proc latest_arrival {pins} {
-  set latest -1.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  return $latest
-}
-
-# Put the largest delay cell that the lag takes ahead of a pin.
-proc pad {pin inst lag} {
-  global pad_cells pad_tolerance dbu
-  foreach item $pad_cells {
-    lassign $item cell delay
-    if {$lag + $pad_tolerance >= $delay} {
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_dsp_pad -net_name clk_dsp_pad
-      return 1
-    }
-  }
-  return 0
-}
-
-set tap_pins {}
-foreach net $leaf_nets {
-  lappend tap_pins [clock_pins_below $net]
-}
-set tap_gates {}
-foreach net $leaf_nets {
-  set gates {}
-  foreach gate [clock_gates_below $net] {
-    lappend gates [list $gate [clock_pins_below [[$gate findITerm GCLK] getNet]]]
-  }
-  lappend tap_gates $gates
-}
+# taps and clock gates balanced on the placement's estimate
 set_propagated_clock [all_clocks]
-for {set round 1} {$round <= $pad_rounds} {incr round} {
-  estimate_parasitics -placement
-  set latest [lmap pins $tap_pins {latest_arrival $pins}]
-  set target [lindex [lsort -real $latest] end]
-  set gate_lags {}
-  foreach late $latest gates $tap_gates {
-    foreach item $gates {
-      lassign $item gate pins
-      lappend gate_lags [list $gate [expr {$late - [latest_arrival $pins]}]]
-    }
-  }
-  set padded_gates 0
-  foreach item $gate_lags {
-    lassign $item gate lag
-    incr padded_gates [pad [sta::find_pin "[$gate getName]/CLK"] $gate $lag]
-  }
-  set padded_taps 0
-  foreach net $leaf_nets late $latest {
-    set tap [[net_driver $net] getInst]
-    incr padded_taps [pad [sta::find_pin "[$tap getName]/A"] $tap [expr {$target - $late}]]
-  }
-  puts [format "cts: pad round %d, clk_dsp taps latest %.3f to %.3f ns, %d taps and %d gates padded" \
-    $round [lindex [lsort -real $latest] 0] $target $padded_taps $padded_gates]
-  if {$padded_taps + $padded_gates == 0} {
-    break
-  }
-}
-estimate_parasitics -placement
-foreach net $leaf_nets pins $tap_pins {
-  set arrivals {}
-  set untimed {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend arrivals $arrival
-    } else {
-      lappend untimed [get_full_name $pin]
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    puts "cts: [$net getName] reaches no timed clock pin ([llength [$net getITerms]] pins on the net)"
-    continue
-  }
-  set arrivals [lsort -real $arrivals]
-  puts [format "cts: %-20s %5d clock pins, %.3f to %.3f ns" [$net getName] [llength $pins] [lindex $arrivals 0] [lindex $arrivals end]]
-  if {[llength $untimed] > 0} {
-    puts "cts: [llength $untimed] clock pins of [$net getName] have no arrival, such as [lindex $untimed 0]"
-  }
-}
+balance_clock_taps $leaf_nets -placement
 
 # scan chains in the order of the tree
 source flow/scan_reorder.tcl
