@@ -85,8 +85,7 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 # global route, repair, antennas and detailed route
-ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl flow/clock_pads.tcl tools/tools.mk $(HOOKS) \
-  $(CONSTRAINTS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/config.tcl flow/route.tcl tools/tools.mk $(HOOKS) $(CONSTRAINTS)
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(LAYOUT),$(ROUTE_INPUTS))
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
@@ -98,7 +97,8 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 # would otherwise undo, twice, since the first functional round's own routes
 # leave a few long nets. Each round extracts the layout that it starts from
 # at every corner.
-ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(CONSTRAINTS)
+ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/clock_pads.tcl flow/extract.tcl tools/tools.mk \
+  $(CONSTRAINTS)
 ECO_ROUNDS := shift capture func func
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_ROUNDS),$(ECO_INPUTS))

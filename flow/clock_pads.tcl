@@ -102,7 +102,8 @@ proc pad {pin inst lag} {
 
 # Pad each tap until its latest clock pin is as late as the latest of all
 # taps, and each clock gate until its latest register is as late as the
-# latest of its tap, in rounds on the given parasitics.
+# latest of its tap, in rounds. Parasitics are estimated as given in each
+# round, or taken as read where none is given.
 proc balance_clock_taps {leaf_nets parasitics} {
   global pad_rounds
   set tap_pins {}
@@ -116,7 +117,9 @@ proc balance_clock_taps {leaf_nets parasitics} {
     lappend tap_gates $gates
   }
   for {set round 1} {$round <= $pad_rounds} {incr round} {
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
     set latest [lmap pins $tap_pins {latest_arrival $pins}]
     set target [lindex [lsort -real $latest] end]
     set gate_lags {}
@@ -144,7 +147,9 @@ proc balance_clock_taps {leaf_nets parasitics} {
   }
 
   # spread of all clock pins below the taps
-  estimate_parasitics $parasitics
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   set arrivals {}
   foreach pins $tap_pins {
     foreach pin $pins {
@@ -157,4 +162,15 @@ proc balance_clock_taps {leaf_nets parasitics} {
   set arrivals [lsort -real $arrivals]
   puts [format "clock pads: %d clk_dsp clock pins below %d taps from %.3f to %.3f ns" \
     [llength $arrivals] [llength $leaf_nets] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# taps of a routed database, by name
+proc clock_tap_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clk_dsp_(tap|gates)_[0-9]+$} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }

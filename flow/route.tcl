@@ -60,19 +60,6 @@ proc repair_round {stage} {
   constraints_on_wires
 }
 
-# clk_dsp taps and gates balanced again on the global routes
-# From the placement's estimate to the global routes the taps came 0.35 to
-# 0.70 ns later and their latest clock pins 0.39 to 0.93 ns, so the balance
-# of the clock step left about 0.8 ns of skew.
-source flow/clock_pads.tcl
-set leaf_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_dsp_(tap|gates)_[0-9]+$} [$net getName]]} {
-    lappend leaf_nets $net
-  }
-}
-balance_clock_taps $leaf_nets -global_routing
-
 # clock trees evened out on their global routes, by the router's own command
 run_hook tree_on_routes
 detailed_placement
