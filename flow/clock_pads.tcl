@@ -8,12 +8,14 @@ proc is_clock_gate {inst} {
   return [regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# The output of a cell, empty for an antenna diode.
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
+  return ""
 }
 
 proc driver_inst {net} {
@@ -22,6 +24,7 @@ proc driver_inst {net} {
       return [$iterm getInst]
     }
   }
+  return ""
 }
 
 # register and SRAM clock pins below a net, through buffers and clock gates
@@ -38,7 +41,7 @@ proc clock_pins_below {net} {
       if {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend pins {*}[clock_pins_below [[$inst findITerm GCLK] getNet]]
       }
-    } else {
+    } elseif {[output_iterm $inst] ne ""} {
       lappend pins {*}[clock_pins_below [[output_iterm $inst] getNet]]
     }
   }
@@ -54,7 +57,7 @@ proc clock_gates_below {net} {
     }
     if {[is_clock_gate $inst]} {
       lappend gates $inst
-    } else {
+    } elseif {[output_iterm $inst] ne ""} {
       lappend gates {*}[clock_gates_below [[output_iterm $inst] getNet]]
     }
   }
@@ -168,7 +171,7 @@ proc balance_clock_taps {leaf_nets parasitics} {
 proc clock_tap_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clk_dsp_(tap|gates)_[0-9]+$} [$net getName]]} {
+    if {[regexp {^clk_dsp_(tap|gates)_[0-9]+$} [$net getName]] && [driver_inst $net] ne ""} {
       lappend nets $net
     }
   }
