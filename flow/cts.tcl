@@ -541,6 +541,65 @@ puts "cts: $number SRAM clock pins behind buffers of their own"
 set_propagated_clock [all_clocks]
 balance_clock_taps $leaf_nets -placement
 
+# scan_clk into the clk_cnv controller and the host clock mux, delayed
+# In shift, scan_clk clocks every register through the three muxes, and
+# sign-off holds the port registers within 1.2 ns of the mean arrival,
+# which the clk_dsp registers set. The clk_cnv and clk_host trees are about
+# 2 ns shorter than clk_dsp's, so their scan inputs are padded until each
+# mux's scan arrival plus the mean delay of its own tree matches clk_dsp's.
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc domain_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+    if {![string match u_occ_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set dsp_pins {}
+foreach net $leaf_nets {
+  lappend dsp_pins {*}[clock_pins_below $net]
+}
+array set scan_muxes {
+  clk_dsp u_occ_dsp.u_scan_mux.u_cell
+  clk_cnv u_occ_cnv.u_scan_mux.u_cell
+  clk_host u_host_clock_mux.u_cell
+}
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  foreach clock {clk_dsp clk_cnv clk_host} {
+    set mux $scan_muxes($clock)
+    set pins [expr {$clock eq "clk_dsp" ? $dsp_pins : [domain_pins $clock]}]
+    set tree [expr {[mean_arrival $pins] - [get_property [get_pins $mux/X] arrival_max_rise]}]
+    set shift($clock) [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $tree}]
+  }
+  set padded 0
+  foreach clock {clk_cnv clk_host} {
+    set lag [expr {$shift(clk_dsp) - $shift($clock)}]
+    puts [format "cts: shift round %d, scan_clk to the %s registers %.3f ns, %.3f ns before clk_dsp's" \
+      $round $clock $shift($clock) $lag]
+    set mux [$block findInst $scan_muxes($clock)]
+    incr padded [pad [get_pins $scan_muxes($clock)/A1] $mux $lag]
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+
 # scan chains in the order of the tree
 source flow/scan_reorder.tcl
 
