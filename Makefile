@@ -109,7 +109,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	  round=$$((round + 1)); output=$(BUILD)/eco_$${round}_$$mode; \
 	  EXTRACT_DEF=$$input.def EXTRACT_PREFIX=$$input $(EXTRACT) flow/extract.tcl 2>&1 \
 	    | tee $(BUILD)/logs/extract_$${round}.log || exit 1; \
-	  ECO_MODE=$$mode ECO_INPUT=$$input.odb ECO_PARASITICS=$$input ECO_OUTPUT=$$output.odb \
+	  ECO_ROUND=$$round ECO_MODE=$$mode ECO_INPUT=$$input.odb ECO_PARASITICS=$$input ECO_OUTPUT=$$output.odb \
 	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$${round}_$$mode.log || exit 1; \
 	  input=$$output; \
 	done; \

@@ -340,10 +340,14 @@ proc trunk_stage {name master input_net x y} {
 # at its start and the last at its end, none more than $trunk_step apart.
 # Each is stepped out of the fences along the way. Returns the last one's
 # net.
-proc trunk_chain {name input_net way} {
-  global trunk_grid trunk_step trunk_inverter fence_boxes
+proc trunk_pairs {way} {
+  global trunk_grid trunk_step
+  return [expr {max(1, int(ceil((([llength $way] - 1) * $trunk_grid / $trunk_step + 1) / 2.0)))}]
+}
+
+proc trunk_chain {name input_net way pairs} {
+  global trunk_grid trunk_inverter fence_boxes
   set last [expr {[llength $way] - 1}]
-  set pairs [expr {max(1, int(ceil(($last * $trunk_grid / $trunk_step + 1) / 2.0)))}]
   set spans [expr {2 * $pairs - 1}]
   set net $input_net
   for {set stage 0} {$stage <= $spans} {incr stage} {
@@ -360,7 +364,18 @@ proc trunk_chain {name input_net way} {
 # controller to hub
 lassign [$dsp_mux getLocation] x y
 set root_cell [grid_cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-set hub_net [trunk_chain clk_dsp_trunk $dsp_root [grid_way $hub_parent $root_cell]]
+set way [grid_way $hub_parent $root_cell]
+set hub_net [trunk_chain clk_dsp_trunk $dsp_root $way [trunk_pairs $way]]
+
+# Every branch gets as many inverters as the longest. The layout tool times
+# a clkinv_16 stage 0.1 to 0.3 ns slower than sign-off does (0.26 against
+# 0.16 ns, build 80d7eef), while both agree on buffers and delay cells, so
+# taps balanced across branches of unlike depth came out up to 1.3 ns apart
+# at sign-off.
+set branch_pairs 1
+foreach cell $tap_cells {
+  set branch_pairs [expr {max($branch_pairs, [trunk_pairs [grid_way $hub_parent $cell]])}]
+}
 
 # Buffers at the hub, each driving a few branches. The first inverters of
 # 64 branches on one net would load it with about 2.4 pF.
@@ -377,7 +392,7 @@ set gate_tap_nets {}
 set number 0
 foreach group $groups cell $tap_cells {
   set branch [trunk_chain clk_dsp_branch_$number [lindex $hub_nets [expr {$number / $hub_fanout}]] \
-    [lreverse [grid_way $hub_parent $cell]]]
+    [lreverse [grid_way $hub_parent $cell]] $branch_pairs]
   lassign [grid_point $cell] x y
   set free {}
   array unset behind

@@ -36,14 +36,16 @@ report_check_types -max_slew -max_capacitance -violators
 # the functional and capture modes then setup, and every mode hold.
 global_route -start_incremental
 
-# clk_dsp taps and gates balanced on sign-off's parasitics
+# clk_dsp taps and gates balanced on sign-off's parasitics, in the first round
 # The global routes read the trunk up to 0.9 ns later than the placement's
-# estimate, and taps padded on them came out up to 1.05 ns apart once
-# extracted (build 82ad668), so each round pads what extraction shows, ahead
-# of its repairs. Nets that a pad splits lose their extracted parasitics
-# until the next round.
-source flow/clock_pads.tcl
-balance_clock_taps [clock_tap_nets] ""
+# estimate, so the first round pads what extraction shows, ahead of its
+# repairs. Later rounds pad no more: nets that a pad splits lose their
+# extracted parasitics, and padding in every round moved the latest tap up
+# by 0.2 ns a round (build 80d7eef).
+if {$::env(ECO_ROUND) == 1} {
+  source flow/clock_pads.tcl
+  balance_clock_taps [clock_tap_nets] ""
+}
 if {$mode eq "func"} {
 
   # Free test_mode for the slew repair. Held constant by case analysis, its
