@@ -202,6 +202,53 @@ buffer levels between the controller and the clock gates (6.1 ns, about
 to four levels behind a gate (2.0 ns), because placement leaves a per-line
 clock gate a median 300 um from its registers.
 
+The designed trunk of run cts-3 (build 81cec2d) measured the stages below
+on its extracted layout at ss, on the path to its earliest register, which
+has no delay cell behind the tap. Its latest register comes 1.15 ns later,
+and that spread, not the stages, now sets the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_dsp at ss, cts-3
+     - note
+   * - clock pin and port net
+     - 0.28 ns
+     -
+   * - root buffer on the port net
+     - 0.43 ns
+     - ``clkbuf_16``
+   * - controller, capture and scan muxes
+     - 0.76 ns
+     - the scan mux drives the first trunk inverter
+   * - trunk to the hub, 2.3 mm
+     - 0.49 ns
+     - four ``clkinv_16``
+   * - hub buffer
+     - 0.44 ns
+     - ``clkbuf_16`` driving four branches
+   * - branch to the tap
+     - 0.41 ns
+     - four ``clkinv_16``
+   * - tap buffer and the builder's root below it
+     - 0.47 ns
+     - two ``clkbuf_16``
+   * - per-line clock gate
+     - 0.33 ns
+     - ``sdlclkp_4``, or a copy of it at its registers
+   * - leaf stage behind the gate
+     - 0.23 ns
+     - one ``clkbuf_16``
+   * - sum, without delay cells
+     - 3.84 ns
+     - the registers arrive at 5.10 to 6.25 ns with the delay cells
+
+The stages fit the budget: the inverter trunk takes about 0.2 ns per mm at
+sign-off. The 1.27 ns of delay cells ahead of this tap, and the spread of
+1.15 ns, come from balancing the taps on the layout tool's timing, which
+reads each ``clkinv_16`` stage 0.1 to 0.3 ns slower than sign-off does.
+
 Floorplan
 ---------
 
