@@ -7,9 +7,9 @@ carries only its supply straps, which are its supply pins. This guide tells
 you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
-Unless a figure names another run, it comes from the route-7 layout (commit
-f847046) and from the views and checks that ``make handoff`` and ``make
-check-handoff`` made of it. The run records in ``runs/`` give the rest.
+Each figure names the run that made it, and the run records in ``runs/``
+give the rest. The views and their checks come from eco-1, the routed layout
+of route-12 after the repair rounds of commit 54499ff.
 
 .. |chains| replace:: 14
 
@@ -483,50 +483,39 @@ Open items
 ----------
 
 The block is not signed off. These items stand open in the sign-off and
-project checks of route-7, unless another run is named.
+project checks of route-13 (``runs/route-13.rst``), unless another run is
+named. Setup, hold, recovery, slew, capacitance, DRC, LVS, antennas and IR
+drop are met there.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - setup, func ss
-     - -0.05 ns on the ``rst_dsp_n`` bound, which runs through the
-       synchronizer's clear into a reset stage's bypass mux (one end)
-   * - hold, shift tt and ff
-     - -0.15 ns at tt and -0.11 ns at ff on the FIFO alive flags and
-       pointers into the synchronizers' first stages (15 and 23 ends)
-   * - slew and capacitance, ss
-     - 28 pins over the 1.5 ns slew (worst 1.88 ns) and 4 over capacitance
-       (worst 360 fF against 331 fF), on long nets and repair buffers
-   * - DRC
-     - 36 ct.1_b markers (mcon longer than 0.17 um) inside ``sdfstp_1`` flops;
-       the cause is not yet confirmed
-   * - clock slew, tt
-     - 40 register clock pins at up to 159 ps against 150 ps, at leaves of
-       the clk_dsp tree
    * - clock insertion and skew, ss, extracted
-     - clk_dsp 11.66 ns (func) and 11.97 ns (capture) against 4.5 ns, clk_cnv
-       4.08 ns and 4.32 ns; clk_dsp skew 1.35 ns against 0.6 ns (route-11)
+     - clk_dsp 10.37 ns (func) and 10.57 ns (capture) against 4.5 ns, skew
+       0.88 ns against 0.6 ns; clk_cnv meets both. Balance your registers
+       that talk to the block against the reference arrivals above
    * - utilization
-     - 70.6% of the free core against the floorplan's 45% to 68%, which the
-       7 mm2 limit on the die sets (route-6 and route-7)
+     - 70.6% of the free core against the plan's 55%, which the 7 mm2 limit
+       on the die sets
    * - gate-level simulation
-     - the final netlist simulates at about 2.2 us a wall second, so the
-       testbench's runs give no verdict within the time limit (route-11)
-   * - timing model
-     - optimistic on output setup and hold by up to 0.71 ns at ss (section
-       Timing at the top); the asynchronous bounds are not in it
-   * - parasitics
-     - the router's extraction, from which the views come, has 5.2% (ss),
-       3.5% (tt) and 3.1% (ff) more total capacitance than sign-off's, and the
-       two differ by 20% per net at the median. With the views' parasitics the
-       flat timing reads func setup at ss as -0.10 ns (sign-off -0.05 ns) and
-       shift hold as +0.02 ns at tt and 0.00 ns at ff (sign-off -0.15 and
-       -0.11 ns)
+     - the sign-off run of the final netlist was stopped with 10 of its 36
+       runs passed and none failed; the whole check needs about 29 h of
+       processor time
+   * - ``reg_wdata[16]`` input wire
+     - the port drives 1,050 um of wire to its first buffer in route-13 and
+       eco-1, which the timing model lumps into the pin, so a top reads its
+       hold 0.15 ns (ss), 0.09 ns (tt) and 0.05 ns (ff) optimistic. Keep that
+       margin. The flow now keeps every port buffer at its pin (build 13b),
+       and the views have not been written from such a layout yet
+   * - timing model derates
+     - the model's output arcs are scaled by the block's 5% cell derate,
+       which is right for every present output path; a path through an SRAM
+       carries 10% and would be scaled too little
    * - LVS and DRC at a top
-     - not run: no top with the views has been built beyond the route check's
-       signal wires
+     - not run: no top with the views has been built beyond the route
+       check's signal wires
 
 Checks of the views
 -------------------

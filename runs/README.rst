@@ -171,3 +171,24 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 95,508 synthesized, 34,573 registers
      - as route-12
+   * - `route-13 <route-13.rst>`_
+     - a434cd7
+     - GDS, make signoff from a clean checkout, stopped with gatesim and
+       mutants unfinished
+     - +0.022 (func), +0.002 (capture), recovery met
+     - 0
+     - met (+0.099 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,522 synthesized, 34,565 scan flops
+     - 70.6% placed, 79.1% routed
+   * - `cts-3 <cts-3.rst>`_
+     - 81cec2d
+     - GDS, designed clk_dsp trunk, sign-off slack, electrical and clocks
+     - -0.379 (func, capture), recovery -0.374
+     - see record
+     - -0.76 (shift ss)
+     - 0
+     - 0
+     - as route-12, with 1,549 clock gate copies
+     - see record
