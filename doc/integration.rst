@@ -8,8 +8,9 @@ you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
 Each figure names the run that made it, and the run records in ``runs/``
-give the rest. The views and their checks come from eco-1, the routed layout
-of route-12 after the repair rounds of commit 54499ff.
+give the rest. The views and their checks come from build 13b, the layout
+of the current flow (``runs/route-13.rst``), or from eco-1, route-12's
+routed layout after the repair rounds of commit 54499ff, where named.
 
 .. |chains| replace:: 14
 
@@ -357,7 +358,7 @@ with an ``sdf_cond``, scaled by 0.95, and a late arc scaled by 1.05. A timer
 takes the late arc for setup and the early one for hold, as OpenSTA does. One
 derate scales the whole arc, which is right only for a path without an SRAM,
 whose delay carries 10%. The outputs' agreement with the flat timing (below)
-shows no such path on eco-1, and a later layout with one would show a gain in
+shows no such path on eco-1 or 13b, and a later layout with one would show a gain in
 the check. The clock insertion arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) stay undivided, as section Clocks gives them.
 
@@ -368,7 +369,7 @@ with the instance's clock pins as references. It compares each port's worst
 slack there with the slack through the same port in the block's flat timing
 (``utr.v`` with the corner's SPEF and the block's own constraints). A gain is
 slack that the top shows and the flat timing does not. The table gives the
-largest gain and loss of eco-1.
+largest gain and loss of build 13b.
 
 .. list-table::
    :header-rows: 1
@@ -376,32 +377,27 @@ largest gain and loss of eco-1.
    * - mode
      - setup gain / loss, ss (ns)
      - hold gain / loss, ss (ns)
-     - largest hold gain, tt / ff (ns)
+     - largest gain, tt / ff (ns)
    * - func
-     - +0.009 / -0.155 (``reg_wdata[16]``)
-     - +0.143 (``reg_wdata[16]``) / -0.030
-     - 0.080 / 0.043
+     - +0.009 / -0.012
+     - +0.003 / -0.029
+     - 0.005 / 0.003
    * - shift
-     - +0.005 / -0.159 (``reg_wdata[16]``)
-     - +0.145 (``reg_wdata[16]``) / -0.032
-     - 0.083 / 0.045
+     - +0.005 / -0.013
+     - +0.002 / -0.029
+     - 0.002 / 0.001
    * - capture
-     - +0.009 / -0.159 (``reg_wdata[16]``)
-     - +0.147 (``reg_wdata[16]``) / -0.031
-     - 0.082 / 0.044
+     - +0.010 / -0.012
+     - +0.004 / -0.030
+     - 0.004 / 0.002
 
-Every other port agrees with the flat timing within +9 and -32 ps in each
-mode and corner, the bounded ports within +5 and -13 ps, and the largest
-setup gain at tt and ff is 5 ps. ``reg_wdata[16]`` is the one port beyond
-the check's limit of 0.05 ns. Its pin drives 1,040 um of wire (253 fF) to
-its first buffer (``rebuffer14509`` at x = 2,193.7 um), and the model holds
-that wire as one capacitance at the pin. The top therefore reads the port's
-data about 0.15 ns later than the flat timing at ss, which is pessimistic for
-setup and optimistic for hold. Keep 0.15 ns (ss), 0.09 ns (tt) and 0.05 ns
-(ff) of hold margin on ``reg_wdata[16]``, or time the block flat, until the
-layout places a buffer at that pin. Flat timing at the top takes ``utr.v``
-and the corner's SPEF, read with ``read_spef -path`` and your instance's
-name.
+On eco-1, ``reg_wdata[16]`` gained 0.143 to 0.147 ns of hold at ss. Its pin
+drove 1,040 um of wire (253 fF) to a buffer that timing-driven placement had
+put on the port net, and the model holds that wire as one capacitance at the
+pin. The flow now moves such a buffer to its pin, and on 13b every port
+agrees with the flat timing within the check's limit. Flat timing at the top
+takes ``utr.v`` and the corner's SPEF, read with ``read_spef -path`` and
+your instance's name.
 
 Resets
 ------
@@ -503,12 +499,6 @@ drop are met there.
      - the sign-off run of the final netlist was stopped with 10 of its 36
        runs passed and none failed; the whole check needs about 29 h of
        processor time
-   * - ``reg_wdata[16]`` input wire
-     - the port drives 1,050 um of wire to its first buffer in route-13 and
-       eco-1, which the timing model lumps into the pin, so a top reads its
-       hold 0.15 ns (ss), 0.09 ns (tt) and 0.05 ns (ff) optimistic. Keep that
-       margin. The flow now keeps every port buffer at its pin (build 13b),
-       and the views have not been written from such a layout yet
    * - timing model derates
      - the model's output arcs are scaled by the block's 5% cell derate,
        which is right for every present output path; a path through an SRAM
@@ -532,7 +522,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 
    * - target
      - what it does
-     - eco-1
+     - 13b
    * - ``check-handoff-layout``
      - Reads the GDS in KLayout and the LEF. The GDS has one top cell
        ``utr`` with the LEF's size as its boundary, no empty cell, one label
@@ -558,13 +548,13 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        instances with the same signal connections, and every supply pin of
        every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
        ``VGND`` as its use says, and absent from ``utr.v``
-     - PASS: 383,511 instances, 1,451,258 supply pins
+     - PASS: 385,353 instances, 1,458,626 supply pins
    * - ``check-handoff-spef``
      - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
        the same nets, and the total capacitance falls from ss to ff. With a
        reference folder, each corner's total lies nearest the reference of its
        own corner, and no net is missing
-     - PASS: 126,508 nets, with 1,858, 1,689 and 1,490 pF
+     - PASS: 129,366 nets, with 1,875, 1,707 and 1,504 pF
    * - ``check-handoff-timing``
      - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
        corner's SPEF and the block's own SDC, where every loaded net must be
@@ -576,11 +566,9 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        clock-to-output arcs from the budget's clock on every port that the
        flat timing checks. Clock ports are left out of the slack comparison,
        and the ports held by case analysis are printed and not judged
-     - FAIL at ss and tt in every mode, on the hold gain of
-       ``reg_wdata[16]`` (0.143 to 0.147 ns at ss, 0.080 to 0.083 ns at tt;
-       section Timing at the top); PASS at ff
-       (section Timing at the top); the model's arcs and the ports without a
-       model arc pass
+     - PASS in every mode and corner, largest gain 0.010 ns and loss
+       -0.030 ns (section Timing at the top). On eco-1 it failed at ss and
+       tt on the hold gain of ``reg_wdata[16]``, up to 0.147 ns
 
 The timer in the timing check runs on one thread, because with four it gave no
 slack at the model's input ports. Not checked here: the antenna figures of the
@@ -590,7 +578,8 @@ views at a top, and a gate-level simulation on ``utr.v``.
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
 fail. The timing cases are run in func at ff, where the real views pass. It
-ran on the eco-1 views with this result:
+ran on the eco-1 views with this result, and on the views of 13b every case
+was rejected in the same way:
 
 .. list-table::
    :header-rows: 1

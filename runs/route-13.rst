@@ -85,4 +85,9 @@ placement step now moves a port buffer that stands more than 50 um from its
 pin to the pin (commit cd8f582). The whole flow was run again with it on
 the same synthesized netlist (build 13b), and sign-off judged that layout
 with ``--only slack,electrical``: setup +0.064 ns at ss, hold +0.106 ns,
-electrical pass, 0 router violations. The other checks were not run on 13b.
+electrical pass, 0 router violations. Its final netlist is the same as
+that of the landing checks' own build of commit cbc2c0a. The hand-off
+views written from 13b pass every check of ``make check-handoff``, the top
+on the views agreeing with the flat timing within +0.010 and -0.030 ns at
+every port, mode and corner. The other sign-off checks were not run on
+13b.
