@@ -91,3 +91,10 @@ views written from 13b pass every check of ``make check-handoff``, the top
 on the views agreeing with the flat timing within +0.010 and -0.030 ns at
 every port, mode and corner. The other sign-off checks were not run on
 13b.
+
+The project's own checks on 13b give the same results as on route-13 except
+the clock figures: scan chains, scan shift, controllers, unknown outputs and
+the receive chain pass, utilization is 70.6%, and clk_dsp has 11.03 ns
+(func) and 11.27 ns (capture) of insertion and 1.01 ns of skew against
+route-13's 10.37, 10.57 and 0.88 ns. The builder's tree moves by that much
+between two placements that differ in one buffer.
