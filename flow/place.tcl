@@ -20,10 +20,9 @@ source flow/scan_stitch.tcl
 # The clock inputs and the test pins held by case analysis get none.
 buffer_ports -inputs -outputs
 
-# keep every port buffer, near its pin
+# keep every port buffer
 # Timing repair otherwise rebuffers a port net and can leave logic on it, as
 # it left the reset bypass mux on rst_dsp_n, which sign-off refuses.
-set port_buffer_reach 50
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
@@ -34,24 +33,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {![string match *__buf_* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match *__buf_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
   }
-
-  # Move a buffer that placement left away from its pin to the pin. Timing
-  # driven placement can buffer a port net before buffer_ports runs, which
-  # then adds none, and left reg_wdata[16] with 1,050 um of wire to its
-  # buffer (route-13).
-  set pin_box [$bterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [$inst getLocation] x y
-  if {abs($x - $pin_x) + abs($y - $pin_y) > $port_buffer_reach * $dbu} {
-    $inst setLocation $pin_x $pin_y
-    puts "place: [$inst getName] moved to the pin of [$bterm getName]"
-  }
-  $inst setDoNotTouch 1
-  $net setDoNotTouch 1
 }
 
 # Buffer the nets over their limits, scan_en among them. The functional
