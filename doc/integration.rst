@@ -8,9 +8,10 @@ you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
 Each figure names the run that made it, and the run records in ``runs/``
-give the rest. The views and their checks come from build 13b, the layout
-of the current flow (``runs/route-13.rst``), or from eco-1, route-12's
-routed layout after the repair rounds of commit 54499ff, where named.
+give the rest. The views and their checks come from eco-1, route-12's
+routed layout after the repair rounds of commit 54499ff, or from build 13b
+(``runs/route-13.rst``), a build with every port buffer at its pin, where
+named.
 
 .. |chains| replace:: 14
 
@@ -394,8 +395,11 @@ largest gain and loss of build 13b.
 On eco-1, ``reg_wdata[16]`` gained 0.143 to 0.147 ns of hold at ss. Its pin
 drove 1,040 um of wire (253 fF) to a buffer that timing-driven placement had
 put on the port net, and the model holds that wire as one capacitance at the
-pin. The flow now moves such a buffer to its pin, and on 13b every port
-agrees with the flat timing within the check's limit. Flat timing at the top
+pin. Build 13b moved such a buffer to its pin, and there every port agrees
+with the flat timing within the check's limit. The flow does not do so yet
+(13b failed sign-off's shift port skew), so keep 0.15 ns (ss), 0.09 ns (tt)
+and 0.05 ns (ff) of hold margin on ``reg_wdata[16]``, or time the block
+flat. Flat timing at the top
 takes ``utr.v`` and the corner's SPEF, read with ``read_spef -path`` and
 your instance's name.
 
@@ -499,6 +503,10 @@ drop are met there.
      - the sign-off run of the final netlist was stopped with 10 of its 36
        runs passed and none failed; the whole check needs about 29 h of
        processor time
+   * - ``reg_wdata[16]`` input wire
+     - the port drives 1,050 um of wire to its first buffer in route-13 and
+       eco-1, which the timing model lumps into the pin, so a top reads its
+       hold up to 0.15 ns optimistic (section Timing at the top)
    * - timing model derates
      - the model's output arcs are scaled by the block's 5% cell derate,
        which is right for every present output path; a path through an SRAM

@@ -82,15 +82,27 @@ The hand-off timing check found ``reg_wdata[16]`` driving 1,050 um of wire
 (253 fF) to its first buffer, a ``buf_2`` that timing-driven placement had
 put on the port net before ``buffer_ports`` ran, which then added none. The
 placement step now moves a port buffer that stands more than 50 um from its
-pin to the pin (commit cd8f582). The whole flow was run again with it on
+pin to the pin (commit cd8f582, taken out again in b223ef0). The whole flow was run again with it on
 the same synthesized netlist (build 13b), and sign-off judged that layout
 with ``--only slack,electrical``: setup +0.064 ns at ss, hold +0.106 ns,
 electrical pass, 0 router violations. Its final netlist is the same as
 that of the landing checks' own build of commit cbc2c0a. The hand-off
 views written from 13b pass every check of ``make check-handoff``, the top
 on the views agreeing with the flat timing within +0.010 and -0.030 ns at
-every port, mode and corner. The other sign-off checks were not run on
-13b.
+every port, mode and corner. Sign-off's clocks check failed on 13b, which
+passed on route-13::
+
+   FAIL  clocks       26 of 27 items passed, 999 s
+         fail port_skew/shift/ss_100C_1v60/scan_clk: 1.3681 ns (at most 1.2),
+         u_rx_fir.u_odd.read_addr_pin[0]$_DFF_P_/CLK at 8.276, mean 9.645;
+         41 of 206 port registers over
+
+In shift every register runs on scan_clk, and the clk_cnv pin registers of
+the FIR memories sit behind a shorter tree than the clk_dsp mean. The move of
+one buffer changed the trees enough to take 41 port registers over the
+limit. The flow was returned to route-13's placement, and the buffer at the
+pin waits for the clock tree rework. The other sign-off checks were not run
+on 13b.
 
 The project's own checks on 13b give the same results as on route-13 except
 the clock figures: scan chains, scan shift, controllers, unknown outputs and
