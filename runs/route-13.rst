@@ -5,8 +5,8 @@ route-13: make signoff with the port budgets read on the wires
 repair rounds of eco-1 (constraints read after the parasitics, setup repair
 in capture) and global routing that reads the constraints again after each
 estimate. The flow ran from synthesis to GDS in about 20 minutes at 8
-threads. The run was stopped at the end of the working session, 3 h 40 min
-after its start, while the final netlist's gate-level runs and the mutation
+threads. The run was stopped at the end of the working session, about
+4 h 45 min after its start, while the final netlist's gate-level runs and the mutation
 check were still going. The checks that the sign-off command had not
 reported by then were run on the same build with ``signoff run --only`` and
 an output folder of their own.
@@ -53,11 +53,12 @@ Results
      - not reported when the run was stopped
    * - gate-level simulation, synthesized netlist
      - 9 of 9 runs
-     - 34 of the 36 runs passed, two had not started
+     - 36 of 36 runs passed
    * - gate-level simulation, final netlist
      - timed out at patience 1
-     - 10 of 36 runs passed (workload from every start, resets from all
-       ones, reset_sweep from two starts), none failed, the rest unfinished
+     - 16 of 36 runs passed (resets, reset_sweep, workload and echo from
+       every start), none failed; drift and octets unfinished, capture,
+       power and host not started
    * - own checks
      - scan, shift, controllers, unknown outputs pass; clocks and
        utilization fail
