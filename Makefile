@@ -61,7 +61,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LAYOUT_VIEWS) flow/config.tcl flow/floorp
   flow/scan_common.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk $(CONSTRAINTS)
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(LAYOUT_VIEWS)
 	$(call stamp,$(LAYOUT),$(FLOORPLAN_INPUTS))
-$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 

@@ -24,21 +24,24 @@ ci-receive:
 ci-early: $(BUILD)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci-early -j $(CI_CORES)
 
-# floorplan and scan targets of the placed layout; a failing item passes only
-# where signoff/pending lists it under floorplan_ITEM
+# floorplan and scan targets of the placed layout, and the starting
+# utilization of the floorplan; a failing item passes only where
+# signoff/pending lists it under floorplan_ITEM
 ci-floorplan: $(BUILD)/placed.def
 	-$(MAKE) --no-print-directory check-floorplan
-	@result=$$(tail -1 $(CHECKS_BUILD)/floorplan.log); echo "$$result"; \
-	case "$$result" in \
-	  "FLOORPLAN PASS") exit 0 ;; \
-	  "FLOORPLAN FAIL ("*) ;; \
-	  *) echo "ci-floorplan: no verdict from the floorplan check"; exit 1 ;; \
-	esac; \
-	items=$$(echo "$$result" | sed -e 's/^.*items: //' -e 's/)$$//' -e 's/,//g'); \
-	open=0; \
-	for item in $$items; do \
-	  if grep -q "^floorplan_$$item " signoff/pending; then echo "ci-floorplan: $$item is pending"; \
-	  else echo "ci-floorplan: $$item fails and is not pending"; open=1; fi; \
+	@open=0; \
+	for log in $(CHECKS_BUILD)/floorplan_start.log $(CHECKS_BUILD)/floorplan.log; do \
+	  result=$$(tail -1 $$log 2>/dev/null); echo "$$log: $$result"; \
+	  case "$$result" in \
+	    "FLOORPLAN PASS") continue ;; \
+	    "FLOORPLAN FAIL ("*) ;; \
+	    *) echo "ci-floorplan: no verdict in $$log"; open=1; continue ;; \
+	  esac; \
+	  items=$$(echo "$$result" | sed -e 's/^.*items: //' -e 's/)$$//' -e 's/,//g'); \
+	  for item in $$items; do \
+	    if grep -q "^floorplan_$$item " signoff/pending; then echo "ci-floorplan: $$item is pending"; \
+	    else echo "ci-floorplan: $$item fails and is not pending"; open=1; fi; \
+	  done; \
 	done; \
 	exit $$open
 

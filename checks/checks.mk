@@ -8,6 +8,7 @@ CHECKS_THREADS := 4
 
 # inputs, each overridable on the command line
 FLOORPLAN_DEF ?= $(LAYOUT_BUILD)/placed.def
+FLOORPLAN_START_DEF ?= $(LAYOUT_BUILD)/floorplan.def
 SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final.v) $(LAYOUT_BUILD)/placed.v)
 OCC_NETLIST ?= $(LAYOUT_BUILD)/final.v
 XPROP_NETLIST ?= $(LAYOUT_BUILD)/synth.v
@@ -58,12 +59,17 @@ $(CHECKS_BUILD)/models/%.v: $(SRAM_MODELS)/%.v
 	  -e 's/if (!csb0 && !web0 && !csb1 && (addr0 == addr1))/if (VERBOSE \&\& !csb0 \&\& !web0 \&\& !csb1 \&\& (addr0 == addr1))/' \
 	  $< > $@
 
-# floorplan, pins, keep-outs, utilization, chains and the flow's settings
+# floorplan, pins, keep-outs, utilization, chains and the flow's settings,
+# on the placed layout and, for the starting utilization, on the floorplan
 check-floorplan:
 	$(call need,FLOORPLAN,$(FLOORPLAN_DEF))
+	$(call need,FLOORPLAN,$(FLOORPLAN_START_DEF))
 	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DEF=$(FLOORPLAN_START_DEF) CHECK_STAGE=floorplan $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
+	  | grep -v -e '^\[INFO' -e '^\[WARNING ODB-0220' | tee $(CHECKS_BUILD)/floorplan_start.log
 	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
 	  | grep -v -e '^\[INFO' -e '^\[WARNING ODB-0220' | tee $(CHECKS_BUILD)/floorplan.log
+	@tail -1 $(CHECKS_BUILD)/floorplan_start.log | grep -q '^FLOORPLAN PASS'
 	@tail -1 $(CHECKS_BUILD)/floorplan.log | grep -q '^FLOORPLAN PASS'
 
 # scan shift through every chain of a stitched netlist

@@ -7,6 +7,15 @@ source [file join $script_dir chains.tcl]
 set def_file $::env(CHECK_DEF)
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/config.tcl"}]
 set check_chains [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : 1}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
+if {$stage ni {floorplan placement}} {
+  puts "floorplan: CHECK_STAGE is $stage, not floorplan or placement"
+  puts "FLOORPLAN FAIL (1 items: stage)"
+  exit 1
+}
+if {$stage eq "floorplan"} {
+  set check_chains 0
+}
 
 # the specification's figures
 set aspect_target 1.5
@@ -22,10 +31,13 @@ set chain_count [tcl::mathop::+ {*}[dict values $chain_plan]]
 set chain_limit 3000
 set balance_share 0.01
 
-# The floorplan's utilization range: cells with taps, without fill, over
-# the core left free by the macros and their channels.
+# Utilization ranges: cells with taps, without fill, over the core left
+# free by the macros and their channels. The specification's starting
+# figure holds at the floorplan, where the cells are those of synthesis
+# with their scan flops and the taps; placement may add the repairs.
+set utilization_item [expr {$stage eq "floorplan" ? "starting_utilization" : "utilization"}]
 set utilization_min [expr {[info exists ::env(CHECK_UTIL_MIN)] ? $::env(CHECK_UTIL_MIN) : 45.0}]
-set utilization_max [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : 68.0}]
+set utilization_max [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : ($stage eq "floorplan" ? 55.0 : 68.0)}]
 
 set failures {}
 proc item {name ok detail} {
@@ -68,7 +80,7 @@ proc setting {key} {
 }
 
 # read the layout
-puts "floorplan: reading $def_file"
+puts "floorplan: reading $def_file at the $stage stage"
 if {![file readable $def_file]} {
   item layout 0 "cannot read $def_file"
   finish
@@ -270,7 +282,9 @@ foreach inst $macros {
 set intruders {}
 set cell_area 0.0
 set tap_area 0.0
+set fenced_area 0.0
 set cells 0
+set fenced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -278,8 +292,13 @@ foreach inst [$block getInsts] {
   }
   if {![$master isFiller]} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
+    if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} {
+      set fenced_area [expr {$fenced_area + $area}]
+      incr fenced
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
     if {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $area}]
     }
@@ -299,8 +318,10 @@ foreach inst [$block getInsts] {
 item keepouts [expr {[llength $intruders] == 0}] [expr {[llength $intruders] ? "[llength $intruders] cells inside a halo: [join [lrange $intruders 0 4] {; }]" : "no cell within $halo um of a macro"}]
 
 # utilization over the free core
-# Each macro's channels belong half to it, so the area taken is the union of
-# the macro boxes grown by half a channel, clipped to the core.
+# The area taken is the union of the macros with their halos and the
+# channels as the floorplan drew them: soft blockages and the fences of the
+# pin registers. Cells in a fence are counted with their channel, so they
+# are left out of the cell area as their fences are out of the free core.
 puts "floorplan: utilization"
 proc union_area {boxes} {
   set xs {}
@@ -330,23 +351,45 @@ proc union_area {boxes} {
   }
   return $area
 }
-set grow [expr {$channel_min / 2.0}]
-set taken_boxes {}
+proc core_clip {box} {
+  global core
+  lassign $box x0 y0 x1 y1
+  return [list [expr {max([um [$core xMin]], $x0)}] [expr {max([um [$core yMin]], $y0)}] \
+    [expr {min([um [$core xMax]], $x1)}] [expr {min([um [$core yMax]], $y1)}]]
+}
+set macro_boxes {}
 set macro_area 0.0
 foreach inst $macros {
   set box [$inst getBBox]
   set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
-  lappend taken_boxes [list \
-    [expr {max([um [$core xMin]], [um [$box xMin]] - $grow)}] [expr {max([um [$core yMin]], [um [$box yMin]] - $grow)}] \
-    [expr {min([um [$core xMax]], [um [$box xMax]] + $grow)}] [expr {min([um [$core yMax]], [um [$box yMax]] + $grow)}]]
+  lappend macro_boxes [core_clip [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+    [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]]
+}
+set channel_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channel_boxes [core_clip [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
+}
+set fence_count 0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend channel_boxes [core_clip [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
+    incr fence_count
+  }
+}
+if {[llength $channel_boxes] == 0} {
+  item channel_shapes 0 "no placement blockage or fence in the layout, so the channels cannot be measured"
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set taken_area [union_area $taken_boxes]
+set macro_taken [union_area $macro_boxes]
+set taken_area [union_area [concat $macro_boxes $channel_boxes]]
 set free_area [expr {$core_area - $taken_area}]
 set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 999.0}]
-puts [format "        %d cells of %.0f um2 (taps %.0f), core %.0f um2, macros %.0f um2, macros and channels %.0f um2, free %.0f um2" \
-  $cells $cell_area $tap_area $core_area $macro_area $taken_area $free_area]
-item utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+puts [format "        %d cells of %.0f um2 (taps %.0f) outside the fences, %d fenced cells of %.0f um2" \
+  $cells $cell_area $tap_area $fenced $fenced_area]
+puts [format "        core %.0f um2, macros %.0f um2 (%.0f with halos), channels %.0f um2 (%d blockages, %d fences), free %.0f um2" \
+  $core_area $macro_area $macro_taken [expr {$taken_area - $macro_taken}] [llength [$block getBlockages]] $fence_count $free_area]
+item $utilization_item [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
   [format "%.1f%% of the free core (range %.0f%% to %.0f%%)" $utilization $utilization_min $utilization_max]
 
 # scan chains

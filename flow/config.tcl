@@ -160,12 +160,14 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
 # utilization as the plan defines it
 # Cells and taps, fill excluded, over the core less the macros, their halos
-# and the channels.
+# and the channels. The pin registers are fenced in the channels, so they
+# are counted with them and not with the cells.
 proc report_utilization {} {
   global macro_halo
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell_area 0.0
+  set fenced_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -173,7 +175,11 @@ proc report_utilization {} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + 2 * $macro_halo) \
         * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
-    } elseif {![$master isFiller]} {
+    } elseif {[$master isFiller]} {
+      continue
+    } elseif {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} {
+      set fenced_area [expr {$fenced_area + $area}]
+    } else {
       set cell_area [expr {$cell_area + $area}]
     }
   }
@@ -190,8 +196,9 @@ proc report_utilization {} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set free_area [expr {$core_area - $macro_area - $channel_area}]
-  puts [format "utilization: cells and taps %.0f um2, core %.0f um2, macros with halos %.0f um2, channels %.0f um2" \
-    $cell_area $core_area $macro_area $channel_area]
+  puts [format "utilization: cells and taps %.0f um2 outside the fences, %.0f um2 fenced" $cell_area $fenced_area]
+  puts [format "utilization: core %.0f um2, macros with halos %.0f um2, channels %.0f um2" \
+    $core_area $macro_area $channel_area]
   puts [format "utilization: %.1f %% of the free core of %.0f um2" [expr {100.0 * $cell_area / $free_area}] $free_area]
 }
 

@@ -299,4 +299,6 @@ source flow/pdn.tcl
 
 # report and save
 report_design_area
+report_utilization
 write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
