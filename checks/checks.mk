@@ -60,14 +60,15 @@ $(CHECKS_BUILD)/models/%.v: $(SRAM_MODELS)/%.v
 	  $< > $@
 
 # floorplan, pins, keep-outs, utilization, chains and the flow's settings,
-# on the placed layout and, for the starting utilization, on the floorplan
+# on the placed layout and, for the starting utilization, on the floorplan.
+# Both runs go ahead when one fails, and the verdict lines decide.
 check-floorplan:
 	$(call need,FLOORPLAN,$(FLOORPLAN_DEF))
 	$(call need,FLOORPLAN,$(FLOORPLAN_START_DEF))
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_DEF=$(FLOORPLAN_START_DEF) CHECK_STAGE=floorplan $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
+	-CHECK_DEF=$(FLOORPLAN_START_DEF) CHECK_STAGE=floorplan $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
 	  | grep -v -e '^\[INFO' -e '^\[WARNING ODB-0220' | tee $(CHECKS_BUILD)/floorplan_start.log
-	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
+	-CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_OPENROAD) checks/floorplan.tcl 2>&1 \
 	  | grep -v -e '^\[INFO' -e '^\[WARNING ODB-0220' | tee $(CHECKS_BUILD)/floorplan.log
 	@tail -1 $(CHECKS_BUILD)/floorplan_start.log | grep -q '^FLOORPLAN PASS'
 	@tail -1 $(CHECKS_BUILD)/floorplan.log | grep -q '^FLOORPLAN PASS'
