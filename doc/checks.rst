@@ -23,7 +23,8 @@ the flow first. ``check-receive`` needs only the RTL. Logs go to ``build/checks`
      - input (make variable, default)
      - tool
    * - ``check-floorplan``
-     - ``FLOORPLAN_DEF``, the placed DEF
+     - ``FLOORPLAN_DEF``, the placed DEF, and ``FLOORPLAN_START_DEF``, the
+       floorplan's DEF
      - OpenROAD with the kit's LEF views
    * - ``check-scan``
      - ``SCAN_NETLIST``, the final netlist, else the placed one
@@ -57,9 +58,12 @@ Floorplan and scan
 
 ``checks/floorplan.tcl`` reads a DEF on the kit's LEF views and the flow's
 settings (``flow/config.tcl``, read as text). It checks the items below
-against the specification (sections Floorplan and Test). Where a layout has
-no chains yet, ``CHECK_CHAINS=0`` leaves the chain items out and the output
-says so.
+against the specification (sections Floorplan and Test). ``check-floorplan``
+runs it twice: on the floorplan's DEF (``CHECK_STAGE=floorplan``), where it
+judges the starting utilization and leaves the chain items out, since the
+chains are stitched at placement, and on the placed DEF, where it judges
+every item. Where a layout has no chains yet, ``CHECK_CHAINS=0`` leaves the
+chain items out and the output says so.
 
 .. list-table::
    :header-rows: 1
@@ -83,16 +87,18 @@ says so.
      - every signal pin shape on met1 to met4
    * - keep-outs
      - no standard cell overlaps a macro grown by the flow's halo
-   * - utilization
-     - 45% to 68%, the floorplan's range
+   * - starting utilization (floorplan)
+     - at most 55%, the specification's starting figure
+   * - utilization (placement)
+     - 45% to 68%, the floorplan's range after the placement repairs
    * - chains
-     - eight, each traced from ``scan_in[i]`` through the SCD pins (across
+     - 14, each traced from ``scan_in[i]`` through the SCD pins (across
        buffers, inverters and the output gate) to ``scan_out[i]``, every scan
        flop on exactly one chain
    * - chain length
      - at most 3,000 flops
    * - chain domains
-     - every flop of a chain in one domain, six chains in clk_dsp, one in
+     - every flop of a chain in one domain, twelve chains in clk_dsp, one in
        clk_cnv, one in clk_host
    * - chain ends
      - the last flop is no synchronizer's first stage
@@ -100,13 +106,17 @@ says so.
      - within a domain, the longest and shortest chain differ by at most 1%
        of the longest (at least one flop)
    * - flow settings
-     - routing layers met1 to met4, pin layers within them, chains 6, 1 and
+     - routing layers met1 to met4, pin layers within them, chains 12, 1 and
        1 with a limit of at most 3,000, channels of 60 and 45 um
 
 Utilization is the standard-cell area with taps and without fill, over the
-core area that the macros and their channels leave free. Each macro is grown
-by half a channel (30 um) on every side, the union of these boxes is clipped to
-the core, and the rest of the core is the free area.
+core area that the macros and their channels leave free. The area taken is
+the union of the macros grown by their halos and the channels as the layout
+holds them (its soft placement blockages and the fences of the pin
+registers), clipped to the core. The registers in the fences are counted with
+their channels, so they are left out of the cell area as the fences are left
+out of the free core. A layout with neither blockages nor fences fails the
+item ``channel_shapes``, because its channels cannot be measured.
 
 A flop's domain is found by tracing its clock pin back through buffers,
 inverters, clock gates and muxes until an instance of ``u_occ_dsp``,

@@ -142,15 +142,45 @@ address registers along the right edge. The capture registers must stay
 within the 27.6 fF that ``dout1`` can drive, about 150 um of wire, because
 no logic may stand between the macro and them. A flop is fenced where its
 output drives a macro input or its data input takes a macro output, so the
-fences follow the netlist and not register names. A fence is half a channel
-deep (30 um less the halo) and runs along its pins with 10 um to spare at
-each end. The flow fenced 1,142 registers.
+fences follow the netlist and not register names. The flow fences 1,142
+registers, 82 a macro: 34 on the top edge, 34 on the bottom edge and 7 on
+each side edge (33 on the top and bottom edges of a 256 x 32 memory). Each
+fence runs along its pins with 10 um to spare at each end, and the rest of
+the strip is covered by a soft placement blockage, which keeps other logic
+out during global placement and leaves room for the wires into the macro.
+The halo around each macro is 2 um, and rows are cut there.
 
-The rest of each channel half is covered by a soft placement blockage, which
-keeps other logic out during global placement and leaves room for the wires
-into the macro. Between the band's columns, 120 um apart, the fences and
-blockages take 30 um along each macro and leave the middle 60 um to the
-logic. The halo around each macro is 2 um, and rows are cut there.
+The depth of each strip follows from the wires that must run in it. The
+macros block met1 to met4, so a channel between two macros carries the nets
+of both facing pin rows along its length to its mouths. Between the band's
+rows that is 68 pin nets and the 68 nets from their registers to the logic.
+The 56 um between the halos give about 90 met1 and 74 met3 tracks after the
+global router's layer adjustments, 164 in all, so a channel of 60 um carries
+that demand with about a sixth to spare, and each macro takes half of it
+(30 um less the halo) on every side that faces another macro or the core
+edge. Between the band's columns, 120 um apart, the strips take 30 um along
+each macro and leave the middle 60 um to the logic.
+
+A side that faces open logic, with no macro or core edge within three
+channels (180 um), carries no wires along it, because its pin nets leave
+straight into the logic. Such a side needs only a fence that holds its pin
+registers at half density, four rows at least (12.9 um with the halo),
+because the repairs add buffers and larger cells inside the fence, and a
+band of three rows (8.16 um) of soft blockage outside it, where the repairs
+after global placement find rows for diodes and buffers beside the wires.
+Ten sides qualify: the bottom edges of the band's bottom row, the top edges
+of DFE bank 0 and the symbol memory, the west edge of DFE bank 2 and both
+long edges of the FIR memories. Their strips would be 21.0 um deep (29.5 um
+on DFE bank 2, whose seven registers need two of the widest flop side by
+side).
+
+The flow keeps the full strip on every side. The shallower strips were
+built as route-15 (``runs/route-15.rst``), which gained 0.055 mm2 of free
+core and 1.7 points of utilization, but at the flow's eight threads its
+routed layout missed setup by 0.18 ns in clk_dsp, from a receive buffer's
+full flag to the visit sample register. Without the band, an earlier try
+kept 45 antenna faults that the repair could not mend for want of rows near
+the wires.
 
 Pins
 ----
@@ -233,36 +263,49 @@ Utilization
 -----------
 
 Utilization is the standard-cell area, taps included and fill excluded, over
-the core area left free by the macros with their halos and the channels.
-The cell areas below are measured on route-7, whose synthesis gives 96,272
-cells with 34,573 registers.
+the core area left free by the macros with their halos and the channels (the
+soft blockages and fences that the floorplan draws). The pin registers are
+fenced in the channels, so they are counted with the channels and left out
+of the cell area. The starting figure is taken on the floorplan, where the
+cells are those of synthesis with their scan flops and the taps, and the
+specification sets it at 55%. The figures below are from the floorplan check
+(``make check-floorplan``).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area (mm2)
+     - route-14 (mm2)
+     - route-15 (mm2)
    * - core
+     - 6.805
      - 6.805
    * - macros with 2 um halos
      - 3.761
+     - 3.761
    * - channels (fences and blockages)
-     - 0.878
+     - 0.875
+     - 0.820
    * - free core
-     - 2.166
-   * - cells and taps after placement
-     - 1.530 (70.7%)
-   * - cells and taps after the clock trees and timing repair
-     - 1.638 (75.6%)
-   * - cells and taps after routing and the test modes' hold repair
-     - 1.726 (79.7%)
+     - 2.169
+     - 2.224
+   * - cells and taps at the floorplan, outside the fences
+     - 1.426 (65.8%)
+     - 1.426 (64.1%)
+   * - cells and taps after placement, outside the fences
+     - 1.494 (68.9%)
+     - 1.495 (67.2%)
 
-The plan's 55% cannot be met under the specification's 7 mm2. At 55%, the
-routed cell area of 1.726 mm2 needs 3.14 mm2 of free core, 0.97 mm2 more
-than this outline gives, which with the same macros and channels makes a die
-of about 7.95 mm2. Even the placed cell area of 1.530 mm2 would need a die
-of about 7.59 mm2. A die of 7 mm2 adds at most 0.03 mm2 of free core to this
-one.
+The plan's 55% cannot be met under the specification's 7 mm2. The cells are
+1.6 times the plan's estimate of 0.9 mm2, and scan flops make 0.94 mm2 of
+the 1.43 mm2 at the floorplan. At 55% the starting cells need 2.59 mm2 of
+free core, 0.37 mm2 more than this outline gives, which with the same macros
+and channels makes a die of about 7.35 mm2. Recovering area in the logic
+cannot close the gap either: 55% needs 0.20 mm2 less cell area, about 47% of
+the 0.43 mm2 that is neither a flop nor a tap, where resizing non-critical
+gates typically saves a few percent. The placement repairs add about 3
+points, the clock trees and timing repair about 5 more, and routing with the
+test modes' hold repair about 3 more.
 
 The layout routes at this utilization with no router violations. The
 first full-size layout needed 36,433 buffers for a design-wide slew limit of

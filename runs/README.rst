@@ -192,3 +192,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - as route-12, with 1,549 clock gate copies
      - see record
+   * - `route-15 <route-15.rst>`_
+     - d332e38 with the strips changed
+     - GDS, shallower channel strips on the sides that face open logic, not
+       taken
+     - -0.182 (func, flow's report)
+     - see record
+     - +0.114 (flow's report)
+     - 0
+     - 0 (router)
+     - as route-14
+     - 64.1% at the floorplan, 67.2% placed
