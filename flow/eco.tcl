@@ -35,6 +35,45 @@ report_check_types -max_slew -max_capacitance -violators
 # The functional mode repairs slew and capacitance on the real wires first,
 # the functional and capture modes then setup, and every mode hold.
 global_route -start_incremental
+
+# Move a port buffer that stands away from its pin to the pin, and route its
+# nets again. Timing-driven placement can buffer a port net before
+# buffer_ports runs, which then adds none, and left reg_wdata[16] with
+# 1,050 um of wire to its buffer, which the hand-off timing model lumps into
+# the pin (route-13). Moved here and not at placement, the clock trees stay
+# as they were built.
+set port_buffer_reach 50
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match *__buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_buffer_reach * $dbu} {
+    continue
+  }
+  $inst setLocation $pin_x $pin_y
+  foreach iterm [$inst getITerms] {
+    set moved [$iterm getNet]
+    if {$moved ne "NULL" && [$moved getSigType] eq "SIGNAL" && [$moved getWire] ne "NULL"} {
+      odb::dbWire_destroy [$moved getWire]
+    }
+  }
+  puts "eco: [$inst getName] moved [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}] um to the pin of [$bterm getName]"
+}
 if {$mode eq "func"} {
 
   # Free test_mode for the slew repair. Held constant by case analysis, its
