@@ -114,6 +114,10 @@ def main():
     import receive_cases
     receive_cases.write_cases(CASES)
 
+    # AFE samples and window words of the chain run
+    import chain_cases
+    chain_cases.write_cases(CASES)
+
 
 if __name__ == "__main__":
     main()
