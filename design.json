@@ -115,7 +115,8 @@
       "+test=octets",
       "+test=host",
       "+test=capture",
-      "+test=power"
+      "+test=power",
+      "+test=chain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,12 @@ module afe_model
   bit echo_on [32];
   bit own_pulse [32];     // line_pulse instead of pulse
 
+  // samples of a line from a table, indexed by the round of the clk_cnv grid
+  localparam int TABLE_ROUNDS = 256;
+  bit table_on [32];
+  int table_sample [32][TABLE_ROUNDS];
+  int table_round [32];
+
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
   int bad_tags_sent;
@@ -81,6 +87,9 @@ module afe_model
       far_end_on[line] = 1;
       echo_on[line] = 1;
       own_pulse[line] = 0;
+      table_on[line] = 0;
+      table_round[line] = 0;
+      for (int i = 0; i < TABLE_ROUNDS; i++) table_sample[line][i] = 0;
       reset_line(line);
     end
     afe_rx_valid = 0;
@@ -261,7 +270,10 @@ module afe_model
 
     cnv_count++;
     if (!rst_cnv_n) begin
-      for (int i = 0; i < 32; i++) rebase[i] = first_cycle[i] >= 0;
+      for (int i = 0; i < 32; i++) begin
+        rebase[i] = first_cycle[i] >= 0;
+        table_round[i] = 0;
+      end
     end
 
     // slot position on the transmit bus
@@ -276,7 +288,12 @@ module afe_model
       line = int'(afe_tx_line);
       afe_rx_valid <= 1'b1;
       afe_rx_line <= afe_tx_line;
-      afe_rx_data <= 16'(sample_in_time(line));
+      if (table_on[line]) begin
+        afe_rx_data <= 16'(table_round[line] < TABLE_ROUNDS ? table_sample[line][table_round[line]] : 0);
+        table_round[line]++;
+      end else begin
+        afe_rx_data <= 16'(sample_in_time(line));
+      end
       dac_history[line][dac_pointer[line]] = int'($signed(afe_tx_data));
       dac_pointer[line] = (dac_pointer[line] + 1) % HISTORY;
     end else if (inject_bad_tags && slot_cycle % 4 == 0 && slot_cycle / 4 >= LINES) begin

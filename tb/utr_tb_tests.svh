@@ -1123,6 +1123,180 @@ task automatic test_power();
   $display("power: %0d register accesses, window ended at %0.1f us", u_reg.accesses, $realtime / 1000.0);
 endtask
 
+// ---------------------------------------------------------------------------
+// receive chain end to end: AFE samples in, coefficient window words out
+
+// Two active lines take their receive samples from a table that the reference model made,
+// each for ten visits after power-up. A clk_cnv reset then flushes the receive buffer, so the
+// visits pause, and every echo coefficient, DFE tap and symbol memory word of both lines is read
+// and compared with the model's, bit for bit.
+localparam int CHAIN_VISITS = 10;
+localparam logic [31:0] CHAIN_CONTROL = 32'h0000_019C;
+localparam int CHAIN_WORDS = 1024;
+localparam logic [15:0] CHAIN_END = 16'h8000;
+
+// the slot margin that no latency of the front end or the crossing can use up
+localparam real CHAIN_MARGIN_NS = 2000.0;
+
+// start of clk_cnv cycle 0 and end of the clk_dsp reset (edge 3) after the last release
+real chain_cnv_zero_ns = -1.0;
+real chain_dsp_zero_ns = -1.0;
+int chain_cnv_edges = 0;
+int chain_dsp_edges = 0;
+
+always @(posedge rst_cnv_n) chain_cnv_edges = 0;
+always @(posedge clk_cnv) begin
+  if (rst_cnv_n && chain_cnv_edges < 3) begin
+    chain_cnv_edges++;
+    if (chain_cnv_edges == 2) chain_cnv_zero_ns = $realtime;
+  end
+end
+
+always @(posedge rst_dsp_n) chain_dsp_edges = 0;
+always @(posedge clk_dsp) begin
+  if (rst_dsp_n && chain_dsp_edges < 4) begin
+    chain_dsp_edges++;
+    if (chain_dsp_edges == 3) chain_dsp_zero_ns = $realtime;
+  end
+end
+
+// Return the number of records before the end mark, or -1 where the file has no end mark or
+// its count disagrees.
+function automatic int chain_records(ref logic [15:0] words [CHAIN_WORDS * 4], input int width);
+  for (int index = 0; index * width + 1 < CHAIN_WORDS * 4; index++) begin
+    if (words[index * width] === CHAIN_END) return words[index * width + 1] === 16'(index) ? index : -1;
+    if ($isunknown(words[index * width])) return -1;
+  end
+  return -1;
+endfunction
+
+// Time at which line L's receive block m is complete in the receive buffer: the last FIR output
+// of the block (round 12m + 10 or 12m + 11) leaves the filter 20 (even lines) or 16 (odd lines)
+// clk_cnv cycles after its sample, and the FIFO and the input stage add up to seven clk_dsp cycles.
+function automatic real chain_block_ns(int line, int block);
+  int last_round;
+  last_round = 12 * block + 10 + line % 2;
+  return chain_cnv_zero_ns + cnv_period * real'(128 * last_round + 4 * line + 3 + (line % 2 ? 16 : 20))
+         + 7.0 * dsp_period;
+endfunction
+
+// Time of the first visit_start of line L at or after a time: its slots start 78 (32r + L) cycles
+// after the end of the clk_dsp reset.
+function automatic real chain_slot_ns(int line, real after_ns);
+  real slot_ns;
+  slot_ns = chain_dsp_zero_ns + dsp_period * real'(1 + 78 * line);
+  while (slot_ns < after_ns) slot_ns += dsp_period * 78.0 * real'(LINES);
+  return slot_ns;
+endfunction
+
+task automatic test_chain();
+  string cases;
+  logic [15:0] sample_words [CHAIN_WORDS * 4];
+  logic [15:0] window_words [CHAIN_WORDS * 4];
+  int samples;
+  int reads;
+  logic [31:0] mask;
+  int line;
+  int round_index;
+  int bank;
+  int address;
+  logic [31:0] expected;
+  logic [31:0] value;
+  int differ;
+  real block_ns;
+  real visit_ns;
+  real next_visit_ns;
+  real stop_ns;
+  real latest_ns;
+  real earliest_ns;
+
+  // read the model's cases
+  if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+  for (int i = 0; i < CHAIN_WORDS * 4; i++) begin
+    sample_words[i] = 'x;
+    window_words[i] = 'x;
+  end
+  $readmemh({cases, "/chain_samples.hex"}, sample_words);
+  $readmemh({cases, "/chain_words.hex"}, window_words);
+  samples = chain_records(sample_words, 3);
+  reads = chain_records(window_words, 4);
+  if (samples <= 0 || reads <= 0) begin
+    fail($sformatf("chain: case files in %s unreadable or without end mark (samples %0d, words %0d)", cases, samples, reads));
+    return;
+  end
+
+  // take the lines of the cases from the table, with every far end and echo off
+  mask = 0;
+  for (int i = 0; i < 32; i++) begin
+    u_afe.far_end_on[i] = 0;
+    u_afe.echo_on[i] = 0;
+  end
+  for (int record = 0; record < samples; record++) begin
+    line = int'(sample_words[3 * record]);
+    round_index = int'(sample_words[3 * record + 1]);
+    if (line >= LINES || round_index >= u_afe.TABLE_ROUNDS) begin
+      fail($sformatf("chain: sample record %0d names line %0d round %0d", record, line, round_index));
+      return;
+    end
+    u_afe.table_sample[line][round_index] = int'($signed(sample_words[3 * record + 2]));
+    u_afe.table_on[line] = 1;
+    mask[line] = 1;
+  end
+  $display("chain: %0d samples for lines 0x%08x, %0d window words expected", samples, mask, reads);
+
+  power_up();
+  line_mask = mask;
+  control_value = CHAIN_CONTROL;
+  configure();
+  $display("chain: configured at %0.2f us, clk_cnv cycle 0 at %0.3f us, clk_dsp reset ended at %0.3f us",
+           $realtime / 1000.0, chain_cnv_zero_ns / 1000.0, chain_dsp_zero_ns / 1000.0);
+
+  // Every visit must fall clear of the completion of a block, so that visit n of a line takes
+  // block n + 1, and the clk_cnv reset must fall after the last visit and before the next.
+  latest_ns = 0.0;
+  earliest_ns = 1.0e12;
+  for (line = 0; line < 32; line++) begin
+    if (!mask[line]) continue;
+    for (int block = 1; block <= CHAIN_VISITS + 1; block++) begin
+      block_ns = chain_block_ns(line, block);
+      visit_ns = chain_slot_ns(line, block_ns);
+      if (visit_ns - block_ns < CHAIN_MARGIN_NS || block_ns - (visit_ns - dsp_period * 78.0 * real'(LINES)) < CHAIN_MARGIN_NS) begin
+        fail($sformatf("chain: line %0d block %0d completes at %0.3f us, too close to the visit at %0.3f us",
+                       line, block, block_ns / 1000.0, visit_ns / 1000.0));
+      end
+      if (block == 1 && visit_ns - $realtime < CHAIN_MARGIN_NS) begin
+        fail($sformatf("chain: line %0d visits at %0.3f us, before the configuration", line, visit_ns / 1000.0));
+      end
+      if (block == CHAIN_VISITS && visit_ns > latest_ns) latest_ns = visit_ns;
+      if (block == CHAIN_VISITS + 1 && visit_ns < earliest_ns) earliest_ns = visit_ns;
+    end
+  end
+  stop_ns = latest_ns + CHAIN_MARGIN_NS;
+  if (earliest_ns - stop_ns < CHAIN_MARGIN_NS) begin
+    fail($sformatf("chain: no clear time for the clk_cnv reset between %0.3f and %0.3f us", latest_ns / 1000.0,
+                   earliest_ns / 1000.0));
+  end
+  $display("chain: last visit at %0.3f us, clk_cnv reset at %0.3f us, next visit due at %0.3f us", latest_ns / 1000.0,
+           stop_ns / 1000.0, earliest_ns / 1000.0);
+
+  // stop the visits and hold them off while the words are read
+  #(stop_ns - $realtime);
+  rst_cnv_n = 0;
+  differ = 0;
+  for (int record = 0; record < reads; record++) begin
+    bank = int'(window_words[4 * record]);
+    address = int'(window_words[4 * record + 1]);
+    expected = {window_words[4 * record + 2], window_words[4 * record + 3]};
+    coef_read(bank, address, value);
+    if (value !== expected) begin
+      differ++;
+      fail($sformatf("chain: memory %0d word %0d reads 0x%08x, the model gives 0x%08x", bank, address, value, expected));
+    end
+  end
+  $display("chain: %0d window words read, %0d differ from the model", reads, differ);
+  rst_cnv_n = 1;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1134,6 +1308,7 @@ task automatic run_test(string name);
     "host": test_host();
     "capture": test_capture();
     "power": test_power();
+    "chain": test_chain();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
