@@ -15,10 +15,10 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
 
-# receive chain units against the reference cases, and the rejection of a
-# corrupted case
+# receive chain units and the core's chain run against the reference cases,
+# and the rejection of a corrupted case by each
 ci-receive:
-	$(MAKE) --no-print-directory check-receive check-receive-fault
+	$(MAKE) --no-print-directory check-receive check-receive-fault check-chain check-chain-fault
 
 # constraints and taps of the placed layout in every mode and corner
 ci-early: $(BUILD)/placed.def

@@ -44,9 +44,9 @@ sim_verdict = echo "$(4)"; \
   else echo "$(1) FAIL (bench verdict: $${verdict:-none}; $$ending)"; exit 1; fi
 
 .PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases check-receive \
-  check-receive-fault
+  check-receive-fault check-chain check-chain-fault
 
-checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive
+checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive check-chain
 
 # Run-time copies of the SRAM models. The kit's models print every access
 # and declare their memory after its first use, which Icarus refuses.
@@ -135,6 +135,41 @@ check-receive-fault: $(CHECK_SRAMS)
 	@grep -q '^BENCH FAIL: visit 700 (line 23): agc_sample\[1\]' $(RECEIVE_BUILD)/fault.log \
 	  && echo "RECEIVE FAULT PASS (the corrupted case is rejected at visit 700)" \
 	  || { echo "RECEIVE FAULT FAIL (the corrupted case was not rejected at visit 700)"; exit 1; }
+
+# The core's chain run against the reference cases: AFE samples in, every
+# coefficient window word of its two lines out.
+CHAIN_BUILD := $(CHECKS_BUILD)/chain
+CHAIN_CASE_FILES := chain_samples.hex chain_words.hex
+CHAIN_WALL_S := 300
+CHAIN_BENCH := tb/utr_tb_pkg.sv tb/afe_model.sv tb/far_end_rx.sv tb/net_tx_driver.sv tb/net_rx_monitor.sv \
+  tb/reg_master.sv tb/utr_tb.sv
+CHAIN_RUN = $(RECEIVE_SIM) --top utr_tb -I tb $(CHAIN_BENCH) $(sort $(wildcard rtl/*.sv)) $(LIBRARY_MODELS) \
+  +test=chain +period_ns=10
+check-chain: $(CHECK_SRAMS)
+	@mkdir -p $(CHAIN_BUILD)
+	python3 model/chain_cases.py $(CHAIN_BUILD)/cases | tee $(CHAIN_BUILD)/cases.log
+	@for file in $(CHAIN_CASE_FILES); do \
+	  cmp -s $(CHAIN_BUILD)/cases/$$file tests/cases/$$file \
+	    || { echo "CHAIN FAIL (tests/cases/$$file differs from the model's)"; exit 1; }; \
+	done
+	@$(call sim_verdict,BENCH,$(CHAIN_BUILD)/chain.log,$(CHAIN_WALL_S),$(CHAIN_RUN) +cases=tests/cases)
+	@echo "CHAIN PASS"
+
+# The same run on a copy of the cases with DFE tap 1 of line 13 one LSB off,
+# which it must reject at that word.
+check-chain-fault: $(CHECK_SRAMS)
+	@mkdir -p $(CHAIN_BUILD)/fault
+	cp tests/cases/chain_*.hex $(CHAIN_BUILD)/fault/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  index = [i for i, line in enumerate(lines) if line.startswith("0008 00d0 ")][0]; \
+	  words = lines[index].split(); words[3] = "%04x" % (int(words[3], 16) ^ 1); \
+	  lines[index] = " ".join(words); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  tests/cases/chain_words.hex $(CHAIN_BUILD)/fault/chain_words.hex
+	-@$(call sim_verdict,BENCH,$(CHAIN_BUILD)/fault.log,$(CHAIN_WALL_S),$(CHAIN_RUN) +cases=$(CHAIN_BUILD)/fault)
+	@grep -q '^BENCH FAIL: chain: memory 8 word 208 reads' $(CHAIN_BUILD)/fault.log \
+	  && grep -q '^chain: 368 window words read, 1 differ' $(CHAIN_BUILD)/fault.log \
+	  && echo "CHAIN FAULT PASS (the corrupted word is rejected, and no other)" \
+	  || { echo "CHAIN FAULT FAIL (the corrupted word was not rejected alone)"; exit 1; }
 
 # Clock trees in func and capture at the slow corner, and clock-path slew at
 # both corners in every mode where the constraints limit it.
