@@ -118,6 +118,10 @@ def main():
     import chain_cases
     chain_cases.write_cases(CASES)
 
+    # samples and symbol memory word of the buffers run
+    import buffer_cases
+    buffer_cases.write_cases(CASES)
+
 
 if __name__ == "__main__":
     main()
