@@ -116,7 +116,8 @@
       "+test=host",
       "+test=capture",
       "+test=power",
-      "+test=chain"
+      "+test=chain",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",

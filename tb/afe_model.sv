@@ -42,6 +42,12 @@ module afe_model
   int table_sample [32][TABLE_ROUNDS];
   int table_round [32];
 
+  // receive bus set by the test, for runs whose clk_cnv flops take capture pulses only
+  bit manual_on;
+  logic manual_valid;
+  logic [4:0] manual_line;
+  logic [15:0] manual_data;
+
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
   int bad_tags_sent;
@@ -77,6 +83,10 @@ module afe_model
     far_end_gain = 1024;
     inject_bad_tags = 0;
     bad_tags_sent = 0;
+    manual_on = 0;
+    manual_valid = 0;
+    manual_line = 0;
+    manual_data = 0;
     slot_cycle = 0;
     cnv_count = 0;
     for (int line = 0; line < 32; line++) begin
@@ -284,7 +294,11 @@ module afe_model
     end
 
     afe_rx_valid <= 1'b0;
-    if (afe_tx_valid) begin
+    if (manual_on) begin
+      afe_rx_valid <= manual_valid;
+      afe_rx_line <= manual_line;
+      afe_rx_data <= manual_data;
+    end else if (afe_tx_valid) begin
       line = int'(afe_tx_line);
       afe_rx_valid <= 1'b1;
       afe_rx_line <= afe_tx_line;

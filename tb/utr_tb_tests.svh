@@ -1297,6 +1297,175 @@ task automatic test_chain();
   rst_cnv_n = 1;
 endtask
 
+// ---------------------------------------------------------------------------
+// both block buffers of a line full, in capture windows
+
+// In test mode each capture window gives two pulses to one domain, so the windows set the pace
+// of clk_cnv against clk_dsp. Four clk_cnv windows to one clk_dsp window let the FIR run four
+// times as fast as the visits for 4,720 clk_cnv cycles. The FIFO still drains, but line 16's
+// first slot after the memory clear (clk_dsp cycle 1,248) comes only after its blocks 1 and 2
+// are complete and position 0 of its block 3 has arrived. That sample meets two full buffers and
+// is dropped, so the visit takes block 1 as it was written, and its decisions show in the symbol
+// memory, read back in windows.
+localparam int BUFFER_LINE = 16;
+localparam int BUFFER_CNV_EDGES = 4720;
+localparam int BUFFER_DSP_EDGES = 1400;
+
+int window_cnv_edges = 0;
+int window_dsp_edges = 0;
+int window_host_edges = 0;
+
+// One capture window: test_cap_sel set while scan_en is high, scan_en low for 200 ns, and for
+// clk_host one scan_clk pulse 20 ns after the fall. The windows start 10 ns after a step of the
+// stopped scan clock generator and last 240 ns, so every pulse keeps its place between steps.
+task automatic pulse_window(int select, bit host_pulse);
+  test_cap_sel = 2'(select);
+  #(20.0);
+  scan_en = 0;
+  #(20.0);
+  if (host_pulse) begin
+    scan_clk = 1;
+    #(20.0);
+    scan_clk = 0;
+    #(160.0);
+    window_host_edges++;
+  end else begin
+    #(180.0);
+  end
+  scan_en = 1;
+  #(20.0);
+  if (select == 1) window_dsp_edges += 2;
+  if (select == 2) window_cnv_edges += 2;
+endtask
+
+// a register access in windows, one clk_host and one clk_dsp window at a time
+task automatic window_access(bit is_write, logic [11:0] address, logic [31:0] value, output logic [31:0] result);
+  int windows;
+  u_reg.hold_request(is_write, address, value);
+  windows = 0;
+  while (reg_ack !== 1'b1 && windows < 200) begin
+    pulse_window(0, 1);
+    pulse_window(1, 0);
+    windows++;
+  end
+  result = reg_rdata;
+  if (reg_ack !== 1'b1) fail($sformatf("buffers: access to 0x%03x not acknowledged in %0d window pairs", address, windows));
+  u_reg.drop_request();
+  windows = 0;
+  while (reg_ack !== 1'b0 && windows < 200) begin
+    pulse_window(0, 1);
+    pulse_window(1, 0);
+    windows++;
+  end
+  if (reg_ack !== 1'b0) fail($sformatf("buffers: acknowledge to 0x%03x stuck high", address));
+endtask
+
+task automatic test_buffers();
+  string cases;
+  logic [15:0] sample_words [CHAIN_WORDS * 4];
+  logic [15:0] window_words [CHAIN_WORDS * 4];
+  int samples;
+  int reads;
+  int table_data [64];
+  int round_index;
+  logic [31:0] expected;
+  logic [31:0] value;
+  int bank;
+  int address;
+
+  // read the model's cases
+  if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+  for (int i = 0; i < CHAIN_WORDS * 4; i++) begin
+    sample_words[i] = 'x;
+    window_words[i] = 'x;
+  end
+  for (int i = 0; i < 64; i++) table_data[i] = 0;
+  $readmemh({cases, "/buffer_samples.hex"}, sample_words);
+  $readmemh({cases, "/buffer_words.hex"}, window_words);
+  samples = chain_records(sample_words, 3);
+  reads = chain_records(window_words, 4);
+  if (samples <= 0 || samples > 64 || reads <= 0) begin
+    fail($sformatf("buffers: case files in %s unreadable or without end mark (samples %0d, words %0d)", cases, samples,
+                   reads));
+    return;
+  end
+  for (int record = 0; record < samples; record++) begin
+    round_index = int'(sample_words[3 * record + 1]);
+    if (int'(sample_words[3 * record]) != BUFFER_LINE || round_index >= 64) begin
+      fail($sformatf("buffers: sample record %0d names line %0d round %0d", record, sample_words[3 * record], round_index));
+      return;
+    end
+    table_data[round_index] = int'($signed(sample_words[3 * record + 2]));
+  end
+
+  // enter test mode with every reset held, then release them with scan_clk stopped
+  u_far_rx.listening = 0;
+  scan_clock_run = 1;
+  assert_all_resets();
+  #(RESET_NS);
+  test_mode = 1;
+  #(50.0);
+  @(negedge scan_clk);
+  scan_en = 1;
+  repeat (8) @(posedge scan_clk);
+  @(negedge scan_clk);
+  scan_clock_run = 0;
+  #(30.0);
+  rst_dsp_n = 1;
+  rst_cnv_n = 1;
+  rst_host_n = 1;
+  #(40.0);
+
+  // Drive line 16's tag on the receive bus throughout, so that only its own slot takes the
+  // sample. Both edges of a clk_cnv window sample cycles of one round.
+  u_afe.manual_on = 1;
+  u_afe.manual_valid = 1;
+  u_afe.manual_line = 5'(BUFFER_LINE);
+  $display("buffers: windows from %0.1f us", $realtime / 1000.0);
+  while (window_cnv_edges < BUFFER_CNV_EDGES) begin
+    u_afe.manual_data = 16'(table_data[window_cnv_edges / 128 < 64 ? window_cnv_edges / 128 : 63]);
+    pulse_window(2, 0);
+    if (window_cnv_edges % 8 == 0) pulse_window(1, 0);
+  end
+  u_afe.manual_valid = 0;
+  if (window_dsp_edges >= 78 * BUFFER_LINE - 8) begin
+    fail($sformatf("buffers: %0d clk_dsp edges before the last sample, line %0d's slot comes with edge %0d",
+                   window_dsp_edges, BUFFER_LINE, 78 * BUFFER_LINE + 1));
+  end
+  $display("buffers: %0d clk_cnv and %0d clk_dsp edges at %0.1f us, block 3 position 0 of line %0d sent",
+           window_cnv_edges, window_dsp_edges, $realtime / 1000.0, BUFFER_LINE);
+
+  // let the line's first visit run to its end
+  while (window_dsp_edges < BUFFER_DSP_EDGES) pulse_window(1, 0);
+
+  // read the symbol memory in windows and compare with the model
+  for (int record = 0; record < reads; record++) begin
+    bank = int'(window_words[4 * record]);
+    address = int'(window_words[4 * record + 1]);
+    expected = {window_words[4 * record + 2], window_words[4 * record + 3]};
+    window_access(1'b1, COEF_ADDR, {12'h0, 4'(bank), 7'h0, 9'(address)}, value);
+    window_access(1'b0, COEF_DATA, 32'h0, value);
+    if (value !== expected) begin
+      fail($sformatf("buffers: memory %0d word %0d reads 0x%08x, the model gives 0x%08x", bank, address, value, expected));
+    end else begin
+      $display("buffers: memory %0d word %0d reads 0x%08x as the model gives", bank, address, value);
+    end
+  end
+  $display("buffers: %0d clk_cnv, %0d clk_dsp and %0d clk_host edges in the windows", window_cnv_edges,
+           window_dsp_edges, window_host_edges);
+
+  // back to the functional mode through reset
+  u_afe.manual_on = 0;
+  rst_dsp_n = 0;
+  rst_cnv_n = 0;
+  rst_host_n = 0;
+  #(50.0);
+  test_mode = 0;
+  scan_en = 0;
+  test_cap_sel = 0;
+  scan_clock_run = 1;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1309,6 +1478,7 @@ task automatic run_test(string name);
     "capture": test_capture();
     "power": test_power();
     "chain": test_chain();
+    "buffers": test_buffers();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
