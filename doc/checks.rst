@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, equivalence and the testbench. Six short checks
-of the project cover what it does not measure: the floorplan and scan targets,
-a scan shift through every chain, the clock controllers in the final netlist,
-unknown outputs after reset, the clock trees, and the receive chain's units
-against the reference model. Each check prints its
+Sign-off judges timing, layout, equivalence and the testbench. Seven short
+checks of the project cover what it does not measure: the floorplan and scan
+targets, a scan shift through every chain, the clock controllers in the final
+netlist, unknown outputs after reset, the clock trees, the receive chain's
+units against the reference model, and the core's ``chain`` run against its
+cases in the team's simulator. Each check prints its
 progress, ends with a PASS or FAIL line and exits non-zero when it fails or
 when its input is missing. A check that cannot run fails.
 
@@ -14,7 +15,8 @@ Running the checks
 
 The make targets stand in ``checks/checks.mk``, which the top Makefile
 includes. They read the layout build folder and never rebuild it, so you run
-the flow first. ``check-receive`` needs only the RTL. Logs go to ``build/checks``.
+the flow first. ``check-receive`` and ``check-chain`` need only the RTL. Logs
+go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,10 @@ the flow first. ``check-receive`` needs only the RTL. Logs go to ``build/checks`
      - the RTL and the cases in ``tests/cases``
      - the reference model, the simulator (see the verification section,
        Receive chain against the reference)
+   * - ``check-chain``
+     - the RTL, the core's bench and the cases in ``tests/cases``
+     - the reference model, the simulator (see the verification section,
+       Chain run)
    * - ``checks``
      - all of the above
      -
@@ -408,6 +414,10 @@ missing.
      - the cases with one AGC sample of visit 700 one LSB off
        (``check-receive-fault``)
      - FAIL at visit 700, line 23, ``agc_sample`` element 1
+   * - chain run
+     - the cases with DFE tap 1 of line 13 (memory 8, word 208) one LSB off
+       (``check-chain-fault``)
+     - FAIL at that word alone
 
 Results
 -------

@@ -144,12 +144,24 @@ Checks
        the coefficients and history after the visits
      - bit-exact against the reference model, with the cycle of each output
      - ``receive_tb``
+   * - every echo coefficient, DFE tap and symbol memory word of two lines
+       after ten visits from AFE samples that the model chose
+     - bit-exact against the reference model, read through the coefficient
+       window
+     - ``chain`` run
+   * - the block that a visit takes after a sample has met two full block
+       buffers, seen in the decisions of the symbol memory
+     - exact, against the reference model
+     - ``buffers`` run
 
 At the ports of the core the receive chain (FIR, echo canceller,
 interpolator, AGC, DFE and slicer) is checked end to end: a line delivers its
-octets in order only if every decision of the line is right. The core's bench
-sees no decision at the ports, so the arithmetic of the units is checked by
-``receive_tb`` instead.
+octets in order only if every decision of the line is right. The runs with
+traffic see no decision at the ports, so they cannot see an error of an LSB.
+The ``chain`` run adds a bit-exact check through the ports: it drives known
+AFE samples, lets two lines take ten visits and compares every word that the
+visits leave in the coefficient window with the model (see Chain run). The
+arithmetic of each visit, output by output, is checked by ``receive_tb``.
 
 Runs
 ----
@@ -220,6 +232,18 @@ Runs
      - every line active in both directions for 300 us at the nominal clocks,
        the activity for the power analysis (see Power workload)
      - R4, R12
+   * - ``+test=chain``
+     - lines 12 and 13 active with table samples from the reference model and
+       no octets, ten visits each from power-up, a clk_cnv reset that stops the
+       visits, then all 368 echo, DFE and symbol memory words of both lines
+       bit for bit (see Chain run), so both decimation phases of the FIR
+     - R12
+   * - ``+test=buffers``
+     - test mode with four clk_cnv capture windows to each clk_dsp window, so
+       that line 16 fills both block buffers before its first visit and the
+       first sample of its block 3 meets them full, then the symbol memory
+       word of that visit read in windows (see Buffers run)
+     - R1
 
 The design review's findings R5, R6, R10 and R11 concern the layout and the
 constraints and are covered by sign-off, not by this testbench.
@@ -366,6 +390,12 @@ Reference model
    * - ``receive_cases.py``
      - writes the per-visit cases of ``receive_tb``, called by
        ``gen_cases.py``
+   * - ``chain_cases.py``
+     - writes the AFE samples and the window words of the ``chain`` run,
+       called by ``gen_cases.py``
+   * - ``buffer_cases.py``
+     - writes the AFE samples and the symbol memory word of the ``buffers``
+       run, called by ``gen_cases.py``
    * - ``check_model.py``
      - checks the model against the specification's own properties (table
        bounds, round trips, coefficient sums)
@@ -569,6 +599,141 @@ and the receive buffer, which the specification also fixes to the bit, host
 accesses during a pass, a reset inside a visit and ``LINES`` = 16 are left to
 the core's bench, and the AGC's lower gain limit is checked nowhere.
 
+Chain run
+---------
+
+The ``chain`` run checks the receive chain of two lines bit for bit through
+the ports. ``model/chain_cases.py`` writes two files into ``tests/cases``,
+each ending with an end mark and its count of records, and ``+cases=DIR``
+names another folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``chain_samples.hex``
+     - the AFE receive sample of lines 12 and 13 in each of rounds 0 to 143
+   * - ``chain_words.hex``
+     - the 368 coefficient window words of both lines after their tenth
+       visit: echo banks 0 to 7, DFE banks 8 to 10 and the symbol memory
+
+The far end of each line sends random ternary symbols through the bench's
+channel pulse with post-cursors of 819 and 410, with the symbols starting on
+AFE sample 1 of four. The AFE model answers the DAC code of round ``i`` with
+sample ``i`` of the table, counting the line's codes from the last clk_cnv
+reset. Every other far end and echo path is off. The model chains the units
+from the AFE bus as the specification gives them:
+
+* The samples of rounds 0 and 1 count as 0, because the first pair of slots
+  that the filter processes is slots 30 and 31 of round 1. Each line's block
+  0 then lacks position 0, so visit ``n`` of the line takes receive block
+  ``n + 1``, its FIR outputs of rounds ``12n + 12`` to ``12n + 23``.
+* Both lines are activated before their first visit and no octet is offered,
+  so each visit sends the next three symbols of frames built from fill (ones
+  before the scrambler), from the sync word of the first frame on.
+* The decisions never hold the far end's sync word, which the generator
+  checks, so both lines stay in HUNT and every visit has ``frame_skip`` and
+  ``frame_locked`` at 0.
+* ``CONTROL`` is written with 0x0000_019C (``echo_step`` 12, ``dfe_step`` 9,
+  adaptation on) before the first visit.
+
+The visits are not seen at the ports, so the bench works out their times from
+the specification. A block is complete seven clk_dsp cycles after its last FIR
+output, which leaves the filter 20 (even lines) or 16 (odd lines) clk_cnv
+cycles after its sample, and line ``L``'s slots start ``78 (32r + L)`` cycles
+after the end of the clk_dsp reset. The bench fails unless each of the eleven
+blocks of both lines completes at least 2 us away from the line's slots. With
+the power-up release, lines 12 and 13 are visited about 11 us after each
+block completes. After the tenth visit of both (285.3 us) the bench asserts
+``rst_cnv_n`` at 287.3 us, 22 us before the eleventh visit is due. The flush
+discards the waiting blocks, no visit starts while the reset is held, and the
+bench reads all 368 words in 295 us and then releases the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit 154f554)
+     - result
+     - time
+   * - Verilator 5.046, unchanged RTL
+     - pass, 368 of 368 words equal to the model's, 119 of them not 0
+     - 2.9 s for 582 us of core time
+   * - Verilator, RTL copy with mutant 13 (bit 3 of ``term[0] + term[1]``
+       of the timing error stuck at 1), under the build folder
+     - fail, 28 DFE words differ (8 of line 12, 20 of line 13), the first
+       memory 8 word 192, 0x00113480 against 0x00113580
+     -
+   * - Verilator, case files missing, or the words file cut short
+     - rejected before power-up, no end mark
+     -
+
+A scratch copy of the model with the same change to the timing error gave
+the same 28 words. The echo coefficients check the echo canceller and its
+block LMS, which mutant 13 does not reach. After ten visits only echo
+coefficients 0 to 33 and DFE taps 1 to 21 of each line hold values other
+than 0, so the higher ones are checked at 0 only. The decisions of the
+visits are compared through the symbol memory, not visit by visit.
+
+``make check-chain`` writes the cases again from the model into
+``build/checks/chain``, fails if they differ from the committed ones, and runs
+the run in the simulator. ``make check-chain-fault`` runs it on a copy of the
+cases with DFE tap 1 of line 13 (memory 8, word 208) one LSB off, and passes
+only when the run rejects that word and no other. ``make ci`` runs both.
+
+Buffers run
+-----------
+
+``rx_buffer`` drops a sample that meets both block buffers of its line full,
+and the next visit takes the oldest block (*Receive path*, section Receive
+buffer). In the functional mode no sequence reaches that (see Mutation runs),
+but in test mode each capture window gives two pulses to one domain, so the
+windows set the pace of clk_cnv against clk_dsp.
+
+The ``buffers`` run enters test mode as the ``capture`` run does, then gives
+windows of 240 ns (``scan_en`` low for 200 ns, one scan_clk pulse for
+clk_host). Four clk_cnv windows to each clk_dsp window let the FIR run four
+times as fast as the visits. The receive FIFO still drains, because clk_dsp
+can take two words in each of its windows and the filter writes one every
+eight clk_cnv cycles. After 4,720 clk_cnv cycles (round 36) clk_dsp has had
+1,180 cycles, and line 16's first slot after the memory clear comes with
+clk_dsp edge 1,249. By then blocks 1 and 2 of line 16 are complete, and
+position 0 of its block 3 has met both buffers full. The bench drives line
+16's tag on the receive bus throughout, so only its own slot takes a sample,
+and sets the sample for the round of each clk_cnv window from
+``tests/cases/buffer_samples.hex``.
+
+``model/buffer_cases.py`` chooses the samples so that position 0 of block 1
+reads 3,061 after the FIR and position 0 of block 3 -32,767. The line is
+inactive and its memories are clear, so the first visit passes the samples to
+the interpolator unchanged, and at its reset phase symbol 1 of the visit is
+position 0 of the block. The visit therefore decides +1 for symbol 1 from
+block 1, and -1 if block 3's sample had been stored over it. After clk_dsp
+edge 1,400 the bench reads the symbol memory word of line 16 (memory 11, word
+132) with register accesses in clk_host and clk_dsp windows and compares it
+with ``tests/cases/buffer_words.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit ac5d1f0)
+     - result
+     - time
+   * - Verilator 5.046, unchanged RTL
+     - pass, the word reads 0x05000000 as the model gives
+     - 2.8 s for 759 us of core time
+   * - Verilator, RTL copy with mutant 97 (line 16 stores a sample while
+       both block buffers are full), under the build folder
+     - fail, the word reads 0x0D000000
+     -
+   * - Verilator, the expected word one LSB off, or the case files missing
+     - fail at that word, or before the windows
+     -
+
+The word shows only which block the visit took. A sample that never reached
+the receive buffer would give the same word, and only the mutant copy shows
+that block 3's sample arrives there before the visit.
+
 Results
 -------
 
@@ -637,6 +802,11 @@ With the capture windows (commit de917b7) the bench check passed again, 15
 of 15 items (160 s, 356 s of runs), and the team's simulator passed all nine
 runs one at a time on one thread each, ``capture`` in 5 s.
 
+With the ``chain`` run (commit 9bec52a) the bench check passed, 16 of 16
+items (499 s, 386 s of runs, two at a time), and so did the coverage check,
+3 of 3 items (457 s), with 97.9% of lines and 97.5% of branches reached by
+the core's bench alone.
+
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
 reset, and the run takes 5 ms of core time against 4 ms before them. The
 check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
@@ -671,30 +841,29 @@ taps 1 and 2 by their post-cursors. With the sum missing, the error of symbol
 1 ms in a single-mutant build of the RTL under the build folder, while the
 unchanged RTL keeps it below 340 over 2 ms.
 
-Of the other five, three cannot change an output under any input, one only
-with clk_cnv outside the specified tolerance, and one needs a bit-exact
-reference of the receive chain, which ``receive_tb`` now gives:
+Of the other five, three cannot change an output under any input. Mutant 13
+needed a bit-exact reference of the receive chain at the ports, which the
+``chain`` run now gives, and mutant 98 (97 in the later draws) a test-mode
+sequence, which the ``buffers`` run gives:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no run fails
+     - why it survived
    * - 13
      - bit 3 of the timing loop's error sum stuck at 1
      - It adds 8 to the error whenever that bit is 0, a mean bias of about 4.
        Against a detector slope of roughly 13,000 a symbol, estimated from
        the raised-cosine pulse, every tracked line settles about 0.0003
-       symbol away from its eye centre. The samples then change by about one
-       LSB, which shows only in the learnt coefficients and needs a
-       bit-exact reference of the receive chain. Not caught by the core's
-       bench. ``receive_tb`` rejects a hand-made single-mutant copy of the
-       RTL (bit 3 of ``term[0] + term[1]`` stuck at 1) at visit 8, where
-       ``interp_sample`` element 0 of line 12 is off by 43, but sign-off
-       still counts mutant 13 as a survivor, because its
-       mutant check cannot reach ``receive_tb`` (see Receive chain against
-       the reference)
+       symbol away from its eye centre, and the samples change by about one
+       LSB. No run with traffic sees that. ``receive_tb`` rejects a
+       hand-made copy of the RTL at visit 8, where ``interp_sample`` element
+       0 of line 12 is off by 43, but sign-off's mutant check cannot reach
+       ``receive_tb`` (see Receive chain against the reference). The
+       ``chain`` run now rejects a single-mutant copy of the RTL at the
+       ports, with 28 DFE words of lines 12 and 13 off (see Chain run)
    * - 24
      - the transmit unit's distribution register of the line coder passes
        the synchronized reset through
@@ -715,19 +884,29 @@ reference of the receive chain, which ``receive_tb`` now gives:
    * - 98
      - the receive buffer of line 16 stores a sample while both block buffers
        are full
-     - This differs only when a sample of the line meets two full buffers. A
-       block completes at least 2,496 clk_dsp cycles after the one before it
-       while clk_cnv is no more than 1,600 ppm fast of clk_dsp, because the
-       crossing never shows a later word earlier, and a visit of the line
-       comes every 2,496 cycles. So a block waits at most a round and both
-       buffers are never full when a sample arrives. After a clk_dsp reset the
-       first block completes at least 2,080 cycles after the release, long after
-       the 512 cycles in which the visits wait for the memory clear.
-       Reaching it needs clk_cnv more than 1,600 ppm fast for long enough to
-       delay a block by a round and 416 cycles, outside the PLL tolerance that
-       the specification's margin covers, and the outcome at the ports is
-       then a lost receive block with its frame slip, which the interface
-       specification does not give. Not caught
+     - This differs only when a sample of the line meets two full buffers,
+       and no sequence of the functional mode within the specification
+       reaches that. A line is visited whether its ``LINE_ENABLE`` bit is
+       set or not, because the visit schedule looks only at ``block_ready``
+       and the memory clear, so a line that is inactive, or activated
+       later, empties its buffers like any other. While clk_cnv is no more
+       than 1,600 ppm fast of clk_dsp, a block completes at least 2,496
+       clk_dsp cycles after the one before, because the crossing never
+       shows a later word earlier, and the line's slot comes every 2,496
+       cycles, so each block is visited before the next one completes.
+       After a clk_dsp reset, alone or in traffic, the buffers and the FIFO
+       start empty, and the first block completes at least 2,080 cycles
+       after the release (six FIR outputs 256 clk_cnv cycles apart), long
+       after the 512 cycles in which the visits wait for the memory clear.
+       A clk_cnv reset flushes every buffer, and a ``COEF_DATA`` access
+       waits for the pass and never holds off a visit. Outside the
+       specification it is reached by clk_cnv running more than 1,600 ppm
+       fast for long enough, or by a stopped clk_dsp, whose outcome the
+       specification leaves open.
+       In test mode the capture windows set the pace of each domain, and
+       the ``buffers`` run reaches two full buffers of line 16 there. It
+       rejects a single-mutant copy of the RTL, whose visit decides -1
+       instead of +1 (see Buffers run)
    * - 107
      - the slicer loads its skip register while ``agc_valid`` is low
      - The skip register then follows ``frame_skip`` one cycle late and
@@ -769,6 +948,15 @@ Known weaknesses
   not been followed up.
 * The simulator exits 0 on ``BENCH FAIL``; a verdict must be read from the
   last line of the log, as sign-off does.
+* The ``chain`` run keeps both lines in HUNT for ten visits, so frame skips,
+  the running-sum interval and the tracking mode of the timing loop are
+  checked bit for bit only by ``receive_tb``. Its stop between two visits
+  rests on visit times that the bench works out from the specification,
+  with 2 us of margin.
+* The ``buffers`` run shows which block the visit took, not that block 3's
+  sample reached the receive buffer, which only the mutant copy shows. That
+  no sequence of the functional mode fills both buffers is argued from the
+  specification, not tested.
 * The ``capture`` run cannot see a stray pulse in the windows after the last
   window of the domain that would show it: a clk_dsp pulse in the last two
   clk_cnv windows, or a clk_cnv pulse in the last two clk_host windows. A
@@ -793,7 +981,9 @@ Build with Verilator from the project's root::
      tb/net_rx_monitor.sv tb/reg_master.sv tb/utr_tb.sv
 
 where ``CELLS`` and ``SRAMS`` are the kit's cell and SRAM model folders. Then
-run ``obj_dir/Vutr_tb +test=NAME`` for each line of the table. ``+verbose``
+run ``obj_dir/Vutr_tb +test=NAME`` for each line of the table. The ``chain``
+and ``buffers`` runs read their cases from ``tests/cases``, or from the folder
+that ``+cases=DIR`` names. ``+verbose``
 prints the line sync register while a run waits, and ``+watchdog_us=N``
 changes the time limit of 30 ms.
 
