@@ -639,16 +639,17 @@ from the AFE bus as the specification gives them:
   adaptation on) before the first visit.
 
 The visits are not seen at the ports, so the bench works out their times from
-the specification. A block is complete seven clk_dsp cycles after its last FIR
-output, which leaves the filter 20 (even lines) or 16 (odd lines) clk_cnv
-cycles after its sample, and line ``L``'s slots start ``78 (32r + L)`` cycles
-after the end of the clk_dsp reset. The bench fails unless each of the eleven
-blocks of both lines completes at least 2 us away from the line's slots. With
-the power-up release, lines 12 and 13 are visited about 11 us after each
-block completes. After the tenth visit of both (285.3 us) the bench asserts
-``rst_cnv_n`` at 287.3 us, 22 us before the eleventh visit is due. The flush
-discards the waiting blocks, no visit starts while the reset is held, and the
-bench reads all 368 words in 295 us and then releases the reset.
+the specification. It takes a block as complete seven clk_dsp cycles after
+its last FIR output, which leaves the filter 20 (even lines) or 16 (odd
+lines) clk_cnv cycles after its sample, and line ``L``'s slots as starting
+``78 (32r + L)`` cycles after the end of the clk_dsp reset. The bench fails
+unless each of the eleven blocks of both lines completes at least 2 us away
+from the line's slots. With the power-up release, lines 12 and 13 are visited
+10.5 to 12.3 us after each block completes. After the tenth visit of both
+(285.3 us) the bench asserts ``rst_cnv_n`` at 287.3 us, 22 us before the
+eleventh visit is due. The flush discards the waiting blocks, no visit starts
+while the reset is held, and the bench reads all 368 words in 295 us and then
+releases the reset.
 
 .. list-table::
    :header-rows: 1
