@@ -15,10 +15,11 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
 
-# receive chain units and the core's chain run against the reference cases,
-# and the rejection of a corrupted case by each
+# receive chain units and the core's chain and buffers runs against the
+# reference cases, and the rejection of a corrupted case by each
 ci-receive:
-	$(MAKE) --no-print-directory check-receive check-receive-fault check-chain check-chain-fault
+	$(MAKE) --no-print-directory check-receive check-receive-fault check-chain check-chain-fault \
+	  check-buffers check-buffers-fault
 
 # constraints and taps of the placed layout in every mode and corner
 ci-early: $(BUILD)/placed.def

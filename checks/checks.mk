@@ -44,9 +44,9 @@ sim_verdict = echo "$(4)"; \
   else echo "$(1) FAIL (bench verdict: $${verdict:-none}; $$ending)"; exit 1; fi
 
 .PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases check-receive \
-  check-receive-fault check-chain check-chain-fault
+  check-receive-fault check-chain check-chain-fault check-buffers check-buffers-fault
 
-checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive check-chain
+checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive check-chain check-buffers
 
 # Run-time copies of the SRAM models. The kit's models print every access
 # and declare their memory after its first use, which Icarus refuses.
@@ -170,6 +170,37 @@ check-chain-fault: $(CHECK_SRAMS)
 	  && grep -q '^chain: 368 window words read, 1 differ' $(CHAIN_BUILD)/fault.log \
 	  && echo "CHAIN FAULT PASS (the corrupted word is rejected, and no other)" \
 	  || { echo "CHAIN FAULT FAIL (the corrupted word was not rejected alone)"; exit 1; }
+
+# The core's buffers run against the reference cases: line 16 meets two
+# full block buffers in capture windows, and its first visit's symbol memory
+# word shows which block it took.
+BUFFERS_BUILD := $(CHECKS_BUILD)/buffers
+BUFFERS_CASE_FILES := buffer_samples.hex buffer_words.hex
+BUFFERS_RUN = $(RECEIVE_SIM) --top utr_tb -I tb $(CHAIN_BENCH) $(sort $(wildcard rtl/*.sv)) $(LIBRARY_MODELS) \
+  +test=buffers +period_ns=10
+check-buffers: $(CHECK_SRAMS)
+	@mkdir -p $(BUFFERS_BUILD)
+	python3 model/buffer_cases.py $(BUFFERS_BUILD)/cases | tee $(BUFFERS_BUILD)/cases.log
+	@for file in $(BUFFERS_CASE_FILES); do \
+	  cmp -s $(BUFFERS_BUILD)/cases/$$file tests/cases/$$file \
+	    || { echo "BUFFERS FAIL (tests/cases/$$file differs from the model's)"; exit 1; }; \
+	done
+	@$(call sim_verdict,BENCH,$(BUFFERS_BUILD)/buffers.log,$(CHAIN_WALL_S),$(BUFFERS_RUN) +cases=tests/cases)
+	@echo "BUFFERS PASS"
+
+# The same run with the expected word one LSB off, which it must reject.
+check-buffers-fault: $(CHECK_SRAMS)
+	@mkdir -p $(BUFFERS_BUILD)/fault
+	cp tests/cases/buffer_*.hex $(BUFFERS_BUILD)/fault/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  index = [i for i, line in enumerate(lines) if line.startswith("000b 0084 ")][0]; \
+	  words = lines[index].split(); words[3] = "%04x" % (int(words[3], 16) ^ 1); \
+	  lines[index] = " ".join(words); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  tests/cases/buffer_words.hex $(BUFFERS_BUILD)/fault/buffer_words.hex
+	-@$(call sim_verdict,BENCH,$(BUFFERS_BUILD)/fault.log,$(CHAIN_WALL_S),$(BUFFERS_RUN) +cases=$(BUFFERS_BUILD)/fault)
+	@grep -q '^BENCH FAIL: buffers: memory 11 word 132 reads 0x05000000, the model gives 0x05000001' $(BUFFERS_BUILD)/fault.log \
+	  && echo "BUFFERS FAULT PASS (the corrupted word is rejected)" \
+	  || { echo "BUFFERS FAULT FAIL (the corrupted word was not rejected)"; exit 1; }
 
 # Clock trees in func and capture at the slow corner, and clock-path slew at
 # both corners in every mode where the constraints limit it.

@@ -1,12 +1,12 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, equivalence and the testbench. Seven short
+Sign-off judges timing, layout, equivalence and the testbench. Eight short
 checks of the project cover what it does not measure: the floorplan and scan
 targets, a scan shift through every chain, the clock controllers in the final
 netlist, unknown outputs after reset, the clock trees, the receive chain's
-units against the reference model, and the core's ``chain`` run against its
-cases in the team's simulator. Each check prints its
+units against the reference model, and the core's ``chain`` and ``buffers``
+runs against their cases in the team's simulator. Each check prints its
 progress, ends with a PASS or FAIL line and exits non-zero when it fails or
 when its input is missing. A check that cannot run fails.
 
@@ -15,8 +15,8 @@ Running the checks
 
 The make targets stand in ``checks/checks.mk``, which the top Makefile
 includes. They read the layout build folder and never rebuild it, so you run
-the flow first. ``check-receive`` and ``check-chain`` need only the RTL. Logs
-go to ``build/checks``.
+the flow first. ``check-receive``, ``check-chain`` and ``check-buffers`` need
+only the RTL. Logs go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,10 @@ go to ``build/checks``.
      - the RTL, the core's bench and the cases in ``tests/cases``
      - the reference model, the simulator (see the verification section,
        Chain run)
+   * - ``check-buffers``
+     - the RTL, the core's bench and the cases in ``tests/cases``
+     - the reference model, the simulator (see the verification section,
+       Buffers run)
    * - ``checks``
      - all of the above
      -
@@ -418,6 +422,14 @@ missing.
      - the cases with DFE tap 1 of line 13 (memory 8, word 208) one LSB off
        (``check-chain-fault``)
      - FAIL at that word alone
+   * - buffers run
+     - the cases with the symbol memory word of line 16 (memory 11, word
+       132) one LSB off (``check-buffers-fault``)
+     - FAIL at that word, 0x05000000 read against 0x05000001
+   * - buffers run, cases
+     - ``tests/cases/buffer_words.hex`` with the word that block 3 would
+       give (0x0D000000), unlike the model's
+     - FAIL before the simulation, the file differs from the model's
 
 Results
 -------

@@ -735,6 +735,12 @@ The word shows only which block the visit took. A sample that never reached
 the receive buffer would give the same word, and only the mutant copy shows
 that block 3's sample arrives there before the visit.
 
+``make check-buffers`` writes the cases again from the model into
+``build/checks/buffers``, fails if they differ from the committed ones, and
+runs the run in the simulator (4.2 s at commit 804efd3, three threads).
+``make check-buffers-fault`` runs it with the expected word one LSB off and
+passes only when the run rejects that word (4.5 s). ``make ci`` runs both.
+
 Results
 -------
 
