@@ -654,23 +654,33 @@ releases the reset.
 .. list-table::
    :header-rows: 1
 
-   * - run (commit 154f554)
+   * - run (commit 804efd3)
      - result
      - time
-   * - Verilator 5.046, unchanged RTL
-     - pass, 368 of 368 words equal to the model's, 119 of them not 0
-     - 2.9 s for 582 us of core time
+   * - ``make check-chain``, the simulator on three threads
+     - pass, cases equal to the model's, 368 of 368 words equal, 119 of
+       them not 0
+     - 10.7 s with the case generation
+   * - ``make check-chain-fault``
+     - the corrupted word rejected, and no other
+     - 8.6 s
+   * - sign-off's bench check, Verilator 5.046, unchanged RTL
+     - pass
+     - 11.4 s for 582 us of core time, three runs at a time
+   * - Verilator, unchanged RTL (see Single-mutant copies)
+     - pass, 368 of 368 words equal
+     - 15 s
    * - Verilator, RTL copy with mutant 13 (bit 3 of ``term[0] + term[1]``
-       of the timing error stuck at 1), under the build folder
+       of the timing error stuck at 1)
      - fail, 28 DFE words differ (8 of line 12, 20 of line 13), the first
        memory 8 word 192, 0x00113480 against 0x00113580
-     -
+     - 17 s
    * - Verilator, case files missing, or the words file cut short
-     - rejected before power-up, no end mark
-     -
+     - rejected at time 0, no end mark
+     - under 0.1 s
 
-A scratch copy of the model with the same change to the timing error gave
-the same 28 words. The echo coefficients check the echo canceller and its
+At commit 154f554 a scratch copy of the model with the same change to the
+timing error gave the same 28 words. The echo coefficients check the echo canceller and its
 block LMS, which mutant 13 does not reach. After ten visits only echo
 coefficients 0 to 33 and DFE taps 1 to 21 of each line hold values other
 than 0, so the higher ones are checked at 0 only. The decisions of the
@@ -717,19 +727,22 @@ with ``tests/cases/buffer_words.hex``.
 .. list-table::
    :header-rows: 1
 
-   * - run (commit ac5d1f0)
+   * - run (commit 804efd3)
      - result
      - time
-   * - Verilator 5.046, unchanged RTL
+   * - sign-off's bench check, Verilator 5.046, unchanged RTL
+     - pass
+     - 8.1 s for 759 us of core time, three runs at a time
+   * - Verilator, unchanged RTL (see Single-mutant copies)
      - pass, the word reads 0x05000000 as the model gives
-     - 2.8 s for 759 us of core time
+     - 11 s
    * - Verilator, RTL copy with mutant 97 (line 16 stores a sample while
-       both block buffers are full), under the build folder
+       both block buffers are full)
      - fail, the word reads 0x0D000000
-     -
+     - 11 s
    * - Verilator, the expected word one LSB off, or the case files missing
-     - fail at that word, or before the windows
-     -
+     - fail at that word (0x05000000 against 0x05000001), or at time 0
+     - 10.4 s, or under 0.1 s
 
 The word shows only which block the visit took. A sample that never reached
 the receive buffer would give the same word, and only the mutant copy shows
@@ -814,6 +827,11 @@ items (499 s, 386 s of runs, two at a time), and so did the coverage check,
 3 of 3 items (457 s), with 97.9% of lines and 97.5% of branches reached by
 the core's bench alone.
 
+With the ``buffers`` run (commit 804efd3) the bench check passed, 17 of 17
+items (513 s, 1,264 s of runs, three at a time), on a machine that a
+sign-off run shared, so every run took two to four times as long as in the
+table above (``resets`` 375 s, ``chain`` 11.4 s, ``buffers`` 8.1 s).
+
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
 reset, and the run takes 5 ms of core time against 4 ms before them. The
 check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
@@ -848,85 +866,92 @@ taps 1 and 2 by their post-cursors. With the sum missing, the error of symbol
 1 ms in a single-mutant build of the RTL under the build folder, while the
 unchanged RTL keeps it below 340 over 2 ms.
 
-Of the other five, three cannot change an output under any input. Mutant 13
+Of the other five, three cannot change an output under any input, by the
+arguments in the table below. Mutant 13
 needed a bit-exact reference of the receive chain at the ports, which the
-``chain`` run now gives, and mutant 98 (97 in the later draws) a test-mode
-sequence, which the ``buffers`` run gives:
+``chain`` run gives, and mutant 98 (97 in the later draws) a test-mode
+sequence, which the ``buffers`` run gives. The table numbers the mutants as
+the draws since commit de917b7 do.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why it survived
+     - result at commit 804efd3, and why it survived before
    * - 13
      - bit 3 of the timing loop's error sum stuck at 1
-     - It adds 8 to the error whenever that bit is 0, a mean bias of about 4.
-       Against a detector slope of roughly 13,000 a symbol, estimated from
-       the raised-cosine pulse, every tracked line settles about 0.0003
-       symbol away from its eye centre, and the samples change by about one
-       LSB. No run with traffic sees that. ``receive_tb`` rejects a
-       hand-made copy of the RTL at visit 8, where ``interp_sample`` element
-       0 of line 12 is off by 43, but sign-off's mutant check cannot reach
-       ``receive_tb`` (see Receive chain against the reference). The
-       ``chain`` run now rejects a single-mutant copy of the RTL at the
-       ports, with 28 DFE words of lines 12 and 13 off (see Chain run)
+       (``19'(term[0]) + 19'(term[1])``, ``rtl/interp_loop.sv`` line 96)
+     - Caught by ``chain``, where memory 8 word 192 reads 0x00113480
+       against 0x00113580. The change adds 8 to the error whenever that bit
+       is 0, a mean bias of about 4. Against a detector slope of roughly
+       13,000 a symbol, estimated from the raised-cosine pulse, every
+       tracked line settles about 0.0003 symbol away from its eye centre,
+       and the samples change by about one LSB, which no run with traffic
+       sees. ``receive_tb`` rejects a hand-made copy of the RTL at visit 8,
+       where ``interp_sample`` element 0 of line 12 is off by 43, but
+       sign-off's mutant check cannot reach ``receive_tb`` (see Receive
+       chain against the reference)
    * - 24
      - the transmit unit's distribution register of the line coder passes
        the synchronized reset through
-     - The transmit unit leaves reset one clk_dsp edge before every other
-       unit. In that cycle the visit scheduler and the register file are still
-       in reset, so ``visit_start`` and every ``line_enable`` bit are 0, and no
-       register of the unit leaves its reset value. The assertion is the same
-       asynchronous edge, and in test mode both follow the pin. Equivalent
+     - Survived. The transmit unit leaves reset one clk_dsp edge before every
+       other unit. In that cycle the visit scheduler and the register file
+       are still in reset, so ``visit_start`` and every ``line_enable`` bit
+       are 0, and no register of the unit leaves its reset value. The
+       assertion is the same asynchronous edge, and in test mode both follow
+       the pin. Equivalent by this argument, which sign-off's proof did not
+       settle
    * - 91
      - line 9's DFE error word written while ``dec_valid`` is low instead of
        high
-     - ``dec_valid``, ``dec_line`` and ``dfe_error`` change together and hold
-       until the next ``dec_valid`` (*Tap engine and slicer*, section
-       Slicer). The word is therefore written with the same value from the next cycle until the
-       next decisions, and it is read only in line 9's next visit, a round
-       later. A clk_dsp reset clears the written flag and sets ``dec_line`` to
-       0. Equivalent
-   * - 98
-     - the receive buffer of line 16 stores a sample while both block buffers
-       are full
-     - This differs only when a sample of the line meets two full buffers,
-       and no sequence of the functional mode within the specification
-       reaches that. A line is visited whether its ``LINE_ENABLE`` bit is
-       set or not, because the visit schedule looks only at ``block_ready``
-       and the memory clear, so a line that is inactive, or activated
-       later, empties its buffers like any other. While clk_cnv is no more
-       than 1,600 ppm fast of clk_dsp, a block completes at least 2,496
-       clk_dsp cycles after the one before, because the crossing never
-       shows a later word earlier, and the line's slot comes every 2,496
-       cycles, so each block is visited before the next one completes.
-       After a clk_dsp reset, alone or in traffic, the buffers and the FIFO
-       start empty, and the first block completes at least 2,080 cycles
-       after the release (six FIR outputs 256 clk_cnv cycles apart), long
-       after the 512 cycles in which the visits wait for the memory clear.
-       A clk_cnv reset flushes every buffer, and a ``COEF_DATA`` access
-       waits for the pass and never holds off a visit. Outside the
-       specification it is reached by clk_cnv running more than 1,600 ppm
-       fast for long enough, or by a stopped clk_dsp, whose outcome the
-       specification leaves open.
-       In test mode the capture windows set the pace of each domain, and
-       the ``buffers`` run reaches two full buffers of line 16 there. It
-       rejects a single-mutant copy of the RTL, whose visit decides -1
-       instead of +1 (see Buffers run)
-   * - 107
+     - Survived. ``dec_valid``, ``dec_line`` and ``dfe_error`` change
+       together and hold until the next ``dec_valid`` (*Tap engine and
+       slicer*, section Slicer). The word is therefore written with the same
+       value from the next cycle until the next decisions, and it is read
+       only in line 9's next visit, a round later. A clk_dsp reset clears
+       the written flag and sets ``dec_line`` to 0. Equivalent by this
+       argument, which sign-off's proof did not settle
+   * - 97
+     - the receive buffer of line 16 stores a sample while both block
+       buffers are full (``both_full`` stuck at 0 in ``!both_full`` of
+       ``store``, ``rtl/rx_buffer.sv`` line 88)
+     - Caught by ``buffers``, where the symbol memory word reads 0x0D000000
+       against 0x05000000. This differs only when a sample of the line meets
+       two full buffers, and no sequence of the functional mode within the
+       specification reaches that. A line is visited whether its
+       ``LINE_ENABLE`` bit is set or not, because the visit schedule looks
+       only at ``block_ready`` and the memory clear, so a line that is
+       inactive, or activated later, empties its buffers like any other.
+       While clk_cnv is no more than 1,600 ppm fast of clk_dsp, a block
+       completes at least 2,496 clk_dsp cycles after the one before, because
+       the crossing never shows a later word earlier, and the line's slot
+       comes every 2,496 cycles, so each block is visited before the next
+       one completes. After a clk_dsp reset, alone or in traffic, the
+       buffers and the FIFO start empty, and the first block completes at
+       least 2,080 cycles after the release (six FIR outputs 256 clk_cnv
+       cycles apart), long after the 512 cycles in which the visits wait for
+       the memory clear. A clk_cnv reset flushes every buffer, and a
+       ``COEF_DATA`` access waits for the pass and never holds off a visit.
+       Outside the specification it is reached by clk_cnv running more than
+       1,600 ppm fast for long enough, or by a stopped clk_dsp, whose outcome
+       the specification leaves open. In test mode the capture windows set
+       the pace of each domain, and the ``buffers`` run reaches two full
+       buffers of line 16 there
+   * - 106
      - the slicer loads its skip register while ``agc_valid`` is low
-     - The skip register then follows ``frame_skip`` one cycle late and
-       holds during ``agc_valid``. ``frame_skip`` is loaded at ``visit_start``
-       and held for the 78-cycle slot, and ``agc_valid`` comes in cycle 50 of
-       the visit, so in the cycle after ``agc_valid``, where the decision loop
-       takes the register, both hold the same value. Equivalent
+     - Survived. The skip register then follows ``frame_skip`` one cycle
+       late and holds during ``agc_valid``. ``frame_skip`` is loaded at
+       ``visit_start`` and held for the 78-cycle slot, and ``agc_valid``
+       comes in cycle 50 of the visit, so in the cycle after ``agc_valid``,
+       where the decision loop takes the register, both hold the same value.
+       Equivalent by this argument, which sign-off's proof did not settle
 
 The last mutation run, at commit aec0506 with every change above (3,255 s,
 three mutants at a time), caught 28 of the 30 mutants over all modules and 17
 of the 20 in control logic (sign-off asks for 26 and 14). Mutant 99 now fails
-``workload`` on tap 2 of lines 2, 9 and 28. The survivors are 13, 24, 91, 98
-and 107, as listed above.
+``workload`` on tap 2 of lines 2, 9 and 28. The survivors were 13, 24, 91, 98
+and 107 of that draw.
 
 The mutation run at commit a54b738, with ``receive_tb`` as an extra bench
 (2,713 s, three mutants at a time), drew the same mutants and gave the same
@@ -935,12 +960,91 @@ survivors 13, 24, 91, 98 and 107.
 
 The mutation run with the capture windows (bench of commit de917b7,
 3,184 s, three mutants at a time) caught 28 of the 30 mutants over all
-modules and 17 of the 20 in control logic. Its survivors are the five changes
-listed above, numbered 97 and 106 in this draw for 98 and 107. The
+modules and 17 of the 20 in control logic. Its survivors were the same five
+changes, numbered 97 and 106 in this draw for 98 and 107. The
 ``capture`` run caught both mutants of the clk_cnv controller's pulse count:
 with ``pulse_count[1]`` inverted in the gate enable (mutant 18) no code came
 in the second clk_cnv window, and with ``!pulse_count[1]`` stuck at 1
 (mutant 99) three codes came in the first.
+
+The mutation run at commit 804efd3, with the ``chain`` and ``buffers`` runs,
+drew the same mutants. It caught 29 of the 30 mutants over all modules and 18
+of the 20 in control logic, three of the 18 by a hang, and the core's bench
+alone gives the same figures (96.7% and 90%). Mutant 13 failed ``chain`` and
+mutant 97 failed ``buffers``, with the same words as their single-mutant
+copies. The survivors are 24, 91 and 106. Sign-off's proof replaced four
+other mutants as equivalent (7, 92, 95 and 102). The first run to fail was
+``chain`` for eight of the caught mutants (in the FIR, the AGC, the
+interpolator, the tap engine and the slicer) and ``buffers`` for five (the
+visit schedule, the clk_cnv memory clear and the clk_cnv controller's pulse
+count, mutants 18 and 99, which ``capture`` caught before). A mutant's runs
+stop at its first failure, so the list does not show which other runs
+would catch the same mutant. The check took 9,662 s with three mutants at a time, on a machine
+that a sign-off run shared.
+
+.. code-block:: text
+
+   PASS  mutants      4 of 4 items passed, 9661 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Single-mutant copies
+~~~~~~~~~~~~~~~~~~~~
+
+You check a single mutant on a copy of the RTL under the build folder, never
+in ``rtl/``. The copy changes the one line that sign-off's mutant list
+(``mutants/mutants.csv`` in its output folder) names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - line
+     - unchanged
+     - in the copy
+   * - 13
+     - ``interp_loop.sv`` 96
+     - ``timing_error <= 19'(term[0]) + 19'(term[1]) + 19'(term[2]);``
+     - ``timing_error <= ((19'(term[0]) + 19'(term[1])) | 19'd8) + 19'(term[2]);``
+   * - 97
+     - ``rx_buffer.sv`` 88
+     - ``assign store = word_hit && !both_full && (start_block || continue_block);``
+     - ``assign store = word_hit && (!both_full || line == 16) && (start_block || continue_block);``
+
+The copy of 97 leaves ``oldest`` on the true ``both_full``, as the mutant
+does. Any of the targets ``check-chain`` and ``check-buffers`` first writes
+the quiet copies of the SRAM models into ``build/checks/models``. Each copy
+(here ``m13``) is then built and run with the unchanged bench, on three
+threads::
+
+   mkdir -p build/mutants/m13 && cp -r rtl build/mutants/m13/rtl
+   verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+     --top-module utr_tb -Itb --Mdir build/mutants/m13/obj -o utr_tb \
+     CELLS/primitives.v CELLS/sky130_fd_sc_hd.v build/checks/models/*.v build/mutants/m13/rtl/*.sv \
+     tb/utr_tb_pkg.sv tb/afe_model.sv tb/far_end_rx.sv tb/net_tx_driver.sv tb/net_rx_monitor.sv \
+     tb/reg_master.sv tb/utr_tb.sv
+   build/mutants/m13/obj/utr_tb +test=chain +period_ns=10
+   build/mutants/m13/obj/utr_tb +test=buffers +period_ns=10
+
+With ``rtl`` in place of the copy the same commands build the unchanged RTL.
+A build takes about 5.5 minutes, most of it for the kit's cell models. Each
+mutant fails only the run that was written for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL (commit 804efd3)
+     - ``chain``
+     - ``buffers``
+   * - unchanged
+     - pass, 368 of 368 words
+     - pass, the word reads 0x05000000
+   * - mutant 13
+     - fail, 28 DFE words differ
+     - pass
+   * - mutant 97
+     - pass
+     - fail, the word reads 0x0D000000
 
 The four-state reset simulation and the scan and controller simulations of
 the netlist are the project's own checks (see *Project checks*).
@@ -960,6 +1064,12 @@ Known weaknesses
   checked bit for bit only by ``receive_tb``. Its stop between two visits
   rests on visit times that the bench works out from the specification,
   with 2 us of margin.
+* The bench's runs take about 1,250 s together, far more than the 40 s that
+  sign-off asks, and a mutant that survives repeats all of them. At commit
+  804efd3 the mutation check took 9,662 s on three cores while a sign-off
+  run shared the machine.
+* Mutants 24, 91 and 106 survive as equivalent by argument only. Sign-off's
+  proof did not settle them.
 * The ``buffers`` run shows which block the visit took, not that block 3's
   sample reached the receive buffer, which only the mutant copy shows. That
   no sequence of the functional mode fills both buffers is argued from the
