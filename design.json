@@ -115,7 +115,9 @@
       "+test=octets",
       "+test=host",
       "+test=capture",
-      "+test=power"
+      "+test=power",
+      "+test=chain",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",

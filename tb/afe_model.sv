@@ -36,6 +36,18 @@ module afe_model
   bit echo_on [32];
   bit own_pulse [32];     // line_pulse instead of pulse
 
+  // samples of a line from a table, indexed by the round of the clk_cnv grid
+  localparam int TABLE_ROUNDS = 256;
+  bit table_on [32];
+  int table_sample [32][TABLE_ROUNDS];
+  int table_round [32];
+
+  // receive bus set by the test, for runs whose clk_cnv flops take capture pulses only
+  bit manual_on;
+  logic manual_valid;
+  logic [4:0] manual_line;
+  logic [15:0] manual_data;
+
   // extra samples with tags at or above LINES in empty slots
   bit inject_bad_tags;
   int bad_tags_sent;
@@ -71,6 +83,10 @@ module afe_model
     far_end_gain = 1024;
     inject_bad_tags = 0;
     bad_tags_sent = 0;
+    manual_on = 0;
+    manual_valid = 0;
+    manual_line = 0;
+    manual_data = 0;
     slot_cycle = 0;
     cnv_count = 0;
     for (int line = 0; line < 32; line++) begin
@@ -81,6 +97,9 @@ module afe_model
       far_end_on[line] = 1;
       echo_on[line] = 1;
       own_pulse[line] = 0;
+      table_on[line] = 0;
+      table_round[line] = 0;
+      for (int i = 0; i < TABLE_ROUNDS; i++) table_sample[line][i] = 0;
       reset_line(line);
     end
     afe_rx_valid = 0;
@@ -261,7 +280,10 @@ module afe_model
 
     cnv_count++;
     if (!rst_cnv_n) begin
-      for (int i = 0; i < 32; i++) rebase[i] = first_cycle[i] >= 0;
+      for (int i = 0; i < 32; i++) begin
+        rebase[i] = first_cycle[i] >= 0;
+        table_round[i] = 0;
+      end
     end
 
     // slot position on the transmit bus
@@ -272,11 +294,20 @@ module afe_model
     end
 
     afe_rx_valid <= 1'b0;
-    if (afe_tx_valid) begin
+    if (manual_on) begin
+      afe_rx_valid <= manual_valid;
+      afe_rx_line <= manual_line;
+      afe_rx_data <= manual_data;
+    end else if (afe_tx_valid) begin
       line = int'(afe_tx_line);
       afe_rx_valid <= 1'b1;
       afe_rx_line <= afe_tx_line;
-      afe_rx_data <= 16'(sample_in_time(line));
+      if (table_on[line]) begin
+        afe_rx_data <= 16'(table_round[line] < TABLE_ROUNDS ? table_sample[line][table_round[line]] : 0);
+        table_round[line]++;
+      end else begin
+        afe_rx_data <= 16'(sample_in_time(line));
+      end
       dac_history[line][dac_pointer[line]] = int'($signed(afe_tx_data));
       dac_pointer[line] = (dac_pointer[line] + 1) % HISTORY;
     end else if (inject_bad_tags && slot_cycle % 4 == 0 && slot_cycle / 4 >= LINES) begin

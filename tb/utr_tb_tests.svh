@@ -1123,6 +1123,349 @@ task automatic test_power();
   $display("power: %0d register accesses, window ended at %0.1f us", u_reg.accesses, $realtime / 1000.0);
 endtask
 
+// ---------------------------------------------------------------------------
+// receive chain end to end: AFE samples in, coefficient window words out
+
+// Two active lines take their receive samples from a table that the reference model made,
+// each for ten visits after power-up. A clk_cnv reset then flushes the receive buffer, so the
+// visits pause, and every echo coefficient, DFE tap and symbol memory word of both lines is read
+// and compared with the model's, bit for bit.
+localparam int CHAIN_VISITS = 10;
+localparam logic [31:0] CHAIN_CONTROL = 32'h0000_019C;
+localparam int CHAIN_WORDS = 1024;
+localparam logic [15:0] CHAIN_END = 16'h8000;
+
+// the slot margin that no latency of the front end or the crossing can use up
+localparam real CHAIN_MARGIN_NS = 2000.0;
+
+// start of clk_cnv cycle 0 and end of the clk_dsp reset (edge 3) after the last release
+real chain_cnv_zero_ns = -1.0;
+real chain_dsp_zero_ns = -1.0;
+int chain_cnv_edges = 0;
+int chain_dsp_edges = 0;
+
+always @(posedge rst_cnv_n) chain_cnv_edges = 0;
+always @(posedge clk_cnv) begin
+  if (rst_cnv_n && chain_cnv_edges < 3) begin
+    chain_cnv_edges++;
+    if (chain_cnv_edges == 2) chain_cnv_zero_ns = $realtime;
+  end
+end
+
+always @(posedge rst_dsp_n) chain_dsp_edges = 0;
+always @(posedge clk_dsp) begin
+  if (rst_dsp_n && chain_dsp_edges < 4) begin
+    chain_dsp_edges++;
+    if (chain_dsp_edges == 3) chain_dsp_zero_ns = $realtime;
+  end
+end
+
+// Return the number of records before the end mark, or -1 where the file has no end mark or
+// its count disagrees.
+function automatic int chain_records(ref logic [15:0] words [CHAIN_WORDS * 4], input int width);
+  for (int index = 0; index * width + 1 < CHAIN_WORDS * 4; index++) begin
+    if (words[index * width] === CHAIN_END) return words[index * width + 1] === 16'(index) ? index : -1;
+    if ($isunknown(words[index * width])) return -1;
+  end
+  return -1;
+endfunction
+
+// Time at which line L's receive block m is complete in the receive buffer: the last FIR output
+// of the block (round 12m + 10 or 12m + 11) leaves the filter 20 (even lines) or 16 (odd lines)
+// clk_cnv cycles after its sample, and the FIFO and the input stage add up to seven clk_dsp cycles.
+function automatic real chain_block_ns(int line, int block);
+  int last_round;
+  last_round = 12 * block + 10 + line % 2;
+  return chain_cnv_zero_ns + cnv_period * real'(128 * last_round + 4 * line + 3 + (line % 2 ? 16 : 20))
+         + 7.0 * dsp_period;
+endfunction
+
+// Time of the first visit_start of line L at or after a time: its slots start 78 (32r + L) cycles
+// after the end of the clk_dsp reset.
+function automatic real chain_slot_ns(int line, real after_ns);
+  real slot_ns;
+  slot_ns = chain_dsp_zero_ns + dsp_period * real'(1 + 78 * line);
+  while (slot_ns < after_ns) slot_ns += dsp_period * 78.0 * real'(LINES);
+  return slot_ns;
+endfunction
+
+task automatic test_chain();
+  string cases;
+  logic [15:0] sample_words [CHAIN_WORDS * 4];
+  logic [15:0] window_words [CHAIN_WORDS * 4];
+  int samples;
+  int reads;
+  logic [31:0] mask;
+  int line;
+  int round_index;
+  int bank;
+  int address;
+  logic [31:0] expected;
+  logic [31:0] value;
+  int differ;
+  real block_ns;
+  real visit_ns;
+  real next_visit_ns;
+  real stop_ns;
+  real latest_ns;
+  real earliest_ns;
+
+  // read the model's cases
+  if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+  for (int i = 0; i < CHAIN_WORDS * 4; i++) begin
+    sample_words[i] = 'x;
+    window_words[i] = 'x;
+  end
+  $readmemh({cases, "/chain_samples.hex"}, sample_words);
+  $readmemh({cases, "/chain_words.hex"}, window_words);
+  samples = chain_records(sample_words, 3);
+  reads = chain_records(window_words, 4);
+  if (samples <= 0 || reads <= 0) begin
+    fail($sformatf("chain: case files in %s unreadable or without end mark (samples %0d, words %0d)", cases, samples, reads));
+    return;
+  end
+
+  // take the lines of the cases from the table, with every far end and echo off
+  mask = 0;
+  for (int i = 0; i < 32; i++) begin
+    u_afe.far_end_on[i] = 0;
+    u_afe.echo_on[i] = 0;
+  end
+  for (int record = 0; record < samples; record++) begin
+    line = int'(sample_words[3 * record]);
+    round_index = int'(sample_words[3 * record + 1]);
+    if (line >= LINES || round_index >= u_afe.TABLE_ROUNDS) begin
+      fail($sformatf("chain: sample record %0d names line %0d round %0d", record, line, round_index));
+      return;
+    end
+    u_afe.table_sample[line][round_index] = int'($signed(sample_words[3 * record + 2]));
+    u_afe.table_on[line] = 1;
+    mask[line] = 1;
+  end
+  $display("chain: %0d samples for lines 0x%08x, %0d window words expected", samples, mask, reads);
+
+  power_up();
+  line_mask = mask;
+  control_value = CHAIN_CONTROL;
+  configure();
+  $display("chain: configured at %0.2f us, clk_cnv cycle 0 at %0.3f us, clk_dsp reset ended at %0.3f us",
+           $realtime / 1000.0, chain_cnv_zero_ns / 1000.0, chain_dsp_zero_ns / 1000.0);
+
+  // Every visit must fall clear of the completion of a block, so that visit n of a line takes
+  // block n + 1, and the clk_cnv reset must fall after the last visit and before the next.
+  latest_ns = 0.0;
+  earliest_ns = 1.0e12;
+  for (line = 0; line < 32; line++) begin
+    if (!mask[line]) continue;
+    for (int block = 1; block <= CHAIN_VISITS + 1; block++) begin
+      block_ns = chain_block_ns(line, block);
+      visit_ns = chain_slot_ns(line, block_ns);
+      if (visit_ns - block_ns < CHAIN_MARGIN_NS || block_ns - (visit_ns - dsp_period * 78.0 * real'(LINES)) < CHAIN_MARGIN_NS) begin
+        fail($sformatf("chain: line %0d block %0d completes at %0.3f us, too close to the visit at %0.3f us",
+                       line, block, block_ns / 1000.0, visit_ns / 1000.0));
+      end
+      if (block == 1 && visit_ns - $realtime < CHAIN_MARGIN_NS) begin
+        fail($sformatf("chain: line %0d visits at %0.3f us, before the configuration", line, visit_ns / 1000.0));
+      end
+      if (block == CHAIN_VISITS && visit_ns > latest_ns) latest_ns = visit_ns;
+      if (block == CHAIN_VISITS + 1 && visit_ns < earliest_ns) earliest_ns = visit_ns;
+    end
+  end
+  stop_ns = latest_ns + CHAIN_MARGIN_NS;
+  if (earliest_ns - stop_ns < CHAIN_MARGIN_NS) begin
+    fail($sformatf("chain: no clear time for the clk_cnv reset between %0.3f and %0.3f us", latest_ns / 1000.0,
+                   earliest_ns / 1000.0));
+  end
+  $display("chain: last visit at %0.3f us, clk_cnv reset at %0.3f us, next visit due at %0.3f us", latest_ns / 1000.0,
+           stop_ns / 1000.0, earliest_ns / 1000.0);
+
+  // stop the visits and hold them off while the words are read
+  #(stop_ns - $realtime);
+  rst_cnv_n = 0;
+  differ = 0;
+  for (int record = 0; record < reads; record++) begin
+    bank = int'(window_words[4 * record]);
+    address = int'(window_words[4 * record + 1]);
+    expected = {window_words[4 * record + 2], window_words[4 * record + 3]};
+    coef_read(bank, address, value);
+    if (value !== expected) begin
+      differ++;
+      fail($sformatf("chain: memory %0d word %0d reads 0x%08x, the model gives 0x%08x", bank, address, value, expected));
+    end
+  end
+  $display("chain: %0d window words read, %0d differ from the model", reads, differ);
+  rst_cnv_n = 1;
+endtask
+
+// ---------------------------------------------------------------------------
+// both block buffers of a line full, in capture windows
+
+// In test mode each capture window gives two pulses to one domain, so the windows set the pace
+// of clk_cnv against clk_dsp. Four clk_cnv windows to one clk_dsp window let the FIR run four
+// times as fast as the visits for 4,720 clk_cnv cycles. The FIFO still drains, but line 16's
+// first slot after the memory clear (clk_dsp cycle 1,248) comes only after its blocks 1 and 2
+// are complete and position 0 of its block 3 has arrived. That sample meets two full buffers and
+// is dropped, so the visit takes block 1 as it was written, and its decisions show in the symbol
+// memory, read back in windows.
+localparam int BUFFER_LINE = 16;
+localparam int BUFFER_CNV_EDGES = 4720;
+localparam int BUFFER_DSP_EDGES = 1400;
+
+int window_cnv_edges = 0;
+int window_dsp_edges = 0;
+int window_host_edges = 0;
+
+// One capture window: test_cap_sel set while scan_en is high, scan_en low for 200 ns, and for
+// clk_host one scan_clk pulse 20 ns after the fall. The windows start 10 ns after a step of the
+// stopped scan clock generator and last 240 ns, so every pulse keeps its place between steps.
+task automatic pulse_window(int select, bit host_pulse);
+  test_cap_sel = 2'(select);
+  #(20.0);
+  scan_en = 0;
+  #(20.0);
+  if (host_pulse) begin
+    scan_clk = 1;
+    #(20.0);
+    scan_clk = 0;
+    #(160.0);
+    window_host_edges++;
+  end else begin
+    #(180.0);
+  end
+  scan_en = 1;
+  #(20.0);
+  if (select == 1) window_dsp_edges += 2;
+  if (select == 2) window_cnv_edges += 2;
+endtask
+
+// a register access in windows, one clk_host and one clk_dsp window at a time
+task automatic window_access(bit is_write, logic [11:0] address, logic [31:0] value, output logic [31:0] result);
+  int windows;
+  u_reg.hold_request(is_write, address, value);
+  windows = 0;
+  while (reg_ack !== 1'b1 && windows < 200) begin
+    pulse_window(0, 1);
+    pulse_window(1, 0);
+    windows++;
+  end
+  result = reg_rdata;
+  if (reg_ack !== 1'b1) fail($sformatf("buffers: access to 0x%03x not acknowledged in %0d window pairs", address, windows));
+  u_reg.drop_request();
+  windows = 0;
+  while (reg_ack !== 1'b0 && windows < 200) begin
+    pulse_window(0, 1);
+    pulse_window(1, 0);
+    windows++;
+  end
+  if (reg_ack !== 1'b0) fail($sformatf("buffers: acknowledge to 0x%03x stuck high", address));
+endtask
+
+task automatic test_buffers();
+  string cases;
+  logic [15:0] sample_words [CHAIN_WORDS * 4];
+  logic [15:0] window_words [CHAIN_WORDS * 4];
+  int samples;
+  int reads;
+  int table_data [64];
+  int round_index;
+  logic [31:0] expected;
+  logic [31:0] value;
+  int bank;
+  int address;
+
+  // read the model's cases
+  if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+  for (int i = 0; i < CHAIN_WORDS * 4; i++) begin
+    sample_words[i] = 'x;
+    window_words[i] = 'x;
+  end
+  for (int i = 0; i < 64; i++) table_data[i] = 0;
+  $readmemh({cases, "/buffer_samples.hex"}, sample_words);
+  $readmemh({cases, "/buffer_words.hex"}, window_words);
+  samples = chain_records(sample_words, 3);
+  reads = chain_records(window_words, 4);
+  if (samples <= 0 || samples > 64 || reads <= 0) begin
+    fail($sformatf("buffers: case files in %s unreadable or without end mark (samples %0d, words %0d)", cases, samples,
+                   reads));
+    return;
+  end
+  for (int record = 0; record < samples; record++) begin
+    round_index = int'(sample_words[3 * record + 1]);
+    if (int'(sample_words[3 * record]) != BUFFER_LINE || round_index >= 64) begin
+      fail($sformatf("buffers: sample record %0d names line %0d round %0d", record, sample_words[3 * record], round_index));
+      return;
+    end
+    table_data[round_index] = int'($signed(sample_words[3 * record + 2]));
+  end
+
+  // enter test mode with every reset held, then release them with scan_clk stopped
+  u_far_rx.listening = 0;
+  scan_clock_run = 1;
+  assert_all_resets();
+  #(RESET_NS);
+  test_mode = 1;
+  #(50.0);
+  @(negedge scan_clk);
+  scan_en = 1;
+  repeat (8) @(posedge scan_clk);
+  @(negedge scan_clk);
+  scan_clock_run = 0;
+  #(30.0);
+  rst_dsp_n = 1;
+  rst_cnv_n = 1;
+  rst_host_n = 1;
+  #(40.0);
+
+  // Drive line 16's tag on the receive bus throughout, so that only its own slot takes the
+  // sample. Both edges of a clk_cnv window sample cycles of one round.
+  u_afe.manual_on = 1;
+  u_afe.manual_valid = 1;
+  u_afe.manual_line = 5'(BUFFER_LINE);
+  $display("buffers: windows from %0.1f us", $realtime / 1000.0);
+  while (window_cnv_edges < BUFFER_CNV_EDGES) begin
+    u_afe.manual_data = 16'(table_data[window_cnv_edges / 128 < 64 ? window_cnv_edges / 128 : 63]);
+    pulse_window(2, 0);
+    if (window_cnv_edges % 8 == 0) pulse_window(1, 0);
+  end
+  u_afe.manual_valid = 0;
+  if (window_dsp_edges >= 78 * BUFFER_LINE - 8) begin
+    fail($sformatf("buffers: %0d clk_dsp edges before the last sample, line %0d's slot comes with edge %0d",
+                   window_dsp_edges, BUFFER_LINE, 78 * BUFFER_LINE + 1));
+  end
+  $display("buffers: %0d clk_cnv and %0d clk_dsp edges at %0.1f us, block 3 position 0 of line %0d sent",
+           window_cnv_edges, window_dsp_edges, $realtime / 1000.0, BUFFER_LINE);
+
+  // let the line's first visit run to its end
+  while (window_dsp_edges < BUFFER_DSP_EDGES) pulse_window(1, 0);
+
+  // read the symbol memory in windows and compare with the model
+  for (int record = 0; record < reads; record++) begin
+    bank = int'(window_words[4 * record]);
+    address = int'(window_words[4 * record + 1]);
+    expected = {window_words[4 * record + 2], window_words[4 * record + 3]};
+    window_access(1'b1, COEF_ADDR, {12'h0, 4'(bank), 7'h0, 9'(address)}, value);
+    window_access(1'b0, COEF_DATA, 32'h0, value);
+    if (value !== expected) begin
+      fail($sformatf("buffers: memory %0d word %0d reads 0x%08x, the model gives 0x%08x", bank, address, value, expected));
+    end else begin
+      $display("buffers: memory %0d word %0d reads 0x%08x as the model gives", bank, address, value);
+    end
+  end
+  $display("buffers: %0d clk_cnv, %0d clk_dsp and %0d clk_host edges in the windows", window_cnv_edges,
+           window_dsp_edges, window_host_edges);
+
+  // back to the functional mode through reset
+  u_afe.manual_on = 0;
+  rst_dsp_n = 0;
+  rst_cnv_n = 0;
+  rst_host_n = 0;
+  #(50.0);
+  test_mode = 0;
+  scan_en = 0;
+  test_cap_sel = 0;
+  scan_clock_run = 1;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1134,6 +1477,8 @@ task automatic run_test(string name);
     "host": test_host();
     "capture": test_capture();
     "power": test_power();
+    "chain": test_chain();
+    "buffers": test_buffers();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
