@@ -8,10 +8,9 @@ you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
 Each figure names the run that made it, and the run records in ``runs/``
-give the rest. The views and their checks come from eco-1, route-12's
-routed layout after the repair rounds of commit 54499ff, or from build 13b
-(``runs/route-13.rst``), a build with every port buffer at its pin, where
-named.
+give the rest. The views and their checks come from eco-2
+(``runs/eco-2.rst``), route-14's routed layout after the repair rounds that
+move a distant port buffer to its pin.
 
 .. |chains| replace:: 14
 
@@ -198,7 +197,7 @@ clock mux, which choose between the functional clock and ``scan_clk`` by
 
 The block's clock trees are built and balanced inside it. Expect the
 insertion below between the clock pin and the registers, counted with
-``sky130_fd_sc_hd__buf_4`` driving the pin (eco-1, from the hand-off
+``sky130_fd_sc_hd__buf_4`` driving the pin (eco-2, from the hand-off
 sessions). The reference register is the one nearest the mean arrival,
 against which the port budgets count (next section), and the range is the
 timing model's clock tree path at 10 ps of input slew, which carries no
@@ -213,40 +212,40 @@ derate.
      - ff (ns)
      - model range, ss (ns)
    * - ``clk_dsp``, func
-     - 8.69 / 9.61
-     - 4.76 / 5.26
-     - 3.06 / 3.38
-     - 0.24 to 9.46
+     - 8.73 / 9.64
+     - 4.77 / 5.27
+     - 3.07 / 3.39
+     - 0.24 to 9.42
    * - ``clk_cnv``, func
-     - 2.95 / 3.27
-     - 1.61 / 1.78
+     - 2.97 / 3.28
+     - 1.62 / 1.79
      - 1.07 / 1.18
-     - 0.24 to 3.08
+     - 0.24 to 3.09
    * - ``clk_host``, func
-     - 3.13 / 3.46
-     - 1.72 / 1.90
-     - 1.11 / 1.23
-     - 3.15 to 3.23
-   * - ``clk_dsp``, capture
-     - 8.88 / 9.82
-     - 4.84 / 5.35
-     - 3.11 / 3.43
-     - 0.24 to 9.66
-   * - ``clk_cnv``, capture
-     - 3.21 / 3.55
+     - 3.15 / 3.48
      - 1.73 / 1.91
+     - 1.12 / 1.23
+     - 3.11 to 3.19
+   * - ``clk_dsp``, capture
+     - 8.91 / 9.85
+     - 4.85 / 5.36
+     - 3.11 / 3.44
+     - 0.24 to 9.61
+   * - ``clk_cnv``, capture
+     - 3.22 / 3.55
+     - 1.74 / 1.92
      - 1.14 / 1.26
-     - 0.24 to 3.34
+     - 0.24 to 3.35
    * - ``scan_clk``, capture
-     - 7.87 / 8.69
+     - 7.87 / 8.70
      - 4.33 / 4.78
      - 2.85 / 3.15
-     - 8.21 to 8.29
+     - 8.22 to 8.28
    * - ``scan_clk``, shift
-     - 8.39 / 9.27
-     - 4.60 / 5.09
-     - 2.97 / 3.29
-     - 7.52 to 9.35
+     - 8.42 / 9.31
+     - 4.62 / 5.10
+     - 2.98 / 3.30
+     - 7.54 to 8.90
 
 The short end of the ``clk_dsp`` and ``clk_cnv`` ranges (0.24 ns at ss) is the
 controller's own capture sequencer, whose registers hang on one buffer at the
@@ -300,8 +299,8 @@ Your top sees the block as one cell, so its registers are gone, and
 clock arrival to each input delay and takes it from each output delay, the
 late arrival for a maximum and the early one for a minimum, as the timer reads
 a reference pin in the flat timing. In func at ss the ``afe_rx_*`` maximum is
-therefore 6.0 + 3.27 = 9.27 ns after the clock at the ``clk_cnv`` pin
-(eco-1). When you instantiate the block, replace each reference port by the
+therefore 6.0 + 3.28 = 9.28 ns after the clock at the ``clk_cnv`` pin
+(eco-2). When you instantiate the block, replace each reference port by the
 block's clock pin (for example ``u_utr/clk_cnv``), so that your latency up to
 the pin counts. Left on a port, the reference loses the port's driver delay in
 OpenSTA. The file leaves out the block's inner exceptions, its derates (the
@@ -320,7 +319,7 @@ path reaches, and an output with 10 ns plus the late clock arrival at the
 register that launches it. A comment above the constraints names that
 register for each port. Your timer then reads the bound through the model as
 the block's flat timing does. The flat slack at ss is what your part of each
-path may use (func and capture, eco-1, from the flat timing of ``make
+path may use (func and capture, eco-2, from the flat timing of ``make
 check-handoff``).
 
 .. list-table::
@@ -329,17 +328,17 @@ check-handoff``).
    * - port
      - flat slack of the 10 ns bound at ss (ns)
    * - ``rst_dsp_n``
-     - 4.63
+     - 4.44
    * - ``rst_cnv_n``
-     - 9.62
+     - 9.63
    * - ``rst_host_n``
-     - 8.67
+     - 8.71
    * - ``scan_in``
-     - 6.07 to 8.61
+     - 6.16 to 8.62
    * - ``test_cap_sel``
-     - 8.87 and 8.90
+     - 8.86 and 8.91
    * - ``scan_out``
-     - 4.74 to 6.89
+     - 4.34 to 6.80
 
 Timing at the top
 -----------------
@@ -359,8 +358,8 @@ with an ``sdf_cond``, scaled by 0.95, and a late arc scaled by 1.05. A timer
 takes the late arc for setup and the early one for hold, as OpenSTA does. One
 derate scales the whole arc, which is right only for a path without an SRAM,
 whose delay carries 10%. The outputs' agreement with the flat timing (below)
-shows no such path on eco-1 or 13b, and a later layout with one would show a gain in
-the check. The clock insertion arcs (``min_clock_tree_path`` and
+shows no such path on eco-2, and a later layout with one would show a gain
+in the check. The clock insertion arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) stay undivided, as section Clocks gives them.
 
 ``make check-handoff`` times a small top that holds the block as one instance
@@ -370,7 +369,7 @@ with the instance's clock pins as references. It compares each port's worst
 slack there with the slack through the same port in the block's flat timing
 (``utr.v`` with the corner's SPEF and the block's own constraints). A gain is
 slack that the top shows and the flat timing does not. The table gives the
-largest gain and loss of build 13b.
+largest gain and loss of eco-2.
 
 .. list-table::
    :header-rows: 1
@@ -381,25 +380,23 @@ largest gain and loss of build 13b.
      - largest gain, tt / ff (ns)
    * - func
      - +0.009 / -0.012
-     - +0.003 / -0.029
-     - 0.005 / 0.003
+     - +0.003 / -0.027
+     - 0.004 / 0.002
    * - shift
-     - +0.005 / -0.013
-     - +0.002 / -0.029
+     - +0.005 / -0.014
+     - +0.003 / -0.028
      - 0.002 / 0.001
    * - capture
-     - +0.010 / -0.012
-     - +0.004 / -0.030
-     - 0.004 / 0.002
+     - +0.010 / -0.014
+     - +0.004 / -0.028
+     - 0.004 / 0.001
 
-On eco-1, ``reg_wdata[16]`` gained 0.143 to 0.147 ns of hold at ss. Its pin
-drove 1,040 um of wire (253 fF) to a buffer that timing-driven placement had
-put on the port net, and the model holds that wire as one capacitance at the
-pin. Build 13b moved such a buffer to its pin, and there every port agrees
-with the flat timing within the check's limit. The flow does not do so yet
-(13b failed sign-off's shift port skew), so keep 0.15 ns (ss), 0.09 ns (tt)
-and 0.05 ns (ff) of hold margin on ``reg_wdata[16]``, or time the block
-flat. Flat timing at the top
+On route-14 before the move, ``reg_wdata[16]`` gained 0.122 ns of hold at
+ss. Its pin drove 1,049 um of wire to a buffer that timing-driven placement
+had put on the port net, and the model holds that wire as one capacitance at
+the pin. The repair rounds on the routed layout now move such a buffer to
+its pin (eco-2), and every port agrees with the flat timing within the
+check's limit. Flat timing at the top
 takes ``utr.v`` and the corner's SPEF, read with ``read_spef -path`` and
 your instance's name.
 
@@ -530,7 +527,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 
    * - target
      - what it does
-     - 13b
+     - eco-2
    * - ``check-handoff-layout``
      - Reads the GDS in KLayout and the LEF. The GDS has one top cell
        ``utr`` with the LEF's size as its boundary, no empty cell, one label
@@ -556,13 +553,13 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        instances with the same signal connections, and every supply pin of
        every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
        ``VGND`` as its use says, and absent from ``utr.v``
-     - PASS: 385,353 instances, 1,458,626 supply pins
+     - PASS: 386,605 instances, 1,463,634 supply pins
    * - ``check-handoff-spef``
      - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
        the same nets, and the total capacitance falls from ss to ff. With a
        reference folder, each corner's total lies nearest the reference of its
        own corner, and no net is missing
-     - PASS: 129,366 nets, with 1,875, 1,707 and 1,504 pF
+     - PASS: 130,074 nets, with 1,876, 1,706 and 1,504 pF
    * - ``check-handoff-timing``
      - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
        corner's SPEF and the block's own SDC, where every loaded net must be
@@ -575,8 +572,9 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        flat timing checks. Clock ports are left out of the slack comparison,
        and the ports held by case analysis are printed and not judged
      - PASS in every mode and corner, largest gain 0.010 ns and loss
-       -0.030 ns (section Timing at the top). On eco-1 it failed at ss and
-       tt on the hold gain of ``reg_wdata[16]``, up to 0.147 ns
+       -0.028 ns (section Timing at the top). On route-14 before the port
+       buffer move it failed on the hold gain of ``reg_wdata[16]``, 0.122 ns
+       at ss
 
 The timer in the timing check runs on one thread, because with four it gave no
 slack at the model's input ports. Not checked here: the antenna figures of the
@@ -586,8 +584,7 @@ views at a top, and a gate-level simulation on ``utr.v``.
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
 fail. The timing cases are run in func at ff, where the real views pass. It
-ran on the eco-1 views with this result, and on the views of 13b every case
-was rejected in the same way:
+ran on the views of eco-2 with this result:
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +613,7 @@ was rejected in the same way:
    * - ``utr_func_ff_n40C_1v95.sdc`` with the budgets kept and the reference
        registers dropped
      - timing
-     - FAIL: setup gain 3.50 ns (``net_brx_ready``) and hold gain 3.16 ns
+     - FAIL: setup gain 3.51 ns (``net_brx_ready``) and hold gain 3.17 ns
        (``net_drx_line[3]``)
    * - ``utr_func_ff_n40C_1v95.lib`` without its six clock insertion arcs
      - timing
@@ -624,12 +621,12 @@ was rejected in the same way:
    * - ``utr_func_ff_n40C_1v95.lib`` as the model writer leaves it, with
        undivided clock-to-output arcs
      - timing
-     - FAIL: setup gain 0.206 ns (``net_brx_line[0]``) and hold gain 0.202 ns
-       (``net_brx_data[0]``) at the outputs
+     - FAIL: setup gain 0.210 ns and hold gain 0.204 ns (``net_dtx_ready``)
+       at the outputs
    * - ``utr_func_ff_n40C_1v95.sdc`` with every asynchronous bound at the
        block's 10 ns
      - timing
-     - FAIL: setup gain 3.10 ns on ``scan_in[2]``
+     - FAIL: setup gain 3.10 ns on ``scan_in[0]``
 
 The abstract as the router writes it, with obstructions over the pins, routes
 clean in the route check, since OpenROAD's router lets a block's own pins
