@@ -979,8 +979,8 @@ interpolator, the tap engine and the slicer) and ``buffers`` for five (the
 visit schedule, the clk_cnv memory clear and the clk_cnv controller's pulse
 count, mutants 18 and 99, which ``capture`` caught before). A mutant's runs
 stop at its first failure, so the list does not show which other runs
-would catch the same mutant. The check took 9,662 s with three mutants at a time, on a machine
-that a sign-off run shared.
+would catch the same mutant. The check took 9,662 s with three mutants at a time, run at the lowest
+scheduling priority on a machine that a sign-off run shared.
 
 .. code-block:: text
 
@@ -1066,8 +1066,8 @@ Known weaknesses
   with 2 us of margin.
 * The bench's runs take about 1,250 s together, far more than the 40 s that
   sign-off asks, and a mutant that survives repeats all of them. At commit
-  804efd3 the mutation check took 9,662 s on three cores while a sign-off
-  run shared the machine.
+  804efd3 the mutation check took 9,662 s on three cores at the lowest
+  scheduling priority while a sign-off run shared the machine.
 * Mutants 24, 91 and 106 survive as equivalent by argument only. Sign-off's
   proof did not settle them.
 * The ``buffers`` run shows which block the visit took, not that block 3's
