@@ -480,9 +480,9 @@ Open items
 ----------
 
 The block is not signed off. These items stand open in the sign-off and
-project checks of route-13 (``runs/route-13.rst``), unless another run is
+project checks of route-14 (``runs/route-14.rst``), unless another run is
 named. Setup, hold, recovery, slew, capacitance, DRC, LVS, antennas and IR
-drop are met there.
+drop are met there and on eco-2.
 
 .. list-table::
    :header-rows: 1
@@ -494,16 +494,11 @@ drop are met there.
        0.88 ns against 0.6 ns; clk_cnv meets both. Balance your registers
        that talk to the block against the reference arrivals above
    * - utilization
-     - 70.6% of the free core against the plan's 55%, which the 7 mm2 limit
-       on the die sets
-   * - gate-level simulation
-     - the sign-off run of the final netlist was stopped with 10 of its 36
-       runs passed and none failed; the whole check needs about 29 h of
-       processor time
-   * - ``reg_wdata[16]`` input wire
-     - the port drives 1,050 um of wire to its first buffer in route-13 and
-       eco-1, which the timing model lumps into the pin, so a top reads its
-       hold up to 0.15 ns optimistic (section Timing at the top)
+     - 65.8% of the free core at the floorplan and 68.9% after placement
+       against the plan's 55%, which the 7 mm2 limit on the die sets
+   * - shift port register spread
+     - 1.196 ns against sign-off's 1.2 ns on eco-2, so a change of the
+       clock trees can take it over
    * - timing model derates
      - the model's output arcs are scaled by the block's 5% cell derate,
        which is right for every present output path; a path through an SRAM

@@ -192,6 +192,28 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - as route-12, with 1,549 clock gate copies
      - see record
+   * - `route-14 <route-14.rst>`_
+     - d332e38 (release 1.0)
+     - GDS, make signoff from a clean checkout, stopped at the landing with
+       mutants unfinished, rtl failed, gatesim passed
+     - +0.022 (func), +0.002 (capture), recovery met
+     - 0
+     - met (+0.099 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,522 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.9% placed (70.6% by the older count)
+   * - `eco-2 <eco-2.rst>`_
+     - 4420e85
+     - route-14's routed layout through the repair rounds again, hand-off
+       views, sign-off slack, electrical, clocks and DRC
+     - +0.023 (func), +0.004 (capture)
+     - 0
+     - met (+0.100 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - as route-14
+     - as route-14
    * - `route-15 <route-15.rst>`_
      - d332e38 with the strips changed
      - GDS, shallower channel strips on the sides that face open logic, not
