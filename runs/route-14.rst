@@ -101,6 +101,17 @@ netlist's. The same first reader, run by hand on the same checkout at
 13:27, finished in 32 s with 0.8 GB and wrote its output. The cause of the
 first failure was not found (the kernel log could not be read), and the
 check was not run again before the landing, since it had taken 4 h 15 min.
-It stands in ``signoff/pending`` as ``utr:rtl``.
+It stood in ``signoff/pending`` as ``utr:rtl``.
+
+That reading of the log was wrong. In route-16 the same reader's log is
+empty as well, and its folder holds no output, yet the check passed (7 of 7
+items, and no note of registers without a partner). The empty log is
+therefore the normal case, and it does not show that the reader failed. Why
+1,164 registers on each side found no partner in route-14 was not found. The
+ones named there are elements of register arrays, written with two indices
+in the netlist (``u_agc.magnitude[0][0]``) and with one flat index by the
+RTL reader (``u_interp.u_loop.sample[30]``). Route-16 ran the same RTL,
+synthesis and tool versions on the same machine, with no other work beside
+it.
 
 Not run: ``signoff run --release``, since the run gave no SIGNOFF PASS.
