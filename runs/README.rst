@@ -225,3 +225,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (router)
      - as route-14
      - 64.1% at the floorplan, 67.2% placed
+   * - `route-16 <route-16.rst>`_
+     - 3d81611
+     - GDS, make signoff from a clean checkout: SIGNOFF PASS, own clock and
+       utilization checks fail
+     - +0.023 (func), +0.004 (capture), recovery +0.034
+     - 0
+     - met (+0.0995 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,522 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.9% placed
