@@ -5,7 +5,8 @@ route-16: make signoff gives SIGNOFF PASS
 folder, 14 jobs on the 15-core machine and no other work on it. The flow is
 route-14's with eco-2's port buffer move in the first repair round (commit
 4420e85). It ran from synthesis to its last SPEF in 48 minutes, the sign-off
-command in 3 h 41 min after it, and the project's own checks last.
+command in 3 h 41 min after it, and the project's own checks in 13 minutes
+last, 4 h 42 min in all.
 
 The sign-off command passed every check::
 
