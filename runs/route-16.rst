@@ -91,5 +91,15 @@ Not run
 ``signoff run --release``, since ``signoff/pending`` still lists the own
 checks' misses. ``signoff run --record``, so ``runs/signoff.csv`` keeps the
 figures of an earlier run, and the record check found route-16 within 2% of
-them. The hand-off views were not built from this build, and ``doc/integration.rst``
-keeps the figures of eco-2, whose layout this run rebuilt.
+them. ``make check-handoff-cases`` on this run's views, since the faulty views
+were rejected on eco-2's.
+
+Hand-off
+--------
+
+``make handoff`` and ``make check-handoff`` were run on this build after the
+command. Every check passes (layout, route, netlist, SPEF, timing), and the
+top's port slack is within +0.010 / -0.028 ns of the flat timing, as on
+eco-2::
+
+   capture  ss_100C_1v60    218  +0.010 afe_rx_data[14  -0.014 scan_out[13]    +0.004 afe_tx_data[0]  -0.028 net_dtx_valid
