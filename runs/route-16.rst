@@ -85,15 +85,6 @@ cause. What made the registers go unmatched in route-14 was not found. The
 one difference that is known is the load: route-14 shared the machine with two
 layout builds and a simulation build.
 
-Not run
--------
-
-``signoff run --release``, since ``signoff/pending`` still lists the own
-checks' misses. ``signoff run --record``, so ``runs/signoff.csv`` keeps the
-figures of an earlier run, and the record check found route-16 within 2% of
-them. ``make check-handoff-cases`` on this run's views, since the faulty views
-were rejected on eco-2's.
-
 Hand-off
 --------
 
@@ -103,3 +94,12 @@ top's port slack is within +0.010 / -0.028 ns of the flat timing, as on
 eco-2::
 
    capture  ss_100C_1v60    218  +0.010 afe_rx_data[14  -0.014 scan_out[13]    +0.004 afe_tx_data[0]  -0.028 net_dtx_valid
+
+Not run
+-------
+
+``signoff run --release``, since ``signoff/pending`` still lists the own
+checks' misses. ``signoff run --record``, so ``runs/signoff.csv`` keeps the
+figures of an earlier run, and the record check found route-16 within 2% of
+them. ``make check-handoff-cases`` on this run's views (on eco-2's views it
+rejected every faulty view).
