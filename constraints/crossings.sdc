@@ -45,15 +45,16 @@ set_max_delay $async_bound -ignore_clock_latency -to $handshake_first_stages
 # hold of the handshake synchronizer inputs, not sampled on a known edge
 set_false_path -hold -to $handshake_first_stages
 
-# Request fields are held while the request level is high and are taken in
-# clk_dsp only after the synchronized request, two edges later.
+# Request fields are loaded with the request level and held until the next
+# request, through a clk_host reset too, since they keep no reset. clk_dsp
+# takes them only after the synchronized request, two edges later.
 set request_fields [cells_named u_host_if*transfer_write* u_host_if*transfer_addr* u_host_if*transfer_wdata*]
 set_max_delay $async_bound -ignore_clock_latency -from $request_fields -to [get_clocks clk_dsp]
 # hold of the request fields, taken only after they settled
 set_false_path -hold -from $request_fields -to [get_clocks clk_dsp]
 
-# Read data is held while the done level is high and is taken on the host
-# side only after the synchronized done level.
+# Read data keeps no reset and is held while the done level is high. The host
+# side takes it only after the synchronized done level.
 set read_fields [cells_named {u_host_if*rdata_hold*}]
 set read_captures [data_pins {u_host_if*reg_rdata*}]
 set_max_delay $async_bound -ignore_clock_latency -from $read_fields -to $read_captures

@@ -174,7 +174,8 @@ latency left out.
      - Four-phase handshake levels, taken through ``sync_cell``.
    * - request fields (``transfer_*``) and read data (``rdata_hold``)
      - func, capture
-     - Each field is held while its level is high and taken only after the
+     - Each field keeps no reset, so a reset of its own domain cannot change
+       it. It is held while its level is high and taken only after the
        synchronized level, two edges later.
    * - ``rst_*_n`` to the clear pins of their reset synchronizers
      - func

@@ -100,13 +100,10 @@ module host_if (
     end
   end
 
-  // request fields, held while transfer_req is high
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
-    if (!host_rst_n) begin
-      transfer_write <= 1'b0;
-      transfer_addr <= '0;
-      transfer_wdata <= '0;
-    end else if (host_state == HOST_IDLE && req_in && !done_seen) begin
+  // Request fields keep no reset, so a clk_host reset cannot change them
+  // while clk_dsp takes an access whose request it has already seen.
+  always_ff @(posedge host_clk) begin
+    if (host_state == HOST_IDLE && req_in && !done_seen) begin
       transfer_write <= reg_write;
       transfer_addr <= reg_addr;
       transfer_wdata <= reg_wdata;

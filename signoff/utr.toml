@@ -102,7 +102,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_if.transfer_write", "u_host_if.transfer_addr", "u_host_if.transfer_wdata", "u_host_if.rdata_hold"]
-reason = "request fields and read data, held while their level is high and taken after the synchronized level"
+reason = "request fields and read data, which keep no reset, held while their level is high and taken after the synchronized level"
 
 [[crossing]]
 scheme = "reset"
