@@ -61,8 +61,11 @@ class Interpolator:
                 self.count("interpolator output saturated")
         return out
 
-    def update(self, decisions, slicer_input):
-        """Loop update from the slicer's results of the visit."""
+    def update(self, decisions, slicer_input, found=False, locked=False):
+        """Loop update from the slicer's results of the visit.
+
+        found and locked are the line's frame synchronizer at the visit:
+        sync word found (confirming or locked), and locked."""
         previous_a = [self.last_decision] + list(decisions[:2])
         previous_s = [self.last_sample] + list(slicer_input[:2])
         error = sum(previous_a[k] * slicer_input[k] - decisions[k] * previous_s[k] for k in range(3))
@@ -70,27 +73,40 @@ class Interpolator:
 
         tracking = self.acq_count == TRACKING
         proportional = error * (2 if tracking else 8)
-        integral = error >> (6 if tracking else 2)
 
-        integ_new = max(-131072, min(131071, self.integ + integral))
-        if integ_new != self.integ + integral:
-            self.count("loop integrator limited")
+        if tracking:
+            integ_new = max(-131072, min(131071, self.integ + (error >> 6)))
+            if integ_new != self.integ + (error >> 6):
+                self.count("loop integrator limited")
+        else:
+            integ_new = 0
         raw = self.phase + proportional + integ_new
         quality_new = self.quality + quality_block if 96 <= self.acq_count <= 126 else 0
+        poor = self.acq_count == 126 and quality_new >= 47616
 
-        if self.acq_count == 126 and quality_new >= 47616:
+        if poor and not found:
             integer = 2 if (raw >> 20) & 1 else 1
             self.phase = (integer << 20) | (raw & 0xFFFFF)
             self.acq_count = 0
             self.count("false lock, phase moved by half a symbol")
         elif not tracking:
-            integer = 1 if (raw >> 20) & 1 else 2
-            self.phase = (integer << 20) | (raw & 0xFFFFF)
-            if not 1 << 20 <= raw < 3 << 20:
+            if found:
+                self.phase = max(0, min(PHASE_LIMIT - 1, raw))
+                if self.phase != raw:
+                    self.count("acquisition phase held at an end")
+            elif 1 << 19 <= raw < 7 << 19:
+                self.phase = raw
+            else:
+                integer = 1 if (raw >> 20) & 1 else 2
+                self.phase = (integer << 20) | (raw & 0xFFFFF)
                 self.count("acquisition phase moved by a symbol")
-            self.acq_count += 1
-            if self.acq_count == TRACKING:
-                self.count("acquisition ended in tracking")
+            if poor and not locked:
+                self.acq_count = 95
+                self.count("acquisition extended while the frame is confirmed")
+            else:
+                self.acq_count += 1
+                if self.acq_count == TRACKING:
+                    self.count("acquisition ended in tracking")
         else:
             if raw < 0:
                 self.phase = 0

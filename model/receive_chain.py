@@ -53,8 +53,13 @@ class ReceiveChain:
         for interp in self.interps:
             interp.reset()
 
-    def visit(self, line, samples, tx_codes, skip, locked, echo_step, dfe_step, adapt):
-        """One visit of a line; tx_codes are the visit's transmit symbol codes, symbol 0 first."""
+    def visit(self, line, samples, tx_codes, skip, locked, echo_step, dfe_step, adapt, found=None):
+        """One visit of a line; tx_codes are the visit's transmit symbol codes, symbol 0 first.
+
+        locked and found are the line's frame synchronizer at the visit (locked,
+        and sync word found); found is taken to equal locked when not given."""
+        if found is None:
+            found = locked
         taps = self.taps[line]
         residual, dfe_sum, tap1, tap2 = taps.visit(samples, echo_step, dfe_step, adapt)
         taps.push_tx(tx_codes)
@@ -64,7 +69,7 @@ class ReceiveChain:
             agc_sample, dfe_sum, tap1, tap2, skip, locked)
         codes = [tap_engine.CODE[a] for a in decisions]
         taps.push_decisions(codes, dfe_error)
-        self.interps[line].update(decisions, slicer_input)
+        self.interps[line].update(decisions, slicer_input, found, locked)
         return {
             "echo_residual": residual,
             "dfe_sum": dfe_sum,

@@ -6,6 +6,8 @@ module interp_loop (
   input  logic               dec_valid,
   input  logic [4:0]         dec_line,
   input  logic [5:0]         dec_symbols,
+  input  logic               dec_found,
+  input  logic               dec_locked,
   input  logic [47:0]        slicer_input,
   input  logic [21:0]        state_phase,
   input  logic signed [17:0] state_integral,
@@ -31,6 +33,8 @@ module interp_loop (
 
   // captured visit
   logic [4:0]         line;
+  logic               found;
+  logic               locked;
   logic [1:0]         symbol [4];
   logic signed [15:0] sample [4];
   logic [21:0]        phase;
@@ -41,12 +45,16 @@ module interp_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line <= '0;
+      found <= 1'b0;
+      locked <= 1'b0;
       for (int index = 1; index < 4; index++) begin
         symbol[index] <= '0;
         sample[index] <= '0;
       end
     end else if (dec_valid) begin
       line <= dec_line;
+      found <= dec_found;
+      locked <= dec_locked;
       for (int index = 1; index < 4; index++) begin
         symbol[index] <= dec_symbols[2*index-2 +: 2];
         sample[index] <= slicer_input[16*index-16 +: 16];
@@ -159,13 +167,15 @@ module interp_loop (
   assign quality_next = quality_sum;
 
   // loop filter gains by mode
+  // The integrator runs only while tracking, so that an acquisition, which
+  // may step the phase, leaves no frequency estimate behind.
   logic               acquiring;
   logic signed [19:0] integral_sum;
   logic signed [17:0] integral_limited;
   logic signed [21:0] proportional;
 
   assign acquiring    = (count != 7'd127);
-  assign integral_sum = acquiring ? 20'(integral) + 20'(timing_error >>> 2) : 20'(integral) + 20'(timing_error >>> 6);
+  assign integral_sum = 20'(integral) + 20'(timing_error >>> 6);
 
   always_comb begin
     if (integral_sum > 20'sd131071) begin
@@ -182,7 +192,7 @@ module interp_loop (
       integral_next <= '0;
       proportional  <= '0;
     end else begin
-      integral_next <= integral_limited;
+      integral_next <= acquiring ? 18'sd0 : integral_limited;
       proportional  <= acquiring ? (22'(timing_error) <<< 3) : (22'(timing_error) <<< 1);
     end
   end
@@ -200,13 +210,23 @@ module interp_loop (
 
   // A poor error sum at the end of acquisition means a false lock half a
   // symbol from the eye centre, so the phase moves by half a symbol and the
-  // line acquires again.
+  // line acquires again. A line whose sync word has been found is not
+  // falsely locked: it goes on to tracking, or acquires for another error
+  // sum while its frame is confirmed.
+  logic poor;
   logic false_lock;
+  logic extend;
+  logic in_window;
 
-  assign false_lock = (count == 7'd126) && (quality_sum >= 18'd47616);
+  assign poor       = (count == 7'd126) && (quality_sum >= 18'd47616);
+  assign false_lock = poor && !found;
+  assign extend     = poor && found && !locked;
+  assign in_window  = (raw_phase >= 25'sd524288) && (raw_phase < 25'sd3670016);
 
-  // Acquisition keeps the phase in 1 to 3 T/2 steps by whole symbols;
-  // tracking clamps at the ends and acquires again.
+  // Acquisition holds a found line within the range and keeps any other in
+  // 0.5 to 3.5 T/2 steps, moving it by whole symbols into 1 to 3 only when
+  // it leaves them, so noise at an eye near 1 or 3 never moves it back and
+  // forth. Tracking clamps at the ends and acquires again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_next <= 22'h20_0000;
@@ -215,8 +235,16 @@ module interp_loop (
       phase_next <= {raw_phase[20] ? 2'b10 : 2'b01, raw_phase[19:0]};
       count_next <= '0;
     end else if (acquiring) begin
-      phase_next <= {raw_phase[20] ? 2'b01 : 2'b10, raw_phase[19:0]};
-      count_next <= count + 7'd1;
+      if (found && (raw_phase < 25'sd0)) begin
+        phase_next <= '0;
+      end else if (found && (raw_phase > 25'sd4194303)) begin
+        phase_next <= 22'h3f_ffff;
+      end else if (found || in_window) begin
+        phase_next <= raw_phase[21:0];
+      end else begin
+        phase_next <= {raw_phase[20] ? 2'b01 : 2'b10, raw_phase[19:0]};
+      end
+      count_next <= extend ? 7'd95 : count + 7'd1;
     end else if (raw_phase < 25'sd0) begin
       phase_next <= '0;
       count_next <= '0;

@@ -13,6 +13,7 @@ module line_rx #(
   input  logic [4:0]       dec_line,
   input  logic [5:0]       dec_symbols,
   output logic [2:0]       frame_skip,
+  output logic             frame_found,
   output logic             frame_locked,
   output logic [LINES-1:0] sync_status,
   output logic             lost_valid,
@@ -76,9 +77,11 @@ module line_rx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_skip   <= '0;
+      frame_found  <= 1'b0;
       frame_locked <= 1'b0;
     end else if (visit_start) begin
       frame_skip   <= visit_skip;
+      frame_found  <= visit_framed;
       frame_locked <= visit_framed && (visit_state.mode == LOCKED);
     end
   end

@@ -14,10 +14,13 @@ module slicer #(
   input  logic [4:0]  agc_line,
   input  logic [47:0] agc_sample,
   input  logic [2:0]  frame_skip,
+  input  logic        frame_found,
   input  logic        frame_locked,
   output logic        dec_valid,
   output logic [4:0]  dec_line,
   output logic [5:0]  dec_symbols,
+  output logic        dec_found,
+  output logic        dec_locked,
   output logic [47:0] dfe_error,
   output logic [47:0] slicer_input
 );
@@ -28,6 +31,7 @@ module slicer #(
   logic        stage1_valid;
   logic [4:0]  line;
   logic [2:0]  skip;
+  logic        found;
   logic        locked;
   logic [16:0] value0;
   logic [18:0] value1 [3];
@@ -116,6 +120,7 @@ module slicer #(
     if (!rst_n) begin
       line   <= 5'd0;
       skip   <= 3'd0;
+      found  <= 1'b0;
       locked <= 1'b0;
       value0 <= 17'd0;
       for (int i = 0; i < 3; i++) begin
@@ -125,6 +130,7 @@ module slicer #(
     end else if (agc_valid) begin
       line   <= agc_line;
       skip   <= frame_skip;
+      found  <= frame_found;
       locked <= frame_locked;
       value0 <= {agc_sample[15], agc_sample[15:0]} - {feedback[15], feedback[15:0]};
       for (int i = 0; i < 3; i++) begin
@@ -227,6 +233,8 @@ module slicer #(
       dec_valid    <= 1'b0;
       dec_line     <= 5'd0;
       dec_symbols  <= 6'd0;
+      dec_found    <= 1'b0;
+      dec_locked   <= 1'b0;
       dfe_error    <= 48'd0;
       slicer_input <= 48'd0;
     end else begin
@@ -234,6 +242,8 @@ module slicer #(
       if (done) begin
         dec_line    <= line;
         dec_symbols <= decisions;
+        dec_found   <= found;
+        dec_locked  <= locked;
         for (int s = 0; s < 3; s++) begin
           slicer_input[16*s +: 16] <= saturate({result[s][18], result[s]});
           dfe_error[16*s +: 16]    <= saturate({result[s][18], result[s]} - {level[s][18], level[s]});

@@ -426,7 +426,10 @@ module utr #(
   logic [4:0]  agc_line;
   logic [47:0] agc_sample;
   logic [2:0]  frame_skip;
+  logic        frame_found;
   logic        frame_locked;
+  logic        dec_found;
+  logic        dec_locked;
 
   interp #(.LINES(LINES)) u_interp (
     .clk           (dsp_clk),
@@ -439,6 +442,8 @@ module utr #(
     .dec_valid     (dec_valid),
     .dec_line      (dec_line),
     .dec_symbols   (dec_symbols),
+    .dec_found     (dec_found),
+    .dec_locked    (dec_locked),
     .slicer_input  (slicer_input),
     .interp_valid  (interp_valid),
     .interp_line   (interp_line),
@@ -469,10 +474,13 @@ module utr #(
     .agc_line     (agc_line),
     .agc_sample   (agc_sample),
     .frame_skip   (frame_skip),
+    .frame_found  (frame_found),
     .frame_locked (frame_locked),
     .dec_valid    (dec_valid),
     .dec_line     (dec_line),
     .dec_symbols  (dec_symbols),
+    .dec_found    (dec_found),
+    .dec_locked   (dec_locked),
     .dfe_error    (dfe_error),
     .slicer_input (slicer_input)
   );
@@ -500,6 +508,7 @@ module utr #(
     .dec_line          (dec_line),
     .dec_symbols       (dec_symbols),
     .frame_skip        (frame_skip),
+    .frame_found       (frame_found),
     .frame_locked      (frame_locked),
     .net_btx_valid     (net_btx_valid),
     .net_btx_line      (net_btx_line),

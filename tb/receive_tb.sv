@@ -36,6 +36,7 @@ module receive_tb;
   logic [4:0]  tx_line = 0;
   logic [5:0]  tx_symbols = 0;
   logic [2:0]  frame_skip = 0;
+  logic        frame_found = 0;
   logic        frame_locked = 0;
   logic        rx_flush = 0;
   logic [3:0]  echo_step = 0;
@@ -66,6 +67,8 @@ module receive_tb;
   logic        dec_valid;
   logic [4:0]  dec_line;
   logic [5:0]  dec_symbols;
+  logic        dec_found;
+  logic        dec_locked;
   logic [47:0] dfe_error;
   logic [47:0] slicer_input;
   logic        coef_ack;
@@ -127,6 +130,8 @@ module receive_tb;
     .dec_valid     (dec_valid),
     .dec_line      (dec_line),
     .dec_symbols   (dec_symbols),
+    .dec_found     (dec_found),
+    .dec_locked    (dec_locked),
     .slicer_input  (slicer_input),
     .interp_valid  (interp_valid),
     .interp_line   (interp_line),
@@ -157,10 +162,13 @@ module receive_tb;
     .agc_line     (agc_line),
     .agc_sample   (agc_sample),
     .frame_skip   (frame_skip),
+    .frame_found  (frame_found),
     .frame_locked (frame_locked),
     .dec_valid    (dec_valid),
     .dec_line     (dec_line),
     .dec_symbols  (dec_symbols),
+    .dec_found    (dec_found),
+    .dec_locked   (dec_locked),
     .dfe_error    (dfe_error),
     .slicer_input (slicer_input)
   );
@@ -342,6 +350,7 @@ module receive_tb;
         for (int j = 0; j < 6; j++) visit_samples[16 * j +: 16] = field(index, 4 + j);
         frame_skip = 3'(field(index, 3));
         frame_locked = field(index, 3) >> 3 & 1;
+        frame_found = field(index, 3) >> 5 & 1;
         echo_step = ~echo_step;
         dfe_step = ~dfe_step;
         adapt_enable = ~adapt_enable;
