@@ -637,8 +637,10 @@ Collisions
        receive side in cycle 57, the cycle after the slicer's decisions. Each
        follows the rules for an inactive line or an activation with the value
        it reads
-   * - ``COUNT`` clear and an event for the same counter in the same cycle
-     - The event is counted, so the counter reads 1
+   * - ``COUNT`` clear and events for the same counter
+     - The clear acts in the cycle after its execute cycle. An event counted
+       in that cycle is kept, so the counter reads 1, and events counted
+       earlier are cleared
    * - ``COUNT`` read and events
      - The read returns the value in its decode cycle. Later events are read by
        the next access. An event that waits in the queue when a clear executes

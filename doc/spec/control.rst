@@ -458,9 +458,10 @@ Collisions at the register port
        waits for the access
    * - ``COEF_DATA`` access and the memory clear
      - the access waits until the clear is done, then reads 0 or writes
-   * - host clear of a counter and an event for the same counter in the same
-       cycle
-     - the event is counted, so the counter reads 1
+   * - host clear of a counter and events for that counter
+     - the clear acts in the cycle after its execute cycle. An event counted
+       in that cycle is kept, so the counter reads 1, and events counted
+       earlier are cleared
    * - counter read and events
      - the read returns the value in the decode cycle of the access. Events
        after that cycle are counted and read by the next access
