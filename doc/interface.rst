@@ -512,7 +512,10 @@ Register map
 
 Addresses are word addresses on ``reg_addr``. Bits that a register does not
 define read 0 and ignore writes. Unlisted addresses read 0, ignore writes and
-are acknowledged like any other. Every register is reset by ``rst_dsp_n``.
+are acknowledged like any other. A read returns the register's value in its
+execute cycle, a ``COUNT`` read the value in its decode cycle and a
+``COEF_DATA`` read the memory word as given under Collisions. Every register
+is reset by ``rst_dsp_n``.
 
 .. list-table::
    :header-rows: 1
@@ -642,9 +645,9 @@ Collisions
        in that cycle is kept, so the counter reads 1, and events counted
        earlier are cleared
    * - ``COUNT`` read and events
-     - The read returns the value in its decode cycle. Later events are read by
-       the next access. An event that waits in the queue when a clear executes
-       is counted after the clear
+     - Events counted from the read's decode cycle on are read by the next
+       access. An event that waits in the queue when a clear executes is
+       counted after the clear
    * - access while clk_dsp is in reset
      - No acknowledge. The request waits and the access is made after the
        reset

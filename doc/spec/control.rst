@@ -464,7 +464,7 @@ Collisions at the register port
        earlier are cleared
    * - counter read and events
      - the read returns the value in the decode cycle of the access. Events
-       after that cycle are counted and read by the next access
+       counted from that cycle on are read by the next access
    * - access while ``dsp_rst_n`` is low
      - the request waits, and the access is made after the reset
    * - access in the first cycle after the clk_dsp reset ends
