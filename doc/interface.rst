@@ -474,7 +474,8 @@ meet.
      - 0
      - 0
      - You may raise the next request in the cycle after ``reg_ack`` is seen
-       low. The core takes it once its done level has returned low
+       low. The core takes it once its done level has returned low, which it
+       has by then, so the latencies below hold for this request too
 
 Count the rising edge of clk_host that first samples ``reg_req`` high as
 edge 1. With clk_dsp and clk_host out of reset, ``reg_ack`` is first high
