@@ -665,7 +665,12 @@ Collisions
    * - access in flight when ``rst_host_n`` asserts
      - Withdrawn without an acknowledge. If it had already been passed to the
        register file, it completes there (a write takes effect), and the next
-       request waits until it has ended in clk_dsp
+       request waits until it has ended in clk_dsp. An access has been passed
+       once clk_dsp has taken its request, at the first clk_dsp rising edge
+       after clk_host edge 2 of the latency table (or the next one if the
+       synchronizer settles late), which is before edge 3. A reset that
+       asserts before edge 2 withdraws it, one after that clk_dsp edge lets it
+       complete, and one in between may do either
    * - access in the first cycle after clk_host's reset ends
      - ``reg_req`` high is taken as a new request. Drop ``reg_req`` during
        ``rst_host_n`` unless you want the access made
