@@ -721,6 +721,12 @@ request is not acknowledged. In a clk_cnv reset the AFE input registers and
 ``afe_tx_valid``, ``afe_tx_line`` and ``afe_tx_data`` are held at 0. In a
 clk_host reset ``reg_ack`` and ``reg_rdata`` stay 0.
 
+In simulation, a reset whose level at the flops has no falling edge (a pin
+low from time 0, or a synchronizer or distribution register that starts low)
+leaves the flops behind closed clock gates at their start values, and clears
+the other flops only at their first clock edge. After power-up, release every
+reset pin until its domain has left reset, then assert it again.
+
 Minimum length
 ~~~~~~~~~~~~~~
 

@@ -245,12 +245,9 @@ Each line keeps, in one clock-gated register bank:
      - 0
      - the next whole block in the queue skips the next block start
 
-The clock gates of every line's bank are held open while ``cnv_rst_n`` is
-low, so the bank takes its reset values on every clk_cnv edge of the reset as
-well as on the reset's falling edge. A reset that is low from power-up and
-therefore has no falling edge in simulation still clears the bank. Every DAC
-code after a reset is then formed from a cleared history, and the codes of a
-line stay 0 until its first block is taken.
+Every register of a line's bank resets asynchronously, so every DAC code
+after a reset is formed from a cleared history, and the codes of a line stay 0
+until its first block is taken.
 
 ``shaper_block_ready`` is high in every cycle except the slot steps (cycles
 ``c`` with ``c mod 4 = 0``) and during reset. A block carries the number of

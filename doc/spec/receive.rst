@@ -420,11 +420,8 @@ The gain ``g`` of each line is an unsigned 22-bit number in units of 2^-16
 (0 to just under 64). It resets to 65536 (unity). The multiplier uses its
 upper 16 bits, ``g16 = g[21:6]`` (units of 2^-10).
 
-The clock gates of the gain banks are held open while ``rst_n`` is low, so
-every gain takes its reset value on each clk_dsp edge of the reset as well as
-on the reset's falling edge. The first visit of every line after a reset is
-therefore made at unity gain, also where the reset is low from power-up and
-has no falling edge in simulation.
+Every gain resets asynchronously, so the first visit of every line after a
+reset is made at unity gain.
 
 Output
 ~~~~~~
