@@ -79,7 +79,7 @@ with ``x_L`` of a negative round taken as 0, and ``sat`` limiting to -32767 ...
 ``2^31``, and every partial sum fits 32 bits. The coefficients are a 32-tap
 Hamming-windowed sinc with its cutoff at 110 kHz. They sum to 32,768, so the
 DC gain is 1. The response is flat within 0.02 dB to 80 kHz, -1.8 dB at
-100 kHz, -14.9 dB at 120 kHz and below -55 dB from 140 kHz on.
+100 kHz, -14.6 dB at 120 kHz and at most -54.4 dB from 140 kHz on.
 
 .. list-table::
    :header-rows: 1
