@@ -474,7 +474,8 @@ meet.
      - 0
      - 0
      - You may raise the next request in the cycle after ``reg_ack`` is seen
-       low. The core takes it once its done level has returned low
+       low. The core takes it once its done level has returned low, which it
+       has by then, so the latencies below hold for this request too
 
 Count the rising edge of clk_host that first samples ``reg_req`` high as
 edge 1. With clk_dsp and clk_host out of reset, ``reg_ack`` is first high
@@ -512,7 +513,10 @@ Register map
 
 Addresses are word addresses on ``reg_addr``. Bits that a register does not
 define read 0 and ignore writes. Unlisted addresses read 0, ignore writes and
-are acknowledged like any other. Every register is reset by ``rst_dsp_n``.
+are acknowledged like any other. A read returns the register's value in its
+execute cycle, a ``COUNT`` read the value in its decode cycle and a
+``COEF_DATA`` read the memory word as given under Collisions. Every register
+is reset by ``rst_dsp_n``.
 
 .. list-table::
    :header-rows: 1
@@ -637,12 +641,14 @@ Collisions
        receive side in cycle 57, the cycle after the slicer's decisions. Each
        follows the rules for an inactive line or an activation with the value
        it reads
-   * - ``COUNT`` clear and an event for the same counter in the same cycle
-     - The event is counted, so the counter reads 1
+   * - ``COUNT`` clear and events for the same counter
+     - The clear acts in the cycle after its execute cycle. An event counted
+       in that cycle is kept, so the counter reads 1, and events counted
+       earlier are cleared
    * - ``COUNT`` read and events
-     - The read returns the value in its decode cycle. Later events are read by
-       the next access. An event that waits in the queue when a clear executes
-       is counted after the clear
+     - Events counted from the read's decode cycle on are read by the next
+       access. An event that waits in the queue when a clear executes is
+       counted after the clear
    * - access while clk_dsp is in reset
      - No acknowledge. The request waits and the access is made after the
        reset
@@ -659,7 +665,12 @@ Collisions
    * - access in flight when ``rst_host_n`` asserts
      - Withdrawn without an acknowledge. If it had already been passed to the
        register file, it completes there (a write takes effect), and the next
-       request waits until it has ended in clk_dsp
+       request waits until it has ended in clk_dsp. An access has been passed
+       once clk_dsp has taken its request, at the first clk_dsp rising edge
+       after clk_host edge 2 of the latency table (or the next one if the
+       synchronizer settles late), which is before edge 3. A reset that
+       asserts before edge 2 withdraws it, one after that clk_dsp edge lets it
+       complete, and one in between may do either
    * - access in the first cycle after clk_host's reset ends
      - ``reg_req`` high is taken as a new request. Drop ``reg_req`` during
        ``rst_host_n`` unless you want the access made
@@ -709,6 +720,12 @@ output stages are cleared (``valid``, ``line`` and ``data`` 0) and a register
 request is not acknowledged. In a clk_cnv reset the AFE input registers and
 ``afe_tx_valid``, ``afe_tx_line`` and ``afe_tx_data`` are held at 0. In a
 clk_host reset ``reg_ack`` and ``reg_rdata`` stay 0.
+
+In simulation, a reset whose level at the flops has no falling edge (a pin
+low from time 0, or a synchronizer or distribution register that starts low)
+leaves the flops behind closed clock gates at their start values, and clears
+the other flops only at their first clock edge. After power-up, release every
+reset pin until its domain has left reset, then assert it again.
 
 Minimum length
 ~~~~~~~~~~~~~~
