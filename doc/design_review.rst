@@ -153,11 +153,15 @@ symbol memory to the south edge gave F1 to F3. The bench runs are named as in th
      - A line whose phase settles near the interpolator's wrap point slips a
        symbol at each wrap, which moves the frame and loses octets.
      - medium
-     - The interpolator keeps earlier samples for a range of two symbols,
-       starts at the middle of the range at acquisition and never wraps.
-     - bench run ``drift``, whose line 4 has its eye just below the old wrap
-       point, locks after a second acquisition and is then moved 0.2 AFE
-       samples across that point with every octet checked; passes
+     - The interpolator keeps earlier samples for a range of two symbols and
+       starts at the middle of the range. Tracking never wraps. Acquisition
+       holds no integrator, wraps only outside 0.5 to 3.5 T/2 steps, and
+       never wraps or steps a line whose sync word has been found.
+     - bench run ``far_ends``, still far ends at every sample offset with
+       flat and sloped pulses and noise, each line checked to keep frame
+       sync and every octet after its sync; bench run ``drift``, whose line
+       4 is moved 0.2 AFE samples across the old wrap point with every octet
+       checked
    * - S5
      - An asynchronous clear of one FIFO end by the other domain's reset can
        change the valid flag in the setup window of live logic.

@@ -223,17 +223,19 @@ is in flight in each unit at a time.
    Latches ``dfe_sum``, ``dfe_tap1`` and ``dfe_tap2`` at ``echo_valid``. At
    ``agc_valid`` resolves the three symbols in three consecutive cycles, each
    decision selecting the next symbol's in-block DFE term, and checks them
-   against the far end's running digital sum. Takes ``frame_skip[2:0]`` and
-   ``frame_locked`` from ``line_rx`` for the visit's line. Gives ``dec_valid``,
-   ``dec_line``, ``dec_symbols[5:0]``, ``dfe_error[47:0]`` (slicer input minus
-   the decided level, per symbol) and ``slicer_input[47:0]``.
+   against the far end's running digital sum. Takes ``frame_skip[2:0]``,
+   ``frame_found`` and ``frame_locked`` from ``line_rx`` for the visit's line.
+   Gives ``dec_valid``, ``dec_line``, ``dec_symbols[5:0]``, ``dec_found`` and
+   ``dec_locked`` (the visit's two frame flags, for the timing loop),
+   ``dfe_error[47:0]`` (slicer input minus the decided level, per symbol) and
+   ``slicer_input[47:0]``.
 
 ``line_rx``
    Takes ``dec_valid``/``dec_line``/``dec_symbols``. Finds frame sync and the
    code-word phase, decodes MMS43, descrambles, and hands octets to
    ``net_if``. For ``visit_line`` it gives, from cycle 1 of a visit,
    ``frame_skip[2:0]`` (the symbols of the coming block that are sync or M
-   symbols) and ``frame_locked``. The line coder takes ``rx_flush`` (the
+   symbols), ``frame_found`` and ``frame_locked``. The line coder takes ``rx_flush`` (the
    receive FIFO's ``read_flush``), on which every line's frame sync restarts.
 
 ``net_if``

@@ -44,7 +44,7 @@ Ports
    * - ``dec_valid``, ``dec_line[4:0]``, ``dec_symbols[5:0]``
      - in
      - the visit's three decided symbols from the slicer
-   * - ``frame_skip[2:0]``, ``frame_locked``
+   * - ``frame_skip[2:0]``, ``frame_found``, ``frame_locked``
      - out
      - receive frame information for ``visit_line``, from cycle 1 until cycle 1
        of the next visit
@@ -543,10 +543,12 @@ Frame information for the slicer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In cycle 0 of a visit the receive state of ``visit_line`` is read, and
-``frame_skip`` and ``frame_locked`` are written. Bit i of ``frame_skip`` is 1
-when ``mode`` is CONFIRM or LOCKED and frame symbol (``position`` + i) mod 120
-is a sync symbol (0 to 10) or the M symbol (119). ``frame_locked`` is 1 when
-``mode`` is LOCKED. Both are 0 when the line is inactive or marked for restart.
+``frame_skip``, ``frame_found`` and ``frame_locked`` are written. Bit i of
+``frame_skip`` is 1 when ``mode`` is CONFIRM or LOCKED and frame symbol
+(``position`` + i) mod 120 is a sync symbol (0 to 10) or the M symbol (119).
+``frame_found`` is 1 when ``mode`` is CONFIRM or LOCKED, and ``frame_locked``
+when ``mode`` is LOCKED. All are 0 when the line is inactive or marked for
+restart.
 ``sync_status[L]`` is 1 while line L is active, not marked for restart and in
 LOCKED.
 

@@ -252,7 +252,10 @@ The loop is updated once per visit when the slicer's results of the visit
 come back on ``dec_valid``. Let a_k be the decisions of ``dec_symbols`` and
 s_k the samples of ``slicer_input`` (k = 0 to 2), and let a_-1 and s_-1 be the
 last decision and slicer sample of the line's previous visit, which are kept
-per line. The Mueller-Muller timing error of the block is
+per line. The visit's frame flags ``dec_found`` (the line's frame synchronizer
+has found the sync word and is confirming or locked) and ``dec_locked`` (it is
+locked) come with the decisions. The Mueller-Muller timing error of the block
+is
 
     e = sum over k = 0, 1, 2 of (a_(k-1) s_k - a_k s_(k-1))
 
@@ -268,7 +271,7 @@ gains differ between the two modes:
      - integral step ``i``
    * - acquiring
      - e x 8
-     - e >>> 2
+     - none, the integrator is held at 0
    * - tracking
      - e x 2
      - e >>> 6
@@ -279,24 +282,29 @@ symbol error. The block error q is the sum of the three symbol errors.
 
 Then, in this order:
 
-1. ``integ_new`` = ``integ`` + ``i``, limited to -131072 ... 131071 (18-bit
-   signed).
+1. ``integ_new`` is 0 while acquiring. While tracking it is ``integ`` +
+   ``i``, limited to -131072 ... 131071 (18-bit signed).
 2. ``raw`` = ``phase`` + ``p`` + ``integ_new``, a signed sum.
 3. ``quality_new`` = ``quality`` + q if ``acq_count`` is 96 to 126, and 0
    otherwise, so ``quality`` sums the block errors of the last 31 updates of
-   an acquisition.
+   an acquisition. The sum is poor when ``acq_count`` is 126 and
+   ``quality_new`` is 47616 or more (a mean symbol error of 512 or more).
 4. The new phase follows from the first case that applies:
 
-   * False lock: ``acq_count`` is 126 and ``quality_new`` is 47616 or more
-     (a mean symbol error of 512 or more). ``phase_new`` has integer part
-     2'b10 if ``raw[20]`` is 1 and 2'b01 if it is 0, and fraction
-     ``raw[19:0]``. This is ``raw`` plus half a symbol (2^20), kept within 1
-     to 3 T/2 steps. ``acq_count`` becomes 0, so the line acquires again.
-   * Acquiring: the phase is kept within one symbol around the middle of the
-     range, 1 to 3 T/2 steps, by whole symbols. ``phase_new`` has integer
-     part 2'b01 if ``raw[20]`` is 1 and 2'b10 if it is 0, and fraction
-     ``raw[19:0]``. This is ``raw`` minus a multiple of 2^21 in the range
-     2^20 to 3 x 2^20 - 1. ``acq_count`` increases by 1.
+   * False lock: the sum is poor and ``dec_found`` is 0. ``phase_new`` has
+     integer part 2'b10 if ``raw[20]`` is 1 and 2'b01 if it is 0, and
+     fraction ``raw[19:0]``. This is ``raw`` plus half a symbol (2^20), kept
+     within 1 to 3 T/2 steps. ``acq_count`` becomes 0, so the line acquires
+     again.
+   * Acquiring with ``dec_found`` 1: ``phase_new`` is ``raw``, limited to 0
+     ... 2^22 - 1. ``acq_count`` becomes 95 if the sum is poor and
+     ``dec_locked`` is 0, so the acquisition goes on for another error sum
+     while the frame is confirmed, and increases by 1 otherwise.
+   * Acquiring with ``dec_found`` 0: if ``raw`` lies in 2^19 to 7 x 2^19 - 1
+     (0.5 to 3.5 T/2 steps), ``phase_new`` is ``raw``. Otherwise it is
+     moved by whole symbols into 1 to 3 T/2 steps: integer part 2'b01 if
+     ``raw[20]`` is 1 and 2'b10 if it is 0, and fraction ``raw[19:0]``.
+     ``acq_count`` increases by 1.
    * Tracking: the phase moves through the whole range without wrapping. If
      ``raw`` is below 0, ``phase_new`` is 0. If ``raw`` is 2^22 or more,
      ``phase_new`` is 2^22 - 1. In both cases ``acq_count`` becomes 0, so the
@@ -305,24 +313,37 @@ Then, in this order:
 
 5. a_2 and s_2 become the stored a_-1 and s_-1.
 
+The far end is loop-timed to the core's transmit clock, so its symbols keep
+the AFE's grid and only their phase is unknown. A line therefore needs no
+frequency estimate to acquire, and the integrator, which would carry what the
+acquisition's phase steps leave in it into tracking, runs only while tracking.
+
 The Mueller-Muller detector with ternary decisions has a second stable point
 half a symbol from the eye centre, where most decisions are wrong. A line that
 starts about a third of a symbol or more from the eye can settle there. The
 error check at the end of each acquisition finds such a line and moves its
 phase by half a symbol into the pull-in range of the eye centre. A line whose
 slicer error stays high for other reasons, for example while the DFE has not
-yet converged, moves by half a symbol after every acquisition of 127 blocks
-until the error falls.
+yet converged, also shows a poor sum. Once its frame synchronizer has found
+the sync word, its decisions are known to be right, so it is not moved: it
+goes on to tracking when locked, and acquires for another error sum while the
+frame is still being confirmed, which either locks it or loses the sync word.
 
-A line leaves acquisition with its phase between 1 and 3 T/2 steps, which is
-the phase of the locked instant that lies nearest the middle of the range.
-From there the loop can follow half a symbol of wander either way before it
-reaches an end. An end is reached only if the far end has moved by that much,
-for example after a restart. The phase is then held at the end for one
-update, and the acquisition that follows moves it by one symbol back towards
-the middle. That repeats or loses one symbol of the line, once, which the
-frame synchronizer of ``line_rx`` sees as a slip. A wrap during acquisition
-does the same.
+Acquisition starts at 2 T/2 steps, so the eye that it reaches lies near 1 to
+3 T/2 steps. A line whose sync word has not been found is moved by a whole
+symbol only when it leaves 0.5 to 3.5 T/2 steps, so noise at an eye near 1 or
+3 T/2 steps does not move it back and forth. Such a move, and a false-lock
+step, repeat or lose a symbol, which is harmless before the sync word has
+been found. A line whose sync word has been found is never moved by a whole
+symbol or half a symbol, so once in frame sync it does not slip. It leaves
+acquisition at the locked instant, normally between 1 and 3 T/2 steps and
+always within 0 to 4, and can then follow the far end's wander in either
+direction until the phase reaches an end of the range, half a symbol away for
+an eye at 1 or 3 T/2 steps. An end is reached only if the far end has moved by
+that much, for example after a restart. The phase is then held at the end for
+one update, and the acquisition that follows moves it by one symbol back
+towards the middle. That repeats or loses one symbol of the line, once, which
+the frame synchronizer of ``line_rx`` sees as a slip.
 
 Per-line state
 ~~~~~~~~~~~~~~

@@ -311,8 +311,9 @@ final decisions, ``slicer_input_s = sat16(y_s)`` and
    * - 5
      - ``slicer_input`` and ``dfe_error``; the interval is stored
    * - 6
-     - ``dec_valid`` with ``dec_line``, ``dec_symbols``, ``dfe_error`` and
-       ``slicer_input``
+     - ``dec_valid`` with ``dec_line``, ``dec_symbols``, ``dfe_error``,
+       ``slicer_input``, and ``dec_found`` and ``dec_locked``, the values of
+       ``frame_found`` and ``frame_locked`` taken with the visit
 
 The outputs keep their values until the next ``dec_valid``. The one-cycle
 loop of cycles 2 to 4 is a three-way select by the previous decision and the
