@@ -30,6 +30,27 @@ VISITS_PER_LINE = 300
 TIMING_VISITS = 180
 FLUSH_ROUND = 290
 
+# Stages of the timing lines: found, locked, the way the phase is pushed (1
+# up, -1 down), and what ends the stage: a count of an event, acq_count
+# reaching a value, or a number of visits. The AGC keeps the slicer inputs
+# near 4096, so a tracked phase moves by only about 0.01 T/2 steps a visit,
+# and each line enters tracking at the end it is to be held at.
+TIMING_TOP_STAGES = [
+    (False, False, 1, "acquisition phase moved by a symbol", 2),
+    (True, False, 1, "acquisition phase held at an end", 2),
+    (True, False, 1, "acquisition extended while the frame is confirmed", 1),
+    (True, True, 1, "acquisition ended in tracking", 1),
+    (True, True, 1, "tracked phase held at the top", 1),
+    (False, False, 1, "visits", TIMING_VISITS),
+]
+TIMING_BOTTOM_STAGES = [
+    (True, False, -1, "acquisition phase held at an end", 2),
+    (True, False, -1, "acq_count", 126),
+    (True, True, -1, "acquisition ended in tracking", 1),
+    (True, True, -1, "tracked phase held at 0", 1),
+    (False, False, -1, "visits", TIMING_VISITS),
+]
+
 # events that the cases must reach
 TARGETS = [
     "residual saturated", "DFE sum saturated", "echo coefficient saturated", "DFE tap saturated",
@@ -37,56 +58,82 @@ TARGETS = [
     "slicer input saturated", "DFE error saturated",
     "interpolator at integer part 0", "interpolator at integer part 1", "interpolator at integer part 2",
     "interpolator at integer part 3", "interpolator output saturated",
-    "loop integrator limited", "false lock, phase moved by half a symbol", "acquisition phase moved by a symbol",
+    "false lock, phase moved by half a symbol", "acquisition phase moved by a symbol",
+    "acquisition phase held at an end", "acquisition extended while the frame is confirmed",
     "acquisition ended in tracking", "tracked phase held at 0", "tracked phase held at the top",
     "AGC output saturated", "gain held at its top",
 ]
 
+# Limits that no input can reach. The integrator starts every tracking run at
+# 0 and stays within about +-36,000 while the phase is in range, and the gain
+# never falls below about 7,300.
+UNREACHABLE = ["loop integrator limited", "gain held at 1/16"]
 
-def visit_inputs(samples, tx_codes, skip=0, locked=False, echo_step=13, dfe_step=10, adapt=True):
+
+def visit_inputs(samples, tx_codes, skip=0, locked=False, found=None, echo_step=13, dfe_step=10, adapt=True):
+    found = locked if found is None else found
+    assert found or not locked, "a locked frame has its sync word found"
     return {"samples": [int(x) for x in samples], "tx_codes": list(tx_codes), "skip": skip, "locked": locked,
-            "echo_step": echo_step, "dfe_step": dfe_step, "adapt": adapt}
+            "found": found, "echo_step": echo_step, "dfe_step": dfe_step, "adapt": adapt}
 
 
 def realistic_visits(line, echo_pairs, offset):
     """Inputs of a line closed-loop with the bench's far end, AFE and echo path."""
     visits = []
     line_model.run(line, VISITS_PER_LINE * 12 + 40, echo_pairs, 13, 10, offset=offset, visits=visits)
-    return visits[:VISITS_PER_LINE]
+    return [visit_inputs(**visit) for visit in visits[:VISITS_PER_LINE]]
 
 
-def timing_visits(generator, target):
-    """Stimulus chosen visit by visit to steer the timing loop to the top (target 1) or 0 of its range.
+def timing_error(interp, outputs):
+    """Timing error of a visit, from the loop's stored decision and sample before it."""
+    decisions = [interp.last_decision] + outputs["decisions"]
+    samples = [interp.last_sample] + outputs["slicer_input"]
+    return sum(decisions[k] * samples[k + 1] - decisions[k + 1] * samples[k] for k in range(3))
 
-    Noise picked for its timing error drives the loop integrator to one limit while
-    the line acquires. A level of exactly +4096 at the slicer, which has no timing
-    error and no symbol error, then carries the line through the error check into
-    tracking, where the integrator moves the phase to the end of the range."""
+
+def timing_visits(generator, stages):
+    """Stimulus chosen visit by visit to steer the timing loop through a list of stages.
+
+    Of 64 noise blocks each visit takes the one that reaches the stage's event,
+    or else gives the largest timing error the stage's way, in a trial visit on
+    a copy of the chain."""
     chain = receive_chain.ReceiveChain(1)
     visits = []
+    stage = 0
+    start = (dict(chain.events), 0)
     for block in range(TIMING_VISITS):
-        interp = chain.interps[0]
-        g16 = chain.agcs[0].gain >> 6
-        # switch to the level some updates before the error check sums from update 96
-        if interp.acq_count >= 88 or abs(interp.integ) >= 131071 and (interp.integ > 0) == (target > 0):
-            candidates = [[(4096 * 1024 + g16 - 1) // g16] * 6]
-        else:
-            scale = 1024 * 4096 // g16
-            candidates = []
-            for _ in range(64):
-                amplitude = scale * generator.choice((1, 2, 4, 8))
-                candidates.append([generator.randrange(-amplitude, amplitude + 1) for _ in range(6)])
+        found, locked, direction, end, count = stages[stage]
+
+        # draw the candidates at the current gain
+        scale = 1024 * 4096 // (chain.agcs[0].gain >> 6)
+        candidates = []
+        for _ in range(64):
+            amplitude = scale * generator.choice((1, 2, 4, 8))
+            samples = [generator.randrange(-amplitude, amplitude + 1) for _ in range(6)]
+            candidates.append([max(-32768, min(32767, x)) for x in samples])
+
+        # keep the best of them
         best = None
         for samples in candidates:
-            samples = [max(-32768, min(32767, x)) for x in samples]
             trial = copy.deepcopy(chain)
-            trial.visit(0, samples, [0, 0, 0], 0, False, 13, 10, False)
-            score = target * trial.interps[0].integ
+            outputs = trial.visit(0, samples, [0, 0, 0], 0, locked, 13, 10, False, found=found)
+            score = (trial.events[end], direction * timing_error(chain.interps[0], outputs))
             if best is None or score > best[0]:
                 best = (score, samples)
         samples = best[1]
-        chain.visit(0, samples, [0, 0, 0], 0, False, 13, 10, False)
-        visits.append(visit_inputs(samples, [0, 0, 0], adapt=False))
+        chain.visit(0, samples, [0, 0, 0], 0, locked, 13, 10, False, found=found)
+        visits.append(visit_inputs(samples, [0, 0, 0], locked=locked, found=found, adapt=False))
+
+        # go on to the next stage once this one has ended
+        if end == "acq_count":
+            reached = chain.interps[0].acq_count
+        elif end == "visits":
+            reached = block + 1 - start[1]
+        else:
+            reached = chain.events[end] - start[0].get(end, 0)
+        if reached >= count and stage + 1 < len(stages):
+            stage += 1
+            start = (dict(chain.events), block + 1)
     return visits
 
 
@@ -102,7 +149,9 @@ def stress_visits(generator):
         else:
             samples = [generator.randrange(-6000, 6001) for _ in range(6)]
         tx = [generator.choice((0b00, 0b01, 0b11, 0b01, 0b11, 0b10)) for _ in range(3)]
-        visits.append(visit_inputs(samples, tx, skip=generator.randrange(8), locked=generator.random() < 0.75,
+        locked = generator.random() < 0.75
+        found = locked or generator.random() < 0.5
+        visits.append(visit_inputs(samples, tx, skip=generator.randrange(8), locked=locked, found=found,
                                    echo_step=generator.randrange(16), dfe_step=generator.randrange(16),
                                    adapt=generator.random() < 0.85))
     return visits
@@ -138,16 +187,16 @@ def preload(generator):
 
 def build():
     """Return (writes, visits, reads, events): the whole case, with expected outputs."""
-    generator = random.Random(SEED)
+    # draw each line from a generator of its own, so that a change to one line leaves the others as they are
     schedule = {
         REALISTIC_LINE: realistic_visits(REALISTIC_LINE, gen_cases.ECHO_SHORT, 0),
         HALF_SYMBOL_LINE: realistic_visits(HALF_SYMBOL_LINE, gen_cases.ECHO_TAIL, 2),
-        TIMING_TOP_LINE: timing_visits(generator, 1),
-        TIMING_BOTTOM_LINE: timing_visits(generator, -1),
-        STRESS_LINE: stress_visits(generator),
-        QUIET_LINE: quiet_visits(generator),
+        TIMING_TOP_LINE: timing_visits(random.Random(SEED + TIMING_TOP_LINE), TIMING_TOP_STAGES),
+        TIMING_BOTTOM_LINE: timing_visits(random.Random(SEED + TIMING_BOTTOM_LINE), TIMING_BOTTOM_STAGES),
+        STRESS_LINE: stress_visits(random.Random(SEED + STRESS_LINE)),
+        QUIET_LINE: quiet_visits(random.Random(SEED + QUIET_LINE)),
     }
-    writes = preload(generator)
+    writes = preload(random.Random(SEED))
 
     chain = receive_chain.ReceiveChain()
     for bank, address, word in writes:
@@ -164,7 +213,7 @@ def build():
             if inputs["flush"]:
                 chain.flush()
             outputs = chain.visit(line, inputs["samples"], inputs["tx_codes"], inputs["skip"], inputs["locked"],
-                                  inputs["echo_step"], inputs["dfe_step"], inputs["adapt"])
+                                  inputs["echo_step"], inputs["dfe_step"], inputs["adapt"], found=inputs["found"])
             visits.append((inputs, outputs))
 
     reads = []
@@ -186,7 +235,7 @@ def visit_record(inputs, outputs):
     words = [inputs["line"],
              inputs["echo_step"] | inputs["dfe_step"] << 4 | int(inputs["adapt"]) << 8,
              pack_codes(inputs["tx_codes"]),
-             inputs["skip"] | int(inputs["locked"]) << 3 | int(inputs["flush"]) << 4]
+             inputs["skip"] | int(inputs["locked"]) << 3 | int(inputs["flush"]) << 4 | int(inputs["found"]) << 5]
     words += inputs["samples"]
     words += outputs["echo_residual"] + outputs["dfe_sum"] + [outputs["dfe_tap1"], outputs["dfe_tap2"]]
     words += outputs["interp_sample"] + outputs["agc_sample"] + [pack_codes(outputs["dec_symbols"])]
@@ -205,7 +254,7 @@ def write_cases(directory):
     with open(os.path.join(directory, "receive_visits.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write("// one visit a line: line, steps {adapt, dfe_step, echo_step}, tx_symbols,"
-                     " {flush, frame_locked, frame_skip}, visit_samples 0-5,\n"
+                     " {frame_found, flush, frame_locked, frame_skip}, visit_samples 0-5,\n"
                      "// echo_residual 0-5, dfe_sum 0-2, dfe_tap1, dfe_tap2, interp_sample 0-2, agc_sample 0-2,"
                      " dec_symbols, slicer_input 0-2, dfe_error 0-2\n")
         for inputs, outputs in visits:
@@ -227,10 +276,15 @@ def write_cases(directory):
     print("receive cases: %d visits of lines %s, %d preload writes, %d final reads" % (
         len(visits), sorted({inputs["line"] for inputs, _ in visits}), len(writes), len(reads)))
     for name in TARGETS:
-        print("  %-45s %d" % (name, events[name]))
+        print("  %-50s %d" % (name, events[name]))
+    for name in UNREACHABLE:
+        print("  %-50s %d (unreachable)" % (name, events[name]))
     missing = [name for name in TARGETS if not events[name]]
     if missing:
         raise SystemExit("receive cases reach no %s" % ", ".join(missing))
+    reached = [name for name in UNREACHABLE if events[name]]
+    if reached:
+        raise SystemExit("receive cases reach %s, taken to be unreachable" % ", ".join(reached))
     return visits
 
 
