@@ -442,18 +442,28 @@ stated here:
   host write to them until the next decision shift, which rewrites word 7 of
   the line. Every visit makes that shift, so only a read between a host write
   and the line's next visit would show it, and no case makes one.
-* The timing loop stores ``integ_new`` at every update, also on a false lock
-  and when the tracked phase is held at an end, since the steps of the update
-  write it before they choose the phase. The cases reach both branches and
-  the RTL agrees.
+* The timing loop stores ``integ_new`` at every update, also when the
+  tracked phase is held at an end, since the steps of the update write it
+  before they choose the phase. The next update acquires and writes 0 without
+  reading it, so no output can show the stored value.
 
-Two statements of the specification do not hold as written:
+Three statements of the specification do not hold as written:
 
 * The AGC's lower gain limit (4096, a gain of 1/16) can never bind. The gain
   falls only while the block peak M is above 4096, which needs ``g16`` above
   128, and it then falls by at most 7 ``g16`` (M = 32768), so from any gain
   of 8192 or more it stays above 7,296. The limit is kept in the model, and
   no case can reach it.
+* The loop integrator's limits (-131072 and 131071) can never bind. Every
+  acquiring update writes 0 to the integrator, so each tracking run starts
+  at 0. A tracking update moves the integrator by e >>> 6 and the phase by
+  2e plus the new integrator, so after n updates the phase has moved by
+  about 128 times the integrator plus the sum of its n values. For the phase
+  to stay within its range of 2^22, the integrator must stay within about
+  2^22 / 129 (32,515) in size, and the update that takes the phase out of
+  the range adds at most 3,072, because e is at most 196,608 in size. The
+  rounding of e >>> 6 moves these figures by less than 130. The limits are
+  kept in the model, and no case can reach them.
 * The visit timeline of the receive path gives ``echo_valid`` at cycle 40 at
   the latest, ``interp_valid`` at cycle 49 and ``dec_valid`` at cycle 56, but
   40 + 9 + 4 + 6 is 59. The tap engine's timeline puts ``echo_valid`` at
@@ -481,9 +491,9 @@ three case files from ``tests/cases`` (``+cases=DIR`` names another folder):
      - contents
    * - ``receive_visits.hex``
      - one visit a line: the line, ``echo_step``, ``dfe_step``,
-       ``adapt_enable``, ``tx_symbols``, ``frame_skip``, ``frame_locked``, a
-       flush before the visit and ``visit_samples``, then the 24 values that
-       the units must give
+       ``adapt_enable``, ``tx_symbols``, ``frame_skip``, ``frame_locked``,
+       ``frame_found``, a flush before the visit and ``visit_samples``, then
+       the 24 values that the units must give
    * - ``receive_preload.hex``
      - coefficient window writes before the first visit
    * - ``receive_final.hex``
@@ -495,12 +505,12 @@ missing, unreadable or cut short fails the run before the first visit.
 
 After the memory clear the bench writes the preload and runs the visits 78
 cycles apart. A visit raises ``visit_start`` with the line and the steps in
-cycle 0, and holds ``visit_samples``, ``frame_skip`` and ``frame_locked`` from
-cycle 1, as the receive buffer and ``line_rx`` do. From cycle 1 the steps and
-``adapt_enable`` are inverted, because the tap engine must sample them with
-``visit_start``. ``tx_valid`` comes in one of cycles 1 to 8, in turn. A flush
-is a one-cycle ``rx_flush`` pulse 13 cycles before its visit. Inputs change on
-the falling edge.
+cycle 0, and holds ``visit_samples``, ``frame_skip``, ``frame_locked`` and
+``frame_found`` from cycle 1, as the receive buffer and ``line_rx`` do. From
+cycle 1 the steps and ``adapt_enable`` are inverted, because the tap engine
+must sample them with ``visit_start``. ``tx_valid`` comes in one of cycles 1
+to 8, in turn. A flush is a one-cycle ``rx_flush`` pulse 13 cycles before its
+visit. Inputs change on the falling edge.
 
 Each output is checked when its valid is high: ``echo_valid`` in cycle 37,
 ``interp_valid`` 9 cycles later, ``agc_valid`` 4 cycles after that and
@@ -509,7 +519,7 @@ and its values. After the visits the bench reads the coefficients and history
 of every line of the cases through the window. The run stops at the first
 difference and names it, for example::
 
-   BENCH FAIL: visit 700 (line 23): agc_sample[1] is -4973 (0xec93), the case gives -4972 (0xec94) at 568265000
+   BENCH FAIL: visit 700 (line 23): agc_sample[1] is -36 (0xffdc), the case gives -35 (0xffdd) at 568265000
 
 The cases interleave six lines, 1,560 visits in all:
 
@@ -527,12 +537,20 @@ The cases interleave six lines, 1,560 visits in all:
      - the same with the echo tail, far end half a symbol from the starting
        phase
      - false lock, phase moved by half a symbol
-   * - 12, 16
-     - chosen visit by visit with the model: noise that drives the loop
-       integrator to its upper (12) or lower (16) limit, then a level of
-       exactly 4096 at the slicer through the error check
-     - tracked phase held at the top and at 0, interpolation at integer
-       parts 0 and 3
+   * - 12
+     - chosen visit by visit with the model, 180 visits: the phase pushed up
+       without the found flag, then with it until the acquisition ends
+       with a poor error sum, then locked until it ends again, then without
+       the flags
+     - phase moved by a symbol, held at the top while acquiring,
+       acquisition extended while the frame is confirmed, tracked phase
+       held at the top, interpolation at integer part 3
+   * - 16
+     - the same, the phase pushed down: found from the first visit, locked
+       for the last visit of the acquisition, then without the flags
+     - phase held at 0 while acquiring, tracking entered with a poor error
+       sum because the frame is locked, tracked phase held at 0, phase moved
+       by a symbol from below 0, interpolation at integer part 0
    * - 23
      - random samples, transmit codes (2'b10 among them), frame flags,
        steps 0 to 15 and ``adapt_enable``, from random coefficients and
@@ -544,12 +562,24 @@ The cases interleave six lines, 1,560 visits in all:
      - samples of +-1 for 280 visits, then +-24,000
      - gain held at its top
 
+For lines 12 and 16 the generator draws 64 noise blocks for each visit,
+runs each on a copy of the model, and keeps the one that ends the current
+stage or else gives the largest timing error in the stage's direction. The
+AGC holds the slicer inputs near 4096, so a visit's timing error stays small
+and a tracked phase moves by only about 0.01 T/2 steps a visit. Each line
+therefore enters tracking at the end of the range that it is then held at,
+in its first tracking visit. Lines 2, 9 and 31 give ``frame_found`` equal to
+``frame_locked``, because the closed-loop model passes no found flag of its
+own, and line 23 draws it at random, set whenever ``frame_locked`` is.
+
 Every line takes a flush before visit round 290. ``receive_cases.py`` counts
-how often the cases reach each of 22 corner cases of the arithmetic and fails
+how often the cases reach each of 23 corner cases of the arithmetic and fails
 when one is not reached. The committed cases reach each of them, from once
-for each end of the tracked phase to 3,865 saturated echo coefficient
-updates. The AGC's lower gain limit is not among them, because no input can
-reach it (see What the model fixes).
+for the false lock, the top of the tracked phase and the replacement of a +1
+to 4,084 saturated echo coefficient updates. The AGC's lower gain limit and
+the loop integrator's limits are not among them, because no input can reach
+them (see What the model fixes). The generator prints their counts as well
+and fails if either is reached.
 
 ``make check-receive`` writes the cases again from the model into
 ``build/checks/receive``, fails if they differ from the committed ones, and
@@ -597,7 +627,8 @@ bench rejects that visit. ``make ci`` runs both targets.
 The bench covers the four units and nothing around them. The visit schedule
 and the receive buffer, which the specification also fixes to the bit, host
 accesses during a pass, a reset inside a visit and ``LINES`` = 16 are left to
-the core's bench, and the AGC's lower gain limit is checked nowhere.
+the core's bench, and the AGC's lower gain limit and the loop integrator's
+limits are checked nowhere.
 
 Chain run
 ---------
@@ -633,8 +664,8 @@ from the AFE bus as the specification gives them:
   so each visit sends the next three symbols of frames built from fill (ones
   before the scrambler), from the sync word of the first frame on.
 * The decisions never hold the far end's sync word, which the generator
-  checks, so both lines stay in HUNT and every visit has ``frame_skip`` and
-  ``frame_locked`` at 0.
+  checks, so both lines stay in HUNT and every visit has ``frame_skip``,
+  ``frame_locked`` and ``frame_found`` at 0.
 * ``CONTROL`` is written with 0x0000_019C (``echo_step`` 12, ``dfe_step`` 9,
   adaptation on) before the first visit.
 
