@@ -129,11 +129,12 @@ def run(line, rounds, echo_pairs, echo_step, dfe_step, adapt=True, far_end_on=Tr
                 if frame_symbol <= 10 or frame_symbol == 119:
                     skip |= 1 << i
         locked = sync_mode == "LOCKED"
-        result = chain.visit(line, block, tx_codes, skip, locked, echo_step, dfe_step, adapt)
+        found = sync_mode != "HUNT"
+        result = chain.visit(line, block, tx_codes, skip, locked, echo_step, dfe_step, adapt, found=found)
         decisions = result["decisions"]
         decided.extend(decisions)
         if visits is not None:
-            visits.append({"samples": list(block), "tx_codes": tx_codes, "skip": skip, "locked": locked,
+            visits.append({"samples": list(block), "tx_codes": tx_codes, "skip": skip, "locked": locked, "found": found,
                            "echo_step": echo_step, "dfe_step": dfe_step, "adapt": adapt})
 
         # frame sync of line_rx
