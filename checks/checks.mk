@@ -44,10 +44,11 @@ sim_verdict = echo "$(4)"; \
   if [ "$$ending" = "simulator exit 0" ] && [ "$$verdict" = "$(1) PASS" ]; then echo "$(1) PASS"; \
   else echo "$(1) FAIL (bench verdict: $${verdict:-none}; $$ending)"; exit 1; fi
 
-.PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-cases check-receive \
-  check-receive-fault check-chain check-chain-fault check-buffers check-buffers-fault
+.PHONY: checks check-floorplan check-scan check-occ check-xprop check-clocks check-scan-enable \
+  check-scan-enable-fault check-cases check-receive check-receive-fault check-chain check-chain-fault check-buffers check-buffers-fault
 
-checks: check-floorplan check-scan check-occ check-xprop check-clocks check-receive check-chain check-buffers
+checks: check-floorplan check-scan check-occ check-xprop check-clocks check-scan-enable check-receive check-chain \
+  check-buffers
 
 # Run-time copies of the SRAM models. The kit's models print every access
 # and declare their memory after its first use, which Icarus refuses.
@@ -230,6 +231,40 @@ check-clocks:
 	done; \
 	if [ -n "$$failed" ]; then echo "CLOCKS FAIL ($$failed )"; exit 1; fi; \
 	echo "CLOCKS PASS"
+
+# The scan_en net against its budget from the pin to every scan enable and
+# clock gate test enable, after any change and after a fall into capture, at
+# both corners on the extracted layout.
+SCAN_ENABLE_RUNS := change:ss fall:ss change:ff fall:ff
+SCAN_ENABLE_DEF ?= $(LAYOUT_BUILD)/final.def
+scan_enable_runs = failed=""; \
+	for run in $(SCAN_ENABLE_RUNS); do \
+	  setting=$${run%:*}; corner=$$(echo $$run | cut -d: -f2); \
+	  if [ $$corner = ss ]; then spef="$(CLOCKS_SPEF_ss)"; else spef="$(CLOCKS_SPEF_ff)"; fi; \
+	  CHECK_DEF=$(SCAN_ENABLE_DEF) CHECK_SETTING=$$setting CHECK_CORNER=$$corner CHECK_SPEF=$$spef $(1) \
+	    $(CHECK_OPENROAD) checks/scan_enable.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' \
+	    | tee $(2)/$$setting.$$corner.log; \
+	  tail -1 $(2)/$$setting.$$corner.log | grep -q 'PASS$$' || failed="$$failed $$setting/$$corner"; \
+	done
+check-scan-enable:
+	$(call need,SCAN ENABLE,$(SCAN_ENABLE_DEF))
+	@mkdir -p $(CHECKS_BUILD)/scan_enable
+	@$(call scan_enable_runs,,$(CHECKS_BUILD)/scan_enable); \
+	if [ -n "$$failed" ]; then echo "SCAN ENABLE FAIL ($$failed )"; exit 1; fi; \
+	echo "SCAN ENABLE PASS"
+
+# The same with every budget cut to a twentieth (1 ns after a change), which
+# the net cannot meet: each run must fail on its slack.
+check-scan-enable-fault:
+	$(call need,SCAN ENABLE,$(SCAN_ENABLE_DEF))
+	@mkdir -p $(CHECKS_BUILD)/scan_enable/fault
+	@$(call scan_enable_runs,CHECK_BUDGET_SCALE=0.05,$(CHECKS_BUILD)/scan_enable/fault); \
+	for run in $(SCAN_ENABLE_RUNS); do \
+	  log=$(CHECKS_BUILD)/scan_enable/fault/$$(echo $$run | tr : .).log; \
+	  grep -q '^  FAIL  .* slack ' $$log && tail -1 $$log | grep -q 'FAIL (.*slack' \
+	    || { echo "SCAN ENABLE FAULT FAIL ($$log: the cut budget was not rejected on its slack)"; exit 1; }; \
+	done; \
+	echo "SCAN ENABLE FAULT PASS (every run rejects the cut budget)"
 
 # faulty inputs that each check must reject
 check-cases:

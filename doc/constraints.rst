@@ -86,6 +86,41 @@ domain is pulsed in each capture. Paths between domains are therefore never
 launched and captured at speed, so the domains are asynchronous in capture and
 their crossings keep the functional bounds below.
 
+Scan enable
+-----------
+
+Every mode holds ``scan_en`` by case analysis, so no mode times the net from
+the pin to the scan enables of the scan flops and the test enables of the
+clock gates. Its budget follows from the tester's rules in the interface
+specification (Test mode):
+
+* After any change the tester may pulse scan_clk 20 ns later. In shift every
+  flop takes scan_clk, so the net must settle at each pin 20 ns after the
+  change plus the scan_clk tree's insertion delay at that pin, less the
+  pin's setup time and scan_clk's 1.0 ns uncertainty.
+* After a fall, the selected controller passes its launch pulse on the third
+  PLL edge, and the first edge may come at once, so the launch pulse comes
+  two PLL periods after the fall: 20 ns for clk_dsp and 32.55 ns for clk_cnv,
+  plus the tree's insertion delay at the pin, less setup and the clock's
+  uncertainty. The clk_host flops take the tester's scan_clk pulse 20 ns
+  after the fall, as after any change.
+
+A rise needs no budget of its own, since the flops take no PLL pulse while
+``scan_en`` is 1. No hold budget is needed either, because the tester holds
+scan_clk low for 20 ns on both sides of a change and the controllers' gates
+are closed then.
+
+``make check-scan-enable`` times the net against these budgets on the
+extracted layout at ss and ff. It frees ``scan_en``, holds the scan select of
+both controllers' clock muxes at the mode's value so that the trees stay as
+the mode has them, and gives the change as an input delay: 20 ns before the
+next scan_clk edge with the shift constraints, and one period ahead of a PLL
+edge (so two periods before the next one) with the capture constraints, each
+fall timed only against the clock of its own domain. The mode's derates and
+uncertainties apply. The test enables of the controllers' own pulse gates are
+tied low and are the only pins left out (see the project checks, Scan
+enable).
+
 Port budgets
 ------------
 
