@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, equivalence and the testbench. Eight short
+Sign-off judges timing, layout, equivalence and the testbench. Nine short
 checks of the project cover what it does not measure: the floorplan and scan
 targets, a scan shift through every chain, the clock controllers in the final
-netlist, unknown outputs after reset, the clock trees, the receive chain's
+netlist, unknown outputs after reset, the clock trees, the scan enable net's
+timing, the receive chain's
 units against the reference model, and the core's ``chain`` and ``buffers``
 runs against their cases in the team's simulator. Each check prints its
 progress, ends with a PASS or FAIL line and exits non-zero when it fails or
@@ -41,6 +42,10 @@ only the RTL. Logs go to ``build/checks``.
      - ``CLOCKS_DEF``, the final DEF, else the one after clock tree
        synthesis, else the placed one; ``CLOCKS_SPEF_ss`` and
        ``CLOCKS_SPEF_ff`` where extracted parasitics exist
+     - OpenROAD
+   * - ``check-scan-enable``
+     - ``SCAN_ENABLE_DEF``, the final DEF, with ``CLOCKS_SPEF_ss`` and
+       ``CLOCKS_SPEF_ff``
      - OpenROAD
    * - ``check-receive``
      - the RTL and the cases in ``tests/cases``
@@ -383,6 +388,31 @@ constraint file sets ``set_max_transition -clock_path``.
 The controllers' own flops run on the PLL clock ahead of the controller, and
 the clock gates are no sinks, so both are left out of skew and insertion.
 
+Scan enable
+-----------
+
+``checks/scan_enable.tcl`` times the ``scan_en`` net from the pin to every
+``SCE`` pin of the scan flops and clock gates on the final DEF, with the
+Liberty and the extracted SPEF of one corner. The budgets and the way they
+are set up are derived in the constraints guide (Scan enable).
+``check-scan-enable`` runs both settings at ss and ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - endpoints
+     - every ``SCE`` pin is on a scan flop or a clock gate
+   * - tied test enables
+     - only the two controllers' pulse gates, whose test enable is tied low
+   * - scan selects
+     - both controllers' scan muxes found and held at the mode's value
+   * - reached
+     - every other ``SCE`` pin is timed from ``scan_en``
+   * - slack
+     - 0 ns or more at the worst pin, whose path is printed
+
 Seen to fail
 ------------
 
@@ -424,6 +454,11 @@ missing.
    * - clock trees
      - the placed layout, which has no tree
      - FAIL on the tree items, skew and insertion in func and capture
+   * - scan enable
+     - every budget cut to a twentieth (``check-scan-enable-fault``), on the
+       layout of the route-16 flow rebuilt from commit c2b88ee
+     - FAIL on slack in all four runs, -13.47 ns (change) and -12.12 ns
+       (fall) at ss
    * - receive chain
      - the cases with one AGC sample of visit 700 one LSB off
        (``check-receive-fault``)
