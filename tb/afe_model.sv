@@ -35,6 +35,10 @@ module afe_model
   bit far_end_on [32];
   bit echo_on [32];
   bit own_pulse [32];     // line_pulse instead of pulse
+  int start_symbol [32];  // frame position of the first symbol after the silence
+  int direct_echo [32];   // echo of the same cycle's DAC code, in 1/1536
+  int noise_amplitude [32];
+  logic [31:0] noise_state;
 
   // samples of a line from a table, indexed by the round of the clk_cnv grid
   localparam int TABLE_ROUNDS = 256;
@@ -87,6 +91,7 @@ module afe_model
     manual_valid = 0;
     manual_line = 0;
     manual_data = 0;
+    noise_state = 32'h1;
     slot_cycle = 0;
     cnv_count = 0;
     for (int line = 0; line < 32; line++) begin
@@ -97,6 +102,9 @@ module afe_model
       far_end_on[line] = 1;
       echo_on[line] = 1;
       own_pulse[line] = 0;
+      start_symbol[line] = 0;
+      direct_echo[line] = 0;
+      noise_amplitude[line] = 0;
       table_on[line] = 0;
       table_round[line] = 0;
       for (int i = 0; i < TABLE_ROUNDS; i++) table_sample[line][i] = 0;
@@ -168,6 +176,12 @@ module afe_model
       return 0;
     end
     symbol_count[line]++;
+
+    // join the first frame part way through
+    if (symbol_count[line] == lead_symbols[line] + 1 && start_symbol[line] > 0) begin
+      frame_position[line] = start_symbol[line];
+      load_frame(line);
+    end
 
     position = frame_position[line];
     if (position == 0) load_frame(line);
@@ -268,6 +282,15 @@ module afe_model
     echo = echo / 1024;
 
     value = int'(far_end + echo);
+
+    // uniform noise from a xorshift generator
+    if (noise_amplitude[line] > 0) begin
+      noise_state ^= noise_state << 13;
+      noise_state ^= noise_state >> 17;
+      noise_state ^= noise_state << 5;
+      value += int'(noise_state % (2 * noise_amplitude[line] + 1)) - noise_amplitude[line];
+    end
+
     if (value > 32767) value = 32767;
     if (value < -32767) value = -32767;
     sample_count[line]++;
@@ -306,7 +329,7 @@ module afe_model
         afe_rx_data <= 16'(table_round[line] < TABLE_ROUNDS ? table_sample[line][table_round[line]] : 0);
         table_round[line]++;
       end else begin
-        afe_rx_data <= 16'(sample_in_time(line));
+        afe_rx_data <= 16'(sample_in_time(line) + int'($signed(afe_tx_data)) * direct_echo[line] / 1536);
       end
       dac_history[line][dac_pointer[line]] = int'($signed(afe_tx_data));
       dac_pointer[line] = (dac_pointer[line] + 1) % HISTORY;
