@@ -117,7 +117,8 @@
       "+test=capture",
       "+test=power",
       "+test=chain",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=far_ends"
     ]
   },
   "spec": "doc/specification.rst",

@@ -244,6 +244,12 @@ Runs
        first sample of its block 3 meets them full, then the symbol memory
        word of that visit read in windows (see Buffers run)
      - R1
+   * - ``+test=far_ends``
+     - every line active on a still, loop-timed far end with a flat or a
+       sloped pulse at each sample offset of the symbol, echo and noise, each
+       line in frame sync by 7 ms after the configuration and then never out
+       of it to 9.5 ms, with every octet in order (see Far ends run)
+     - S4
 
 The design review's findings R5, R6, R10 and R11 concern the layout and the
 constraints and are covered by sign-off, not by this testbench.
@@ -301,6 +307,54 @@ and a clk_cnv pulse in the clk_dsp or clk_host windows moves the second code
 out of the fourth clk_cnv window or to another line. The run then returns to
 the functional mode through reset and checks that every line's frames and
 octets reach the far end again.
+
+Far ends run
+------------
+
+The ``far_ends`` run gives every line a far end of its own that sends one
+symbol every four rounds, with no channel but its pulse. The symbols of line L
+change in the rounds i with (i - o) mod 4 = 0, where o is the line's sample
+offset. The sample of a round is the far end's pulse, plus the DAC code of the
+same cycle times an echo gain, plus noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - flat pulse
+     - A times the symbol in its four rounds
+   * - sloped pulse
+     - 0.25, 0.75, 1 and 1 times A in the symbol's four rounds, and 0.75 and
+       0.25 times A in the first two rounds of the next symbol
+   * - amplitude A
+     - 3,600 to 4,600
+   * - echo gain
+     - 0 to 100/1536 of the line's own DAC code
+   * - noise
+     - uniform, at most 100 to 300 either way, on half the lines
+   * - frames
+     - random B and D octets, the first frame joined at a random symbol
+
+Each parity of line number has eight lines of each pulse. Its first eight
+lines hold each offset once with each pulse, so a build with 16 lines covers
+every pair too. Its other flat lines have offset 1 + (L mod 2), where the
+symbol edges fall on the timing loop's reset phase and the eye lies half a
+symbol away, and its other sloped lines take each offset again. Half the lines
+of each eight have noise. The draws come from ``+seed`` (1 by default), so
+every simulator and the netlists see the same far ends. The run prints each
+line's settings at the start.
+
+A line's timing loop acquires for 127 visits (3.2 ms) and, after a false lock,
+for another 127. The run requires every line to be in frame sync by 7 ms after
+the configuration (``+sync_us``) and runs to 9.5 ms (``+end_us``), so every
+line is checked for at least 3 ms after its second acquisition. It reads
+``LINE_SYNC`` every 50 us, and a line that has been in sync must stay in sync
+to the end. The receive sinks check from the first octet that a line
+delivers, so each stream must align once, on the line's first octets, and
+meet no gap after that. A line must also deliver 16 B and 2 D octets a frame
+from its lock to the end, within the octets that the sinks take to align, and
+count no loss of frame sync and no receive overrun.
 
 Throughput figure
 -----------------
@@ -843,6 +897,24 @@ reset phase, the second settles at about 0x2F6B00, some 38,000 below the end
 of the acquisition window at 0x300000, and during the move the tracked phase
 crosses 0x300000 and reaches 0x31315E with every octet in order.
 
+The ``far_ends`` run ends 9.54 ms after power-up. On the RTL of commit
+c2b88ee it fails in Verilator (102 s) and in the team's simulator (25 s).
+Line 31 (flat, offset 2, noise 286) locks at 4.7 ms, delivers a wrong B2 at
+5.3 ms, loses frame sync at 8.7 ms and counts the loss, and lines 10, 20, 28
+(flat, offset 1) and 24 (sloped, offset 0) are not in frame sync by 7 ms:
+
+.. code-block:: text
+
+   BENCH FAIL: receive stream 2: line 31 octet 24, expected far-end octet 1180802 (24) at 5267045000
+   BENCH FAIL: far_ends: line 10 not in frame sync 7000 us after configuration at 7051503000
+   BENCH FAIL: far_ends: line 31 lost frame sync 8705 us after configuration, locked at 4730 us at 8712063000
+   BENCH FAIL: far_ends: line 31 counter 3 reads 1 at 9540223000
+
+With the mended timing loop every line is in frame sync by 6.1 ms, and the
+run passes with seeds 1, 2 and 3, in about 119 s in Verilator and
+22 s in the team's simulator. The final netlist simulates at about 2.3 us a
+second, so the run takes about 70 minutes there.
+
 Mutation runs
 ~~~~~~~~~~~~~
 
@@ -1080,6 +1152,11 @@ Known weaknesses
   controller fault that repeats in every window of its setting is seen in
   the earlier windows. A clk_host edge without a scan_clk pulse shows only
   where it brings the acknowledge early.
+* The bench cannot see when a line's timing loop leaves acquisition. The
+  ``far_ends`` run ends 3 ms after a second acquisition, so a line that
+  acquires a third time, or far longer while its frame is confirmed, is
+  tracked for less than that. Its far ends have no frequency offset and no
+  wander, so the tracking is checked only on still far ends.
 * With a single power-up reset, besides the gated banks, the register port's
   per-line counters, the receive buffer's flags, the slicer's line interval
   and the error store's flags kept random start values to the end of reset,
@@ -1102,7 +1179,8 @@ run ``obj_dir/Vutr_tb +test=NAME`` for each line of the table. The ``chain``
 and ``buffers`` runs read their cases from ``tests/cases``, or from the folder
 that ``+cases=DIR`` names. ``+verbose``
 prints the line sync register while a run waits, and ``+watchdog_us=N``
-changes the time limit of 30 ms.
+changes the time limit of 30 ms. ``far_ends`` takes ``+seed=N`` for other far
+ends, and ``+sync_us`` and ``+end_us`` for its deadline and its end.
 
 The receive chain bench builds the same way with ``--top-module receive_tb``,
 the RTL and ``tb/receive_tb.sv`` alone, and runs as

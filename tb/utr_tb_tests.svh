@@ -1466,6 +1466,201 @@ task automatic test_buffers();
   scan_clock_run = 1;
 endtask
 
+// ---------------------------------------------------------------------------
+// still, loop-timed far ends at every sample offset of the symbol
+
+// A line's timing loop acquires for 127 visits (3.2 ms), and for 127 more after a false lock.
+// Every line must be in frame sync by FAR_SYNC_US after the configuration and keep it, with every
+// octet in order, up to FAR_END_US, 3 ms after the second acquisition ends.
+localparam real FAR_SYNC_US = 7000.0;
+localparam real FAR_END_US = 9500.0;
+localparam real FAR_POLL_US = 50.0;
+
+logic [31:0] far_random;
+
+// next draw from a xorshift generator, low to high inclusive
+function automatic int far_draw(int low, int high);
+  far_random ^= far_random << 13;
+  far_random ^= far_random >> 17;
+  far_random ^= far_random << 5;
+  return low + int'(far_random % 32'(high - low + 1));
+endfunction
+
+function automatic void far_shuffle(inout int items [8]);
+  int other;
+  int swap;
+  for (int i = 7; i > 0; i--) begin
+    other = far_draw(0, i);
+    swap = items[i];
+    items[i] = items[other];
+    items[other] = swap;
+  end
+endfunction
+
+task automatic test_far_ends();
+  int seed;
+  real sync_us;
+  real end_us;
+  int sloped [32];
+  int offset [32];
+  int amplitude [32];
+  int noisy [8];
+  int first_order [8];
+  int second_order [8];
+  int slot;
+  int line;
+  real start;
+  real sync_at [32];
+  bit lost [32];
+  bit late [32];
+  bit transmit_strict;
+  logic [31:0] value;
+  int count;
+  real synced_ms;
+  int b_minimum;
+  int d_minimum;
+  real latest;
+
+  seed = 1;
+  void'($value$plusargs("seed=%d", seed));
+  sync_us = FAR_SYNC_US;
+  end_us = FAR_END_US;
+  void'($value$plusargs("sync_us=%f", sync_us));
+  void'($value$plusargs("end_us=%f", end_us));
+  far_random = 32'(seed) * 32'h9E37_79B1 ^ 32'h5555_AAAB;
+  u_afe.noise_state = far_random ^ 32'h0F0F_3C3D;
+
+  // Each parity of line number has eight flat and eight sloped lines. The first eight lines of a
+  // parity hold every offset once with each shape, so a 16-line build covers them too. The other
+  // flat lines take the offset that puts the symbol edge at the loop's reset phase, and the other
+  // sloped lines every offset again. Half of each eight get noise.
+  for (int parity = 0; parity < 2; parity++) begin
+    for (int i = 0; i < 8; i++) begin
+      first_order[i] = i;
+      second_order[i] = i;
+      noisy[i] = i % 2;
+    end
+    far_shuffle(first_order);
+    far_shuffle(second_order);
+    for (int k = 0; k < 16; k++) begin
+      line = 2 * k + parity;
+      if (k == 0 || k == 8) far_shuffle(noisy);
+      slot = k < 8 ? first_order[k] : second_order[k - 8];
+      sloped[line] = slot / 4;
+      offset[line] = k >= 8 && slot < 4 ? 1 + parity : slot % 4;
+      amplitude[line] = far_draw(3600, 4600);
+      for (int i = 0; i < 32; i++) u_afe.line_pulse[line][i] = 0;
+      if (sloped[line]) begin
+        u_afe.line_pulse[line][0] = amplitude[line] / 4;
+        u_afe.line_pulse[line][1] = 3 * amplitude[line] / 4;
+        u_afe.line_pulse[line][2] = amplitude[line];
+        u_afe.line_pulse[line][3] = amplitude[line];
+        u_afe.line_pulse[line][4] = 3 * amplitude[line] / 4;
+        u_afe.line_pulse[line][5] = amplitude[line] / 4;
+      end else begin
+        for (int i = 0; i < 4; i++) u_afe.line_pulse[line][i] = amplitude[line];
+      end
+      u_afe.own_pulse[line] = 1;
+      u_afe.sample_phase[line] = offset[line];
+      u_afe.echo_on[line] = 0;
+      u_afe.direct_echo[line] = far_draw(0, 100);
+      u_afe.noise_amplitude[line] = noisy[k % 8] ? far_draw(100, 300) : 0;
+      u_afe.lead_symbols[line] = 0;
+      u_afe.start_symbol[line] = far_draw(0, FRAME_SYMBOLS - 1);
+      u_afe.b_index[line] = 2 * far_draw(0, 1 << 20);
+      u_afe.d_index[line] = far_draw(0, 1 << 20);
+      if (line < LINES) begin
+        $display("far_ends: line %2d %s offset %0d amplitude %0d echo %0d/1536 noise %0d frame start %0d", line,
+                 sloped[line] ? "sloped" : "flat  ", offset[line], amplitude[line], u_afe.direct_echo[line],
+                 u_afe.noise_amplitude[line], u_afe.start_symbol[line]);
+      end
+    end
+  end
+
+  // every line active with CONTROL at its reset value, the receive streams checked strictly
+  power_up();
+  configure();
+  start_traffic(line_mask);
+  expect_restart(line_mask);
+  for (line = 0; line < 32; line++) begin
+    u_brx.any_ok[line] = 0;
+    u_drx.any_ok[line] = 0;
+    sync_at[line] = -1.0;
+    lost[line] = 0;
+    late[line] = 0;
+  end
+  transmit_strict = 0;
+  start = $realtime;
+  $display("far_ends: seed %0d, configured at %0.1f us, sync due by %0.0f us, run ends at %0.0f us", seed,
+           start / 1000.0, sync_us, end_us);
+
+  // poll LINE_SYNC: every line locks by the deadline and never loses sync after that
+  while ($realtime - start < end_us * 1000.0) begin
+    wait_us(FAR_POLL_US);
+    u_reg.read_register(LINE_SYNC, value);
+    for (line = 0; line < LINES; line++) begin
+      if (value[line] && sync_at[line] < 0.0) begin
+        sync_at[line] = $realtime - start;
+        $display("far_ends: line %2d in frame sync at %0.0f us", line, sync_at[line] / 1000.0);
+      end else if (!value[line] && sync_at[line] >= 0.0 && !lost[line]) begin
+        lost[line] = 1;
+        fail($sformatf("far_ends: line %0d lost frame sync %0.0f us after configuration, locked at %0.0f us", line,
+                       ($realtime - start) / 1000.0, sync_at[line] / 1000.0));
+      end
+      if (sync_at[line] < 0.0 && !late[line] && $realtime - start >= sync_us * 1000.0) begin
+        late[line] = 1;
+        fail($sformatf("far_ends: line %0d not in frame sync %0.0f us after configuration", line, sync_us));
+      end
+    end
+
+    // strict transmit checking once every far-end receiver has aligned
+    if (!transmit_strict) begin
+      transmit_strict = 1;
+      for (line = 0; line < LINES; line++) if (!(u_far_rx.b_aligned[line] && u_far_rx.d_aligned[line])) transmit_strict = 0;
+      if (transmit_strict) begin
+        for (line = 0; line < LINES; line++) begin
+          u_far_rx.expect_traffic[line] = 1;
+          u_far_rx.fill_ok[line] = 0;
+          u_far_rx.drop_ok[line] = 0;
+        end
+        $display("far_ends: transmit checked strictly from %0.0f us", ($realtime - start) / 1000.0);
+      end
+    end
+  end
+
+  // Every octet that a line delivered lies in the far end's sequence: the receive sinks aligned
+  // once, on the first octets, and met no gap after that.
+  latest = 0.0;
+  for (line = 0; line < LINES; line++) begin
+    if (sync_at[line] < 0.0) continue;
+    if (sync_at[line] > latest) latest = sync_at[line];
+
+    // a frame (1 ms) carries 16 B and 2 D octets, less those that aligned the sinks
+    synced_ms = ($realtime - start - sync_at[line]) / 1.0e6;
+    b_minimum = int'(16.0 * synced_ms) - 12;
+    d_minimum = int'(2.0 * synced_ms) - 4;
+    if (u_brx.realigns[line] != 1 || u_drx.realigns[line] != 1 || u_brx.gaps[line] + u_drx.gaps[line] != 0
+        || u_brx.octets[line] - u_brx.checked[line] > 5 || u_drx.octets[line] - u_drx.checked[line] > 2) begin
+      fail($sformatf("far_ends: line %0d delivered B %0d (checked %0d) and D %0d (checked %0d), aligned %0d and %0d times, %0d gaps",
+                     line, u_brx.octets[line], u_brx.checked[line], u_drx.octets[line], u_drx.checked[line],
+                     u_brx.realigns[line], u_drx.realigns[line], u_brx.gaps[line] + u_drx.gaps[line]));
+    end else if (u_brx.checked[line] < b_minimum || u_drx.checked[line] < d_minimum) begin
+      fail($sformatf("far_ends: line %0d checked only %0d B and %0d D octets from its sync at %0.0f us",
+                     line, u_brx.checked[line], u_drx.checked[line], sync_at[line] / 1000.0));
+    end
+  end
+
+  // no loss of frame sync and no receive overrun counted
+  for (line = 0; line < LINES; line++) begin
+    for (int kind = 2; kind < 4; kind++) begin
+      read_count(line, kind, count);
+      if (count != 0) fail($sformatf("far_ends: line %0d counter %0d reads %0d", line, kind, count));
+    end
+  end
+  $display("far_ends: last line in frame sync at %0.0f us, run ended at %0.0f us", latest / 1000.0,
+           ($realtime - start) / 1000.0);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1479,6 +1674,7 @@ task automatic run_test(string name);
     "power": test_power();
     "chain": test_chain();
     "buffers": test_buffers();
+    "far_ends": test_far_ends();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
