@@ -216,7 +216,8 @@ Runs
      - coefficient window reads 0 right after the memory clear, writes and
        reads of every memory during the passes of the other lines, field
        masks, unlisted addresses, memories 12 to 15, tags at or above
-       ``LINES`` when built with fewer lines
+       ``LINES`` when built with fewer lines, then a clk_host reset while a
+       ``COEF_DATA`` write is passed to the register file (see Passed write)
      - R4
    * - ``+test=capture``
      - 18 capture windows with ``test_cap_sel`` 0, 1 and 2 and scan_clk
@@ -355,6 +356,22 @@ delivers, so each stream must align once, on the line's first octets, and
 meet no gap after that. A line must also deliver 16 B and 2 D octets a frame
 from its lock to the end, within the octets that the sinks take to align, and
 count no loss of frame sync and no receive overrun.
+
+Passed write
+------------
+
+A clk_host reset withdraws an access in flight, but an access that has been
+passed to the register file completes there. The ``host`` run ends with three
+writes of 0x0000_01FF to ``COEF_DATA``, at echo word 5 of bank 3 of the idle
+line, which holds 0x5A5A_0000 before each. The bench raises the request just
+after a clk_host edge, so that the next edge is edge 1, and the first clk_dsp
+edge after edge 2 takes the request into the synchronizer. ``rst_host_n`` asserts
+3 ns and 12 ns after that clk_dsp edge and at the second clk_dsp edge after
+it, which takes the request fields. ``reg_req`` falls with the reset, and the
+reset lasts the minimum length. Afterwards the word must read 0x0000_01FF, and
+``COEF_ADDR``, ``CONTROL``, ``LINE_ENABLE`` and ``ID`` must read as before.
+``+test=host_passed`` runs the same three writes alone after power-up, with
+``CONTROL`` at 0x0000_00AD and lines 0 and 1 active.
 
 Throughput figure
 -----------------
@@ -897,6 +914,19 @@ reset phase, the second settles at about 0x2F6B00, some 38,000 below the end
 of the acquisition window at 0x300000, and during the move the tracked phase
 crosses 0x300000 and reaches 0x31315E with every octet in order.
 
+The passed writes add 10 us to the ``host`` run. On the RTL of commit
+c2b88ee the reset 3 ns and 12 ns after the synchronizer's first stage leaves
+the word at its old value, in Verilator and in the team's simulator, while
+the reset at the capture edge passes, because a zero-delay simulation takes
+the fields before the reset clears them:
+
+.. code-block:: text
+
+   BENCH FAIL: host_passed: written word, 3 ns after the first stage: register 0x005 reads 0x5a5a0000, expected 0x000001ff (mask 0xffffffff) at 240263000
+   BENCH FAIL: host_passed: written word, 12 ns after the first stage: register 0x005 reads 0x5a5a0000, expected 0x000001ff (mask 0xffffffff) at 244623000
+
+With request fields that keep no reset all three points pass.
+
 The ``far_ends`` run ends 9.54 ms after power-up. On the RTL of commit
 c2b88ee it fails in Verilator (102 s) and in the team's simulator (25 s).
 Line 31 (flat, offset 2, noise 286) locks at 4.7 ms, delivers a wrong B2 at
@@ -1152,6 +1182,10 @@ Known weaknesses
   controller fault that repeats in every window of its setting is seen in
   the earlier windows. A clk_host edge without a scan_clk pulse shows only
   where it brings the acknowledge early.
+* A zero-delay simulation takes the old request fields at the capture edge
+  of the passed write, so that point cannot show the mixed fields that a
+  clearing register gives in silicon. Only the two earlier points fail on
+  request fields that a clk_host reset clears.
 * The bench cannot see when a line's timing loop leaves acquisition. The
   ``far_ends`` run ends 3 ms after a second acquisition, so a line that
   acquires a third time, or far longer while its frame is confirmed, is

@@ -840,6 +840,9 @@ task automatic test_host();
              u_btx.bad_tags_sent + u_dtx.bad_tags_sent);
     if (u_afe.bad_tags_sent == 0 || u_btx.bad_tags_sent == 0) fail("host: no tag at or above LINES was sent");
   end
+
+  // a clk_host reset while a write to the idle line is passed
+  host_passed(idle_line);
 endtask
 
 // capture windows in test mode, then back to the functional mode
@@ -1661,6 +1664,84 @@ task automatic test_far_ends();
            ($realtime - start) / 1000.0);
 endtask
 
+// ---------------------------------------------------------------------------
+// clk_host reset while a write is passed to the register file
+
+// A COEF_DATA write of an inactive line's echo word, which no pass changes. The clk_host reset
+// asserts after the first stage of the clk_dsp request synchronizer has taken the request: 3 ns
+// and 12 ns after that edge, and at the clk_dsp edge that takes the request fields, two edges
+// after it. The write must land whole, and no other register may change.
+localparam logic [31:0] PASSED_DATA = 32'h0000_01FF;
+localparam logic [31:0] PASSED_OLD = 32'h5A5A_0000;
+
+task automatic host_passed_point(logic [31:0] window, real delay_ns, bit at_capture, string what);
+  logic [31:0] control;
+  logic [31:0] lines;
+  real stage_ns;
+
+  // known window and word
+  u_reg.read_register(CONTROL, control);
+  u_reg.read_register(LINE_ENABLE, lines);
+  u_reg.write_register(COEF_ADDR, window);
+  u_reg.write_register(COEF_DATA, PASSED_OLD);
+  u_reg.expect_register(COEF_DATA, 32'hFFFF_FFFF, PASSED_OLD, {"host_passed: word before the write, ", what});
+
+  // raise the write just after a clk_host edge, so that the next edge is edge 1
+  @(posedge clk_host);
+  #(1.0);
+  u_reg.hold_request(1'b1, COEF_DATA, PASSED_DATA);
+  @(posedge clk_host);
+  @(posedge clk_host);
+
+  // the first clk_dsp edge after edge 2 takes the request into the synchronizer
+  @(posedge clk_dsp);
+  stage_ns = $realtime;
+  if (at_capture) begin
+    repeat (2) @(posedge clk_dsp);
+  end else begin
+    #(delay_ns);
+  end
+  rst_host_n = 0;
+  u_reg.drop_request();
+  $display("host_passed: %s, clk_host reset %0.1f ns after the synchronizer took the request", what,
+           $realtime - stage_ns);
+
+  // release at the minimum length, with the request low
+  #(RESET_NS);
+  @(posedge clk_host);
+  #(1.0);
+  rst_host_n = 1;
+
+  // the write landed whole, and nothing else was written
+  u_reg.expect_register(COEF_ADDR, 32'hFFFF_FFFF, window, {"host_passed: COEF_ADDR, ", what});
+  u_reg.expect_register(COEF_DATA, 32'hFFFF_FFFF, PASSED_DATA, {"host_passed: written word, ", what});
+  u_reg.expect_register(CONTROL, 32'hFFFF_FFFF, control, {"host_passed: CONTROL, ", what});
+  u_reg.expect_register(LINE_ENABLE, 32'hFFFF_FFFF, lines, {"host_passed: LINE_ENABLE, ", what});
+  u_reg.expect_register(ID, 32'hFFFF_FFFF, {16'h5554, 8'h01, 3'b0, 5'(LINES)}, {"host_passed: ID, ", what});
+endtask
+
+// the three reset points on echo word 5 of bank 3 of an inactive line
+task automatic host_passed(int line);
+  logic [31:0] window;
+  window = {12'h0, 4'd3, 7'h0, 9'(16 * line + 5)};
+  host_passed_point(window, 3.0, 0, "3 ns after the first stage");
+  host_passed_point(window, 12.0, 0, "12 ns after the first stage");
+  host_passed_point(window, 0.0, 1, "at the capture edge");
+endtask
+
+// The same points alone, on silent lines with adaptation off. Lines 0 and 1 are active, so a
+// write that landed in LINE_ENABLE or CONTROL shows in either.
+task automatic test_host_passed();
+  for (int line = 0; line < 32; line++) begin
+    u_afe.far_end_on[line] = 0;
+    u_afe.echo_on[line] = 0;
+  end
+  power_up();
+  u_reg.write_register(CONTROL, 32'h0000_00AD);
+  u_reg.write_register(LINE_ENABLE, 32'h0000_0003);
+  host_passed(LINES - 1);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1675,6 +1756,7 @@ task automatic run_test(string name);
     "chain": test_chain();
     "buffers": test_buffers();
     "far_ends": test_far_ends();
+    "host_passed": test_host_passed();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
