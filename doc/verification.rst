@@ -927,7 +927,7 @@ the fields before the reset clears them:
 
 With request fields that keep no reset all three points pass.
 
-The ``far_ends`` run ends 9.54 ms after power-up. On the RTL of commit
+The ``far_ends`` run ends 9.55 ms after power-up. On the RTL of commit
 c2b88ee it fails in Verilator (102 s) and in the team's simulator (25 s).
 Line 31 (flat, offset 2, noise 286) locks at 4.7 ms, delivers a wrong B2 at
 5.3 ms, loses frame sync at 8.7 ms and counts the loss, and lines 10, 20, 28
@@ -940,10 +940,12 @@ Line 31 (flat, offset 2, noise 286) locks at 4.7 ms, delivers a wrong B2 at
    BENCH FAIL: far_ends: line 31 lost frame sync 8705 us after configuration, locked at 4730 us at 8712063000
    BENCH FAIL: far_ends: line 31 counter 3 reads 1 at 9540223000
 
-With the mended timing loop every line is in frame sync by 6.1 ms, and the
-run passes with seeds 1, 2 and 3, in about 119 s in Verilator and
-22 s in the team's simulator. The final netlist simulates at about 2.3 us a
-second, so the run takes about 70 minutes there.
+With the timing loop of the current specification every line is in frame
+sync by 6.2 ms, and the run passes with seeds 1, 2 and 3, in about 108 s in
+Verilator and 22 s in the team's simulator. The bench check of sign-off
+passed with it, 18 of 18 items (330 s, 501 s of runs two at a time,
+``far_ends`` 66 s). The final netlist simulates at about 2.3 us a second, so
+the run takes about 70 minutes there.
 
 Mutation runs
 ~~~~~~~~~~~~~
