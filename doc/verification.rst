@@ -63,8 +63,7 @@ post-cursors of 819 and 410 (one and two symbols after the main cursor of
 those lines lock as fast as the others, and their DFE taps must learn the
 post-cursors. The ``drift`` run moves the pulse of line 4 by 1.9
 AFE samples, computed from the raised cosine, so that its eye lies just below
-the end of the timing loop's acquisition window, where an interpolator with
-one symbol of range wrapped.
+3 T/2 steps, where an interpolator with one symbol of range wrapped.
 The far end of each line sends frames with its sync word, MMS43 with running
 digital sum, the scrambler x\ :sup:`23` + x\ :sup:`18` + 1 and an M symbol
 that cycles through -1, 0 and +1. It is loop-timed, so each block carries
@@ -639,9 +638,10 @@ stage or else gives the largest timing error in the stage's direction. The
 AGC holds the slicer inputs near 4096, so a visit's timing error stays small
 and a tracked phase moves by only about 0.01 T/2 steps a visit. Each line
 therefore enters tracking at the end of the range that it is then held at,
-in its first tracking visit. Lines 2, 9 and 31 give ``frame_found`` equal to
-``frame_locked``, because the closed-loop model passes no found flag of its
-own, and line 23 draws it at random, set whenever ``frame_locked`` is.
+in its first tracking visit. Lines 2 and 9 take ``frame_found`` from the
+closed-loop model's frame synchronizer, line 31 gives it equal to
+``frame_locked``, and line 23 draws it at random, set whenever
+``frame_locked`` is.
 
 Every line takes a flush before visit round 290. ``receive_cases.py`` counts
 how often the cases reach each of 23 corner cases of the arithmetic and fails
@@ -936,8 +936,10 @@ table above (``resets`` 375 s, ``chain`` 11.4 s, ``buffers`` 8.1 s).
 
 With the post-cursor lines every line of ``workload`` is in sync 3.2 ms after
 reset, and the run takes 5 ms of core time against 4 ms before them. The
-check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. The line
-at the old wrap point brings ``drift`` to sync only 7.2 ms after reset, and
+check at dfe_step 6 (commit aec0506) adds 1.5 ms, so the run takes 6.5 ms. With
+the timing loop up to commit c2b88ee, whose acquisition wrapped the phase
+outside 1 to 3 T/2 steps, the line at the old wrap point brought ``drift`` to
+sync only 7.2 ms after reset, and
 the run from 7 ms to 11 ms. A probe in a scratch copy of the testbench (not
 committed, because the bench reaches nothing inside the core) read that line's
 timing loop in ``drift``. Its first acquisition ends in a false lock near the
