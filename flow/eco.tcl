@@ -22,7 +22,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met2-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 puts "eco: $mode before repair"
 report_worst_slack -min

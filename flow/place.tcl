@@ -6,7 +6,7 @@ read_db $build_dir/floorplan.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met2-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
