@@ -236,3 +236,25 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - 95,522 synthesized, 34,565 scan flops
      - 65.8% at the floorplan, 68.9% placed
+   * - `route-17 <route-17.rst>`_
+     - bf028dc (RTL of 300aad1)
+     - GDS, sign-off without the testbench's checks: setup, recovery,
+       electrical and the shift port register spread fail
+     - -2.375 (func and capture), recovery -0.676
+     - -96.7 (func)
+     - met (+0.126)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.7% at the floorplan, 68.9% placed
+   * - `route-18 <route-18.rst>`_
+     - a445437
+     - GDS, sign-off in three parts on one build: slew 28 ps over at two
+       pins, every other check run passes
+     - +0.052 (func), +0.028 (capture), recovery +0.158
+     - 0
+     - met (+0.119 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.7% at the floorplan, 69.0% placed

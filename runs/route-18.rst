@@ -1,0 +1,117 @@
+route-18: clock nets on met2 to met4 close setup on the mended RTL
+==================================================================
+
+route-17's flow with one change, commit a445437: clock nets may route on met2
+as well as met3 and met4. The synthesized netlist and the floorplan are
+route-17's, whose build folder the run started from, since their inputs are
+the same. The flow ran from placement to its last SPEF at its eight
+threads. The sign-off command then ran in three parts on that build: every
+check but the testbench's, the testbench's design, bench, coverage and
+mutant checks on the RTL of commit 300aad1 (the RTL and bench that a445437
+carries), and the gate-level check on this build's netlists. The project's
+own checks, the equivalence check of every landing, the early check and
+the hand-off views ran on the same build. No ``make signoff`` from a clean
+checkout was run.
+
+.. image:: route-18.png
+   :width: 480
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-16
+     - route-17
+     - route-18
+   * - setup at ss, func / capture
+     - +0.023 / +0.004 ns
+     - -2.375 / -2.375 ns
+     - +0.052 / +0.028 ns
+   * - recovery at ss, func
+     - +0.034 ns
+     - -0.676 ns
+     - +0.158 ns
+   * - hold, worst (ff)
+     - +0.0995 ns
+     - +0.126 ns
+     - +0.119 ns
+   * - electrical
+     - pass
+     - 8 slew and 2 capacitance pins over
+     - 2 slew pins over, 1.528 ns against 1.5 ns
+   * - shift port register spread (sign-off's clocks check)
+     - 1.196 ns
+     - 1.332 ns (fails 1.2 ns)
+     - 0.383 ns
+   * - clk_dsp insertion, func / capture, ss (``make check-clocks``)
+     - 10.37 / 10.57 ns
+     - 13.91 / 14.31 ns
+     - 9.86 / 10.13 ns
+   * - clk_dsp skew
+     - 0.88 ns
+     - 3.68 ns
+     - 0.77 ns
+   * - clk_cnv insertion, func / capture
+     - 3.67 / 3.95 ns
+     - 3.54 / 3.93 ns
+     - 4.41 / 4.66 ns
+   * - utilization, floorplan / placed (``make check-floorplan``)
+     - 65.8% / 68.9%
+     - 65.7% / 68.9%
+     - 65.7% / 69.0%
+   * - scan enable, worst at ss, change / fall
+     - not run
+     - +7.54 / +8.92 ns
+     - +4.82 / +6.01 ns
+   * - IR drop, power at tt
+     - 0.04%, 201 mW
+     - not read
+     - 0.042%, 204.5 mW
+
+The sign-off command's verdict on the layout part was::
+
+   SIGNOFF FAIL utr (not signed off): 22 passed; failed: electrical; not run: design, bench, coverage, mutants, gatesim, frozen, rebuilt, levels, goals, faults, record
+
+Its failing items are the slew at the two loads of one net::
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew37652/A 1.528 ns (at most 1.5), antload99/A 1.528 ns (at most 1.5)
+
+The net leaves ``wire46699`` (a clkbuf_16) at (47, 1186) um and runs 300 um
+north through the channel west of echo bank 3, the channel that detoured
+route-17's clock net. The last repair round left it with the warning::
+
+   [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 1 driver(s) or their loads, such as wire46699/X.
+
+It stands in ``signoff/pending`` as ``utr:electrical``. An ECO on the routed
+layout that splits the net was not tried.
+
+The testbench's part passed on the RTL: bench 18 of 18 items, coverage 98.0%
+of lines and 97.6% of branches by the design's own bench, mutants 29 of 30
+and 18 of 20 (survivors 24, 91 and 106, as on route-16). Equivalence,
+rtl, crossings, DRC, LVS, routing, antennas, power and IR pass, and so do
+the early check on the placed layout and ``make equiv``.
+
+The project's own checks pass but for clock insertion and skew and the
+utilization, as before. clk_cnv's insertion in capture, 4.66 ns, now misses
+4.5 ns too. ``make check-scan-enable`` passes, and its fault case rejects the
+cut budget in all four runs.
+
+What changed
+------------
+
+Every figure of the tree moved with the layer change. clk_dsp's insertion
+and skew are the lowest of any routed run of the flow, while clk_cnv's
+insertion grew by 0.7 ns. The worst setup path is no longer the visit line
+into the receive buffer but a receive buffer's clock gate enable (func) and
+``net_brx_ready`` into the receive octet register (capture).
+
+Not run or not judged
+---------------------
+
+The gate-level check ran on this build and is reported in the README's
+table where it ended. ``make signoff`` from a clean checkout was not run,
+so no single run gives this commit's verdict, and ``signoff run --release``
+was not run.
