@@ -161,7 +161,7 @@ symbol memory to the south edge gave F1 to F3. The bench runs are named as in th
        flat and sloped pulses and noise, each line checked to keep frame
        sync and every octet after its sync; bench run ``drift``, whose line
        4 is moved 0.2 AFE samples across the old wrap point with every octet
-       checked
+       checked; both pass
    * - S5
      - An asynchronous clear of one FIFO end by the other domain's reset can
        change the valid flag in the setup window of live logic.
