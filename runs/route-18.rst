@@ -79,9 +79,13 @@ Its failing items are the slew at the two loads of one net::
 
    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew37652/A 1.528 ns (at most 1.5), antload99/A 1.528 ns (at most 1.5)
 
-The net leaves ``wire46699`` (a clkbuf_16) at (47, 1186) um and runs 300 um
-north through the channel west of echo bank 3, the channel that detoured
-route-17's clock net. The last repair round left it with the warning::
+The net leaves ``wire46699`` (a clkbuf_16) at (47, 1186) um for two loads
+300 um north of it, in the channel west of echo bank 3, the channel that
+detoured route-17's clock net. Its route is 2.90 mm long and reaches x = 825
+um and y = 834 um, round the bank and the FIR memories. The channel carries
+the left-edge pins of echo banks 0 and 3 along the die's west edge and is
+the most congested part of the layout, in route-16's flow as well. The last
+repair round left the net with the warning::
 
    [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 1 driver(s) or their loads, such as wire46699/X.
 
