@@ -98,6 +98,15 @@ and 18 of 20 (survivors 24, 91 and 106, as on route-16). Equivalence,
 rtl, crossings, DRC, LVS, routing, antennas, power and IR pass, and so do
 the early check on the placed layout and ``make equiv``.
 
+``make handoff`` wrote the views from this build, and ``make check-handoff``
+passed every check, with the top within +0.013 / -0.029 ns of the flat
+timing at every port::
+
+   capture  ss_100C_1v60    218  +0.013 afe_rx_data[1]  -0.016 scan_out[11]    +0.006 afe_tx_data[6]  -0.029 net_btx_valid
+
+``make check-handoff-cases`` rejected every faulty copy (``HANDOFF CASES
+PASS``).
+
 The project's own checks pass but for clock insertion and skew and the
 utilization, as before. clk_cnv's insertion in capture, 4.66 ns, now misses
 4.5 ns too. ``make check-scan-enable`` passes, and its fault case rejects the
