@@ -67,9 +67,8 @@ at (68, 1289) um to two leaf buffers 140 and 120 um away, in the channel
 west of echo bank 3. Its route is 3.03 mm long (1.68 mm on met3, 1.35 mm on
 met4) and reaches x = 682 um, round the bank. The flow routed clock nets on
 met3 and met4 only, so the channel's vertical tracks were met4 alone. The
-global route already showed the detour::
-
-   [WARNING CTS-0915] 1 clock net(s) may not reach the rails within a pulse, and timing does not show that. The worst is at clknet_20_1__f__000898_: slews of 2099 and 1436 ps, a pulse of 4243 ps.
+global route already showed the detour, with slews of 2.1 and 1.4 ns on that
+net (the layout tool's warning is in ``tools/log_excerpts.rst``).
 
 The tree's balancing on the global routes then delayed the other branches
 towards that leaf. clk_dsp reached 13.9 ns of insertion, the hold repair put
@@ -84,5 +83,4 @@ Fix
 
 Clock nets may use met2 as well (route-18). A first attempt, hard blockages
 over the channel strips after global placement, stopped at the placement
-check, because the strips hold fixed tap cells (DPL-0033); it was not
-pursued.
+check, because the strips hold 8,006 fixed tap cells; it was not pursued.

@@ -85,20 +85,17 @@ detoured route-17's clock net. Its route is 2.90 mm long and reaches x = 825
 um and y = 834 um, round the bank and the FIR memories. The channel carries
 the left-edge pins of echo banks 0 and 3 along the die's west edge and is
 the most congested part of the layout, in route-16's flow as well. The last
-repair round left the net with the warning::
-
-   [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 1 driver(s) or their loads, such as wire46699/X.
+repair round warned that it could not bring this driver's loads within the
+limit (``tools/log_excerpts.rst``).
 
 It stands in ``signoff/pending`` as ``utr:electrical``. An ECO on the routed
 layout that splits the net was not tried. A trial on a copy of the flow
 moved the north band 20 um east, which widens the west channel to about 90
 um. Its global route overflowed at the first round, at the gap between the
-band and the east column, which it narrowed from 238 to 218 um::
-
-   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 159% near (2359.8, 1545.6) um.
-   [WARNING GRT-1285] 1865 nets must cross the edge of the area from (0.0, 0.0) to (2649.6, 1476.6) um, but at these settings the router counts 1550 tracks across
-
-So that gap has no width to give, and the west channel can only grow with
+band and the east column, which it narrowed from 238 to 218 um: 1,865 nets
+had to cross there against 1,550 tracks, with demand up to 159% of the
+routing resources near (2360, 1546) um (``tools/log_excerpts.rst``). So that
+gap has no width to give, and the west channel can only grow with
 another arrangement of the band.
 
 The testbench's part passed on the RTL: bench 18 of 18 items, coverage 98.0%
