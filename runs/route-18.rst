@@ -103,8 +103,9 @@ y = 1,150 and 1,600 um and west of x = 75 um, a strip of 75 by 450 um beside
 echo bank 3, run 862 signal nets and 192 clock nets, 89.5 mm and 41.7 mm of
 wire. Most run its whole height: the channel is the only way north along the
 west edge from the clock pins, the test pins and the front end at the
-southwest corner to the north band, and the clock nets among them are the
-gated branches of the per-line banks.
+southwest corner to the north band. The longest clock nets there are gated
+branches of the receive buffer's per-line block buffers (the gates of lines
+3, 5, 10 and 29 among them).
 
 The testbench's part passed on the RTL: bench 18 of 18 items, coverage 98.0%
 of lines and 97.6% of branches by the design's own bench, mutants 29 of 30
