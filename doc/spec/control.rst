@@ -253,8 +253,10 @@ each through its own ``sync_cell``.
 
 The field paths (``transfer_*`` to ``access_*``, ``rdata_hold`` to
 ``reg_rdata``) are not synchronized. They are correct because their source is
-stable for at least two cycles of the receiving clock before it is taken. The
-constraints must bound them to one period of the receiving clock.
+stable for at least two cycles of the receiving clock before it is taken, and
+keeps no reset, so a reset of its own domain cannot change it while the other
+domain takes it. The constraints must bound them to one period of the
+receiving clock.
 
 Resets
 ------
@@ -311,7 +313,8 @@ is the margin. The resets may overlap in any order.
        port is not affected
    * - ``rst_host_n``
      - the clk_host side of the register handshake: ``reg_ack`` and
-       ``reg_rdata`` go to 0 and a request in progress is withdrawn
+       ``reg_rdata`` go to 0 and a request in progress is withdrawn. The
+       request fields keep their values
      - clk_dsp sees ``transfer_req`` fall. An access already passed to the
        register file completes there without an acknowledge
 
