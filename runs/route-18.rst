@@ -88,8 +88,12 @@ the most congested part of the layout, in route-16's flow as well. The last
 repair round warned that it could not bring this driver's loads within the
 limit (``tools/log_excerpts.rst``).
 
-It stands in ``signoff/pending`` as ``utr:electrical``. An ECO on the routed
-layout that splits the net was not tried. A trial on a copy of the flow
+It stands in ``signoff/pending`` as ``utr:electrical``. A trial ECO on a copy
+of the routed layout (the last repair round's database) split the net with a
+buf_8 halfway up the channel and routed the changed nets again, with no
+router violation left. On OpenROAD's extraction at ss the two loads then
+read 2.33 ns, worse than before, because the new buffer's net detoured as
+well. It was not taken. Another trial on a copy of the flow
 moved the north band 20 um east, which widens the west channel to about 90
 um. Its global route overflowed at the first round, at the gap between the
 band and the east column, which it narrowed from 238 to 218 um: 1,865 nets
