@@ -143,7 +143,10 @@ into the receive buffer but a receive buffer's clock gate enable (func) and
 Not run or not judged
 ---------------------
 
-The gate-level check ran on this build and is reported in the README's
-table where it ended. ``make signoff`` from a clean checkout was not run,
+The gate-level check ran on this build with seven jobs from 18:07 and was
+stopped unfinished, so it gives no verdict. By 20:55 it had passed 44 of the
+48 runs on the synthesized netlist (``far_ends`` from two starts among them)
+and 10 of the 48 on the final netlist (``workload``, ``resets`` and
+``reset_sweep``), and no run had failed. ``make signoff`` from a clean checkout was not run,
 so no single run gives this commit's verdict, and ``signoff run --release``
 was not run.
