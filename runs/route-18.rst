@@ -140,6 +140,12 @@ insertion grew by 0.7 ns. The worst setup path is no longer the visit line
 into the receive buffer but a receive buffer's clock gate enable (func) and
 ``net_brx_ready`` into the receive octet register (capture).
 
+A run of ``.ci/run`` on a clean checkout of commit aa8e121, with an empty
+home folder and CI set, ended with ``ci: every step passed`` in 1 h 46 min.
+Its flow rebuilt route-18's layout from synthesis: the synthesized netlist
+and the final DEF are the same as this build's, line for line past their
+headers.
+
 Not run or not judged
 ---------------------
 
