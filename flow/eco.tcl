@@ -82,6 +82,38 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set_case_analysis 0 [get_ports test_mode]
+
+  # Widen each net whose loads still miss the slew limit, and route it
+  # again. Such a net has detoured round a macro from a crowded channel,
+  # where a buffer halfway only detours too. At twice the width a 300 um net
+  # west of echo bank 3 routed straight up its channel (eco-3).
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  if {[$block findNonDefaultRule slew_wide] eq "NULL"} {
+    create_ndr -name slew_wide -width {met1:met4 *2}
+  }
+  set widened {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports $pin_name]
+    }
+    set net_name [get_full_name [get_nets -of_objects $pins]]
+    if {$net_name in $widened || [[$block findNet $net_name] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend widened $net_name
+    assign_ndr -ndr slew_wide -net $net_name
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $net_name widened for the slew at $pin_name"
+  }
 }
 
 # Setup in capture too. Its clock passes the controller's capture mux, and
