@@ -258,3 +258,24 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - 95,465 synthesized, 34,565 scan flops
      - 65.7% at the floorplan, 69.0% placed
+   * - `route-19 <route-19.rst>`_
+     - 770711c, with a trial blockage in the floorplan
+     - first repair round of global routing, stopped with overflow
+     - -3.93 before repair
+     - -272.5 before repair
+     - -0.25 before repair
+     - 394 gcell edges short after the first repair round
+     - not routed
+     - as route-18
+     - 66.7% at the floorplan, 70.0% placed
+   * - `eco-3 <eco-3.rst>`_
+     - e83b9cc
+     - route-18's routed layout through the repair rounds again, with the
+       widening step; GDS, sign-off without the testbench's checks
+     - +0.054 (func), +0.028 (capture), recovery +0.158
+     - 0
+     - met (+0.119 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - as route-18
+     - as route-18
