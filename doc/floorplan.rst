@@ -182,6 +182,16 @@ full flag to the visit sample register. Without the band, an earlier try
 kept 45 antenna faults that the repair could not mend for want of rows near
 the wires.
 
+The strip of about 30 um between the band's west strips and the core's west
+edge is left open to all logic. The placer fills it with part of the receive
+buffer, whose nets then crowd the channel west of echo bank 3, the only way
+north along the west edge. A soft blockage there (route-19) moved those
+cells into the core, where they pushed the tap engine's lanes east, and
+global routing overflowed between the band and the east column. So the strip
+stays open, and the repair rounds on the routed layout give any net that
+still misses the slew limit after repair twice the wire width and route it
+again (eco-3), which keeps such a net in its channel.
+
 Pins
 ----
 
