@@ -279,3 +279,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - as route-18
      - as route-18
+   * - `route-20 <route-20.rst>`_
+     - 14f1c83
+     - GDS, ``make signoff`` stopped unfinished: 25 checks passed, rtl,
+       mutants and gatesim not ended
+     - +0.054 (func), +0.028 (capture), recovery +0.158
+     - 0
+     - met (+0.119 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.7% at the floorplan, 69.0% placed
