@@ -503,9 +503,11 @@ below.
      - 8 more clk_dsp cycles for the memory access, plus a wait of up to 76
        clk_dsp cycles for the visit
 
-These figures hold for every phase of clk_dsp against clk_host in a zero-delay
-simulation. In silicon a synchronizer that settles late can add one clk_host
-cycle. A ``COEF_DATA`` access with memory 0 to 11 also waits for the memory
+These figures hold at the rated clock frequencies, for every phase of clk_dsp
+against clk_host, in a zero-delay simulation. When the clk_dsp period is more
+than a quarter of the clk_host period, a ``COEF_DATA`` access to memory 0 to 10
+can take one clk_host cycle more (``reg_ack`` after edge 14). In silicon a
+synchronizer that settles late can add one clk_host cycle. A ``COEF_DATA`` access with memory 0 to 11 also waits for the memory
 clear after a clk_dsp reset.
 
 Register map

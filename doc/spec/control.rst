@@ -205,12 +205,11 @@ register at the port.
      - drop ``reg_ack``. ``reg_rdata`` holds until the next acknowledge
 
 You may raise the next request in the cycle after ``reg_ack`` is seen low.
-Counting the clk_host edge that first samples ``reg_req`` high as edge 1, a
-plain register access raises ``reg_ack`` with edge 6. A ``COEF_DATA`` access
-with memory 0 to 11 takes eight more clk_dsp cycles and also waits for the
-coefficient memory, as described below, which gives edge 8 to 13 for memory 0
-to 10 and edge 8 to 27 for memory 11. A synchronizer that settles late can add
-one clk_host cycle.
+A ``COEF_DATA`` access with memory 0 to 11 takes eight more clk_dsp cycles
+than a plain register access and also waits for the coefficient memory, as
+described below. The latencies in clk_host edges, and the clock conditions
+under which they hold, are given in the interface specification, Register
+port.
 
 Crossing into clk_dsp
 ~~~~~~~~~~~~~~~~~~~~~
