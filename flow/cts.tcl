@@ -6,7 +6,12 @@ read_db $build_dir/placed.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met2-$max_routing_layer
+# Trunks priced on met3 and met4
+# The builder prices clock trunks on the clock layers. With met2 among them,
+# it priced trunk wire at the resistance of met2, 5.7 times that of met3 and
+# met4, where the routed trunks lie, and built deeper trees than the routes
+# need. The router still gives clock nets met2 as well.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

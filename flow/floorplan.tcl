@@ -295,6 +295,34 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/pins.tcl
+
+# clock controllers fenced at the clock pins
+# Left to the placer, the controllers were drawn 320 to 450 um up the west
+# edge by the test pins. Each PLL clock then crossed that distance on its
+# port net, 0.1 pF and 0.45 ns of input slew at ss, before its controller.
+set clock_pin_x {}
+foreach port {clk_dsp clk_cnv} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend clock_pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
+set controller_width [expr {round(80.0 * $dbu)}]
+set controller_height [expr {round(10 * $row_height * $dbu)}]
+set controller_x0 [expr {max([lindex $core_box 0], [tcl::mathfunc::min {*}$clock_pin_x] - $controller_width / 2)}]
+set controller_y0 [lindex $core_box 1]
+set region [odb::dbRegion_create $block clock_controllers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $controller_x0 $controller_y0 \
+  [expr {$controller_x0 + $controller_width}] [expr {$controller_y0 + $controller_height}]
+set group [odb::dbGroup_create $region clock_controllers]
+set controller_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_occ_dsp.*} [$inst getName]] || [string match {u_occ_cnv.*} [$inst getName]]} {
+    $group addInst $inst
+    incr controller_cells
+  }
+}
+puts "floorplan: $controller_cells clock controller cells fenced at the clock pins"
+
 source flow/pdn.tcl
 
 # report and save
