@@ -13,8 +13,9 @@ proc is_scan_flop {master_name} {
 }
 
 # The first stage of a synchronizer holds the register of that name in every sync_cell.
+# The database escapes the brackets of a bus bit (meta\[3\]), so both forms match.
 proc is_sync_first_stage {inst} {
-  return [regexp {[./]meta(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  return [regexp {[./]meta(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
 }
 
 proc net_driver {net} {
