@@ -234,6 +234,17 @@ row. The transmit streams then drew their logic into the strip above the
 band, and global routing overflowed there at both narrow gaps, so all four
 streams share the wide gap.
 
+Clock controllers
+-----------------
+
+Both clock controllers (``u_occ_dsp`` and ``u_occ_cnv``, 14 cells) are
+fenced in a box of 80 x 27 um at the clock pins, in the core's southwest
+corner. Each PLL clock then reaches its controller on a port net of about
+0.02 pF, and both trees start at the corner. Left to the placer, the
+controllers were drawn 320 to 450 um up the west edge towards the test pins,
+and each port net carried 0.10 pF with 0.45 ns of input slew at ss, which
+put the root of each tree about 0.4 ns later.
+
 Power grid
 ----------
 

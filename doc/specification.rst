@@ -249,6 +249,14 @@ sign-off. The 1.27 ns of delay cells ahead of this tap, and the spread of
 1.15 ns, come from balancing the taps on the layout tool's timing, which
 reads each ``clkinv_16`` stage 0.1 to 0.3 ns slower than sign-off does.
 
+The flow's trees are built by the tree builder from controllers fenced at the
+clock pins (floorplan section, Clock controllers). The builder prices the
+trunks on met3 and met4, the layers on which they are routed, and the router
+may also put clock nets on met2, which the channel west of echo bank 3 needs.
+Priced with met2 among the clock layers, whose resistance is 5.7 times that of
+met3 and met4, the builder padded the clk_cnv tree with levels that its
+routed trunks do not need (runs route-18 and route-21).
+
 Floorplan
 ---------
 
