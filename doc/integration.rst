@@ -8,9 +8,8 @@ you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
 Each figure names the run that made it, and the run records in ``runs/``
-give the rest. The views and their checks come from eco-2
-(``runs/eco-2.rst``), route-14's routed layout after the repair rounds that
-move a distant port buffer to its pin.
+give the rest. The views and their checks come from route-21
+(``runs/route-21.rst``).
 
 .. |chains| replace:: 14
 
@@ -197,7 +196,7 @@ clock mux, which choose between the functional clock and ``scan_clk`` by
 
 The block's clock trees are built and balanced inside it. Expect the
 insertion below between the clock pin and the registers, counted with
-``sky130_fd_sc_hd__buf_4`` driving the pin (eco-2, from the hand-off
+``sky130_fd_sc_hd__buf_4`` driving the pin (route-21, from the hand-off
 sessions). The reference register is the one nearest the mean arrival,
 against which the port budgets count (next section), and the range is the
 timing model's clock tree path at 10 ps of input slew, which carries no
@@ -212,46 +211,47 @@ derate.
      - ff (ns)
      - model range, ss (ns)
    * - ``clk_dsp``, func
-     - 8.73 / 9.64
-     - 4.77 / 5.27
-     - 3.07 / 3.39
-     - 0.24 to 9.42
+     - 8.26 / 9.13
+     - 4.54 / 5.02
+     - 2.94 / 3.25
+     - 0.24 to 8.98
    * - ``clk_cnv``, func
-     - 2.97 / 3.28
-     - 1.62 / 1.79
-     - 1.07 / 1.18
-     - 0.24 to 3.09
+     - 2.97 / 3.29
+     - 1.61 / 1.78
+     - 1.06 / 1.17
+     - 0.24 to 3.19
    * - ``clk_host``, func
-     - 3.15 / 3.48
-     - 1.73 / 1.91
-     - 1.12 / 1.23
-     - 3.11 to 3.19
+     - 3.10 / 3.42
+     - 1.70 / 1.88
+     - 1.11 / 1.23
+     - 3.18 to 3.24
    * - ``clk_dsp``, capture
-     - 8.91 / 9.85
-     - 4.85 / 5.36
-     - 3.11 / 3.44
-     - 0.24 to 9.61
+     - 8.62 / 9.52
+     - 4.72 / 5.21
+     - 3.05 / 3.37
+     - 0.24 to 9.36
    * - ``clk_cnv``, capture
-     - 3.22 / 3.55
-     - 1.74 / 1.92
-     - 1.14 / 1.26
-     - 0.24 to 3.35
+     - 3.32 / 3.67
+     - 1.78 / 1.97
+     - 1.16 / 1.29
+     - 0.24 to 3.56
    * - ``scan_clk``, capture
-     - 7.87 / 8.70
-     - 4.33 / 4.78
-     - 2.85 / 3.15
-     - 8.22 to 8.28
+     - 7.72 / 8.53
+     - 4.19 / 4.64
+     - 2.75 / 3.04
+     - 8.04 to 8.10
    * - ``scan_clk``, shift
-     - 8.42 / 9.31
-     - 4.62 / 5.10
-     - 2.98 / 3.30
-     - 7.54 to 8.90
+     - 8.32 / 9.20
+     - 4.57 / 5.06
+     - 2.96 / 3.27
+     - 7.74 to 9.09
 
 The short end of the ``clk_dsp`` and ``clk_cnv`` ranges (0.24 ns at ss) is the
 controller's own capture sequencer, whose registers hang on one buffer at the
-pin. The project's clock check (``make check-clocks``) reads 9.86 ns of
-clk_dsp insertion and 0.64 ns of skew in func at ss, both beyond the
-specification's 4.5 ns and 0.6 ns (listed below). Balance your own registers
+pin. The project's clock check (``make check-clocks``) reads 9.57 ns of
+clk_dsp insertion and 0.86 ns of skew in func at ss (route-21), both beyond
+the specification's 4.5 ns and 0.6 ns (listed below), and 3.47 ns and
+0.18 ns for clk_cnv. Balance your own registers
 that talk to the block against the reference arrival, so that the block's
 port budgets hold as they were timed.
 
@@ -299,8 +299,8 @@ Your top sees the block as one cell, so its registers are gone, and
 clock arrival to each input delay and takes it from each output delay, the
 late arrival for a maximum and the early one for a minimum, as the timer reads
 a reference pin in the flat timing. In func at ss the ``afe_rx_*`` maximum is
-therefore 6.0 + 3.28 = 9.28 ns after the clock at the ``clk_cnv`` pin
-(eco-2). When you instantiate the block, replace each reference port by the
+therefore 6.0 + 3.29 = 9.29 ns after the clock at the ``clk_cnv`` pin
+(route-21). When you instantiate the block, replace each reference port by the
 block's clock pin (for example ``u_utr/clk_cnv``), so that your latency up to
 the pin counts. Left on a port, the reference loses the port's driver delay in
 OpenSTA. The file leaves out the block's inner exceptions, its derates (the
@@ -319,7 +319,7 @@ path reaches, and an output with 10 ns plus the late clock arrival at the
 register that launches it. A comment above the constraints names that
 register for each port. Your timer then reads the bound through the model as
 the block's flat timing does. The flat slack at ss is what your part of each
-path may use (func and capture, eco-2, from the flat timing of ``make
+path may use (func and capture, route-21, from the flat timing of ``make
 check-handoff``).
 
 .. list-table::
@@ -328,17 +328,17 @@ check-handoff``).
    * - port
      - flat slack of the 10 ns bound at ss (ns)
    * - ``rst_dsp_n``
-     - 4.44
+     - 9.38
    * - ``rst_cnv_n``
-     - 9.63
+     - 9.71
    * - ``rst_host_n``
-     - 8.71
+     - 8.53
    * - ``scan_in``
-     - 6.16 to 8.62
+     - 6.22 to 8.67
    * - ``test_cap_sel``
-     - 8.86 and 8.91
+     - 8.76 and 8.80
    * - ``scan_out``
-     - 4.34 to 6.80
+     - 4.02 to 6.34
 
 Timing at the top
 -----------------
@@ -358,7 +358,7 @@ with an ``sdf_cond``, scaled by 0.95, and a late arc scaled by 1.05. A timer
 takes the late arc for setup and the early one for hold, as OpenSTA does. One
 derate scales the whole arc, which is right only for a path without an SRAM,
 whose delay carries 10%. The outputs' agreement with the flat timing (below)
-shows no such path on eco-2, and a later layout with one would show a gain
+shows no such path on route-21, and a later layout with one would show a gain
 in the check. The clock insertion arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) stay undivided, as section Clocks gives them.
 
@@ -369,7 +369,7 @@ with the instance's clock pins as references. It compares each port's worst
 slack there with the slack through the same port in the block's flat timing
 (``utr.v`` with the corner's SPEF and the block's own constraints). A gain is
 slack that the top shows and the flat timing does not. The table gives the
-largest gain and loss of eco-2.
+largest gain and loss of route-21.
 
 .. list-table::
    :header-rows: 1
@@ -379,17 +379,17 @@ largest gain and loss of eco-2.
      - hold gain / loss, ss (ns)
      - largest gain, tt / ff (ns)
    * - func
-     - +0.009 / -0.012
-     - +0.003 / -0.027
+     - +0.009 / -0.011
+     - +0.003 / -0.025
      - 0.004 / 0.002
    * - shift
-     - +0.005 / -0.014
+     - +0.007 / -0.012
      - +0.003 / -0.028
-     - 0.002 / 0.001
+     - 0.003 / 0.002
    * - capture
-     - +0.010 / -0.014
-     - +0.004 / -0.028
-     - 0.004 / 0.001
+     - +0.008 / -0.011
+     - +0.003 / -0.025
+     - 0.004 / 0.002
 
 On route-14 before the move, ``reg_wdata[16]`` gained 0.122 ns of hold at
 ss. Its pin drove 1,049 um of wire to a buffer that timing-driven placement
@@ -416,7 +416,7 @@ reset follows its pin.
 Scan test
 ---------
 
-The layout that the chain figures come from (route-11) has |chains| scan chains, all
+The layout that the chain figures come from (route-21) has |chains| scan chains, all
 shifted on ``scan_clk``. Bit ``i`` of ``scan_in`` enters chain ``i`` and bit
 ``i`` of ``scan_out`` leaves it, gated by ``test_mode`` so that ``scan_out``
 is 0 in the functional mode. The clk_dsp chains come first, then the clk_cnv
@@ -430,8 +430,8 @@ chain and the clk_host chain, and no chain crosses a domain. The widths of
      - flops each
      - run
    * - clk_dsp, twelve chains
-     - 2,713 or 2,714
-     - ``make check-floorplan`` on the placement of route-11
+     - 2,714 or 2,715
+     - ``make check-floorplan`` on the placement of route-21
    * - clk_cnv
      - 1,913
      - the same
@@ -480,9 +480,9 @@ Open items
 ----------
 
 The block is not signed off. These items stand open in the sign-off and
-project checks of route-14 (``runs/route-14.rst``), unless another run is
+project checks of route-21 (``runs/route-21.rst``), unless another run is
 named. Setup, hold, recovery, slew, capacitance, DRC, LVS, antennas and IR
-drop are met there and on eco-2.
+drop are met there.
 
 .. list-table::
    :header-rows: 1
@@ -490,15 +490,16 @@ drop are met there and on eco-2.
    * - item
      - state
    * - clock insertion and skew, ss, extracted
-     - clk_dsp 10.37 ns (func) and 10.57 ns (capture) against 4.5 ns, skew
-       0.88 ns against 0.6 ns; clk_cnv meets both. Balance your registers
-       that talk to the block against the reference arrivals above
+     - clk_dsp 9.57 ns (func) and 9.96 ns (capture) against 4.5 ns, skew
+       0.86 ns against 0.6 ns; clk_cnv meets both (3.47 and 3.85 ns, 0.18
+       ns). Balance your registers that talk to the block against the
+       reference arrivals above
    * - utilization
-     - 65.8% of the free core at the floorplan and 68.9% after placement
+     - 65.8% of the free core at the floorplan and 68.8% after placement
        against the plan's 55%, which the 7 mm2 limit on the die sets
    * - shift port register spread
-     - 1.196 ns against sign-off's 1.2 ns on eco-2, so a change of the
-       clock trees can take it over
+     - 0.933 ns against sign-off's 1.2 ns at ss (route-21; 1.196 ns on
+       eco-2), so a change of the clock trees can take it near the limit
    * - timing model derates
      - the model's output arcs are scaled by the block's 5% cell derate,
        which is right for every present output path; a path through an SRAM
@@ -522,7 +523,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 
    * - target
      - what it does
-     - eco-2
+     - route-21
    * - ``check-handoff-layout``
      - Reads the GDS in KLayout and the LEF. The GDS has one top cell
        ``utr`` with the LEF's size as its boundary, no empty cell, one label
@@ -548,13 +549,13 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        instances with the same signal connections, and every supply pin of
        every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
        ``VGND`` as its use says, and absent from ``utr.v``
-     - PASS: 386,605 instances, 1,463,634 supply pins
+     - PASS: 387,036 instances, 1,465,358 supply pins
    * - ``check-handoff-spef``
      - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
        the same nets, and the total capacitance falls from ss to ff. With a
        reference folder, each corner's total lies nearest the reference of its
        own corner, and no net is missing
-     - PASS: 130,074 nets, with 1,876, 1,706 and 1,504 pF
+     - PASS: 126,873 nets, with 1,841, 1,672 and 1,476 pF
    * - ``check-handoff-timing``
      - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
        corner's SPEF and the block's own SDC, where every loaded net must be
@@ -566,7 +567,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        clock-to-output arcs from the budget's clock on every port that the
        flat timing checks. Clock ports are left out of the slack comparison,
        and the ports held by case analysis are printed and not judged
-     - PASS in every mode and corner, largest gain 0.010 ns and loss
+     - PASS in every mode and corner, largest gain 0.009 ns and loss
        -0.028 ns (section Timing at the top). On route-14 before the port
        buffer move it failed on the hold gain of ``reg_wdata[16]``, 0.122 ns
        at ss
@@ -579,7 +580,9 @@ views at a top, and a gate-level simulation on ``utr.v``.
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
 fail. The timing cases are run in func at ff, where the real views pass. It
-ran on the views of eco-2 with this result:
+ran on the views of eco-2 with the result below. On route-21's views every
+faulty copy was rejected again by the same check, and the figures below were
+not read again.
 
 .. list-table::
    :header-rows: 1
