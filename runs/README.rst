@@ -290,3 +290,26 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - 95,465 synthesized, 34,565 scan flops
      - 65.7% at the floorplan, 69.0% placed
+   * - `route-21 <route-21.rst>`_, first build
+     - 1c75432
+     - GDS, own clock and floorplan checks; the clk_cnv chain ended on a
+       synchronizer's first stage, so not judged further
+     - +0.05 (flow's final report)
+     - 0
+     - +0.10 (flow's final report)
+     - 0
+     - 0
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.8% placed
+   * - `route-21 <route-21.rst>`_
+     - 447f0d7
+     - GDS, sign-off in parts: 26 checks passed, record failed on one moved
+       figure (renewed), gatesim stopped unfinished (48 of 48 and 12 of 48 runs
+       ended, none failed)
+     - +0.057 (func), +0.027 (capture), recovery +0.101
+     - 0
+     - met (+0.134 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.8% placed
