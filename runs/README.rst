@@ -313,3 +313,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - 95,465 synthesized, 34,565 scan flops
      - 65.8% at the floorplan, 68.8% placed
+   * - `route-21 <route-21.rst>`_, ``make signoff``
+     - 6783593
+     - GDS, ``make signoff``: SIGNOFF PASS, 30 of 30 checks; own checks fail on
+       clk_dsp's insertion and skew and on the utilization (pending)
+     - +0.057 (func), +0.027 (capture), recovery +0.101
+     - 0
+     - met (+0.134 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.8% placed

@@ -7,8 +7,9 @@ clock layers (1c75432); both clock controllers are fenced at the clock pins
 (1c75432); and the scan stitching finds a synchronizer's first stage under
 its escaped bus name (447f0d7). The RTL, the bench and the synthesized
 netlist are route-18's. The flow ran from a clean checkout of 447f0d7 at its
-eight threads. The sign-off command then ran in parts on that build, as
-listed below; no ``make signoff`` was run.
+eight threads, and the sign-off command judged that build in parts. ``make
+signoff`` then rebuilt the layout from a clean checkout of 6783593, whose
+changes since 447f0d7 are documents only, and judged it in one run.
 
 Why clk_cnv grew on route-18
 ----------------------------
@@ -135,44 +136,40 @@ layout's skew says little about the next.
 Sign-off
 --------
 
-The sign-off command ran in parts: on the same RTL and bench before the
-layout (design, bench, coverage, mutants), then on route-21's build every
-check but the gate-level one, and the gate-level check on its own. Each
-part's verdict is PARTIAL by its nature, so route-21 has no single verdict.
+``make signoff`` ran from a clean checkout of 6783593 with 14 jobs, from
+18:30 to 23:32 (5 h 2 min in all). For part of that time, trial layouts of
+the next change ran beside it at a lower priority. The flow took 19 minutes,
+and its final DEF and netlist are byte for byte those of the 447f0d7 build
+that was judged in parts before, so the figures below hold for both. The
+command's summary line::
 
-The part on route-21's build ran every check but the gate-level one, with 8
-jobs, in 54 minutes. Its summary line::
+   SIGNOFF PASS utr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-   SIGNOFF FAIL utr (not signed off): 26 passed; failed: record; not applicable: frozen, rebuilt, levels, faults; not run: coverage, mutants, gatesim
+and its longest checks::
 
-and its items of note::
+   PASS  bench        18 of 18 items passed, 403 s
+   PASS  drc          3 of 3 items passed, 2716 s
+   PASS  slack        63 of 63 items passed, 4417 s
+   PASS  clocks       27 of 27 items passed, 5686 s
+   PASS  routing      6 of 6 items passed, 7285 s
+   PASS  mutants      4 of 4 items passed, 13340 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      24 of 24 items passed, 15936 s
 
-   PASS  electrical   28 of 28 items passed, 1112 s
-   PASS  slack        63 of 63 items passed, 1125 s
-   PASS  clocks       27 of 27 items passed, 1627 s
-   PASS  rtl          7 of 7 items passed, 1775 s
-   PASS  lvs          11 of 11 items passed, 2177 s
-   PASS  drc          3 of 3 items passed, 3225 s
-   FAIL  record       14 of 15 items passed, 0 s
-           fail excepted_endpoints: 4920, recorded as 4965 (within 0.02)
+The gate-level check ran the bench's 48 runs on the synthesized netlist and
+48 on the final netlist, every one with ``BENCH PASS``. The final netlist
+simulates about 6.6 times slower than the synthesized one: its resets runs
+took 2.3 hours each, its drift and octets runs 1.6 hours, and the four
+far_ends runs (1.3 hours each), which the command started last, set the end
+of the check. The record check passed against the figures that were renewed
+from the earlier build.
 
-The record check compares the run's figures with ``runs/signoff.csv``. The
-new layout has 45 fewer endpoints under exceptions, so a run of the
-exceptions, sdc, constrained and record checks with ``--record`` renewed the
-four figures of those checks (excepted and timed endpoints, exceptions and
-the largest maximum delay), and the file was committed. The other figures of
-the file are older runs' and lie within the check's margins of route-21's.
-The other checks that passed are lock, design, size, structure, equiv,
-antenna, bench, placement, grid, crossings, macros, parasitics, corners,
-power, exceptions, sdc, constrained, ir, routing and goals. The part before
-the layout, on the same RTL and bench, passed design, bench (18 of 18),
-coverage (lines 98.0%, branches 97.6% by the design's own bench) and mutants
-(29 of 30 and 18 of 20, survivors 24, 91 and 106, as on route-18). The gate-
-level check ran on its own with 11 jobs from 14:38 and was stopped
-unfinished at 16:55, before the landing: all 48 runs on the synthesized
-netlist and 12 of the 48 on the final netlist had ended, each with ``BENCH
-PASS`` in its log, and none had failed, but only the command's own verdict
-counts, and it gave none.
+Before that run, the 447f0d7 build was judged in parts: every check but the
+gate-level one with 8 jobs in 54 minutes (26 passed, and the record check
+failed on 4,920 excepted endpoints against 4,965 recorded, a figure that the
+new layout had moved and that a run with ``--record`` renewed), and the
+gate-level check on its own, which was stopped unfinished at the landing.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +205,18 @@ counts, and it gave none.
      - +4.82 / +6.01 ns
      - +6.06 / +6.97 ns
 
-The project's own checks (``make -k checks``) on the same build pass but for
-the two targets that ``signoff/pending`` lists: the clock check fails on
-clk_dsp's insertion and skew in func and capture at ss (clk_cnv passes
-both), and the floorplan check on the utilization (65.8% at the floorplan,
-68.8% placed). The scan chain, scan shift, controller, unknown-state, scan
-enable (+6.06 ns after a change, +6.97 ns after a fall, at ss), receive
-chain and buffer checks pass. ``make equiv`` passes (EQUIVALENT, exit 0).
+The project's own checks, which ``make signoff`` runs after the command
+(``make -k checks``), fail only on the two targets that ``signoff/pending``
+lists: the clock check on clk_dsp's insertion (9.57 / 9.96 ns) and skew
+(0.86 ns) in func and capture at ss, where clk_cnv passes both (3.47 / 3.85
+ns, 0.18 ns), and the floorplan check on the utilization (65.8% at the
+floorplan, 68.8% placed). The scan chain, scan shift, controller, unknown-
+state, scan enable (+6.06 ns after a change, +6.97 ns after a fall, at ss),
+receive chain and buffer checks pass. ``make signoff`` therefore exits with
+an error on the listed items alone. ``make equiv`` passed on the 447f0d7
+build (EQUIVALENT, exit 0), as the command's equiv check did here.
 
-``make handoff`` wrote the views from this build, and ``make check-handoff``
+``make handoff`` wrote the views from the 447f0d7 build, and ``make check-handoff``
 passed its layout, route, netlist, SPEF and timing checks (the top within
 +0.009 / -0.028 ns of the flat timing at every port, in every mode and
 corner). ``make check-handoff-cases`` rejected every faulty copy of the
@@ -225,9 +225,8 @@ views. ``signoff run --early`` on the placed layout passes, as CI runs it.
 Not run or not judged
 ---------------------
 
-No ``make signoff`` was run from a clean checkout of 447f0d7, so the design
-has no single-run verdict. The gate-level check did not end (all 48 runs on
-the synthesized netlist and 12 of 48 on the final netlist had ended).
-``signoff run --release`` was
-not run. The repair rounds' widening step, which eco-3 needed, found no net
-over the slew limit here and widened none.
+``signoff run --release`` was not run, since the pending targets bar a
+release. ``make signoff`` does not build or check the hand-off views: they
+were built and checked on the 447f0d7 build, whose layout is the same. The
+repair rounds' widening step, which eco-3 needed, found no net over the slew
+limit here and widened none.
