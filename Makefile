@@ -92,13 +92,13 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# repair on sign-off's parasitics: shift and capture hold, then the functional
-# mode's slew, capacitance, setup and hold, which the hold rounds' resizing
-# would otherwise undo, twice, since the first functional round's own routes
-# leave a few long nets. Each round extracts the layout that it starts from
-# at every corner.
+# repair on sign-off's parasitics: two rounds of clock leaf balance, shift
+# and capture hold, then the functional mode's slew, capacitance, setup and
+# hold, which the hold rounds' resizing would otherwise undo, twice, since the
+# first functional round's own routes leave a few long nets. Each round
+# extracts the layout that it starts from at every corner.
 ECO_INPUTS := $(BUILD)/route.odb flow/config.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(CONSTRAINTS)
-ECO_ROUNDS := shift capture func func
+ECO_ROUNDS := balance balance shift capture func func
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	$(call stamp,$(LAYOUT) $(EXTRACT) $(ECO_ROUNDS),$(ECO_INPUTS))
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

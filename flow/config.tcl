@@ -138,6 +138,12 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
 set hold_margin 0.1
 
+# Leaves of these clocks that start more than the goal ahead of the latest
+# sink are delayed on the routed layout. The goal keeps 0.05 ns of the
+# specification's 0.6 ns for the later repair rounds' reroutes.
+set balanced_clocks {clk_dsp clk_cnv}
+set clock_skew_goal 0.55
+
 # margins of the repair on the routed layout
 # Its timing matched sign-off's within 1 ps on the same parasitics
 # (route-7), so the margins only cover the wires that the repair itself adds.

@@ -18,7 +18,8 @@ read_corner_parasitics $::env(ECO_PARASITICS)
 # Read before the parasitics, they took another register, and a network
 # input end read +0.18 ns here against -0.02 ns at sign-off (route-12).
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set sdc_mode [expr {$mode eq "balance" ? "func" : $mode}]
+read_sdc constraints/$sdc_mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -31,10 +32,85 @@ report_worst_slack -max
 report_tns -max
 report_check_types -max_slew -max_capacitance -violators
 
+# sinks of a clock as the skew target counts them
+# The controllers' own flops run ahead of the controller and clock gates are
+# no sinks, while SRAM clock pins are.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+    set name [get_full_name $pin]
+    if {[string match u_occ_* $name] || [regexp {dlclkp} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach port {clk0 clk1} {
+      set pin [sta::find_pin "[$inst getName]/$port"]
+      if {$pin ne "" && $pin ne "NULL" && $clock in [lmap other [get_property $pin clocks] {get_name $other}]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
 # repair, routed incrementally
 # The functional mode repairs slew and capacitance on the real wires first,
 # the functional and capture modes then setup, and every mode hold.
 global_route -start_incremental
+
+# Delay the early leaves of the fast clocks. The tree builder balances on
+# the router's timing, which reads the long branches of clk_dsp differently
+# from sign-off's parasitics, and its leaves came out 0.86 ns apart on
+# those, with gated banks of the receive buffer earliest (route-21). Each
+# leaf net whose first sink is more than the skew goal ahead of the clock's
+# latest sink gets a buffer in front of its sinks, which delays them by
+# about one stage, and a second round catches the leaves that a stage did
+# not lift far enough. A clock gate or buffer on the same net stays on the
+# driver, so that no branch below it moves.
+if {$mode eq "balance"} {
+  set block [ord::get_db_block]
+  foreach clock $balanced_clocks {
+    array unset leaf_first
+    array unset leaf_sinks
+    set latest 0.0
+    foreach pin [clock_sinks $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set latest [expr {max($latest, $arrival)}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      lappend leaf_sinks($net) [get_full_name $pin]
+      if {![info exists leaf_first($net)] || $arrival < $leaf_first($net)} {
+        set leaf_first($net) $arrival
+      }
+    }
+    set bound [expr {$latest - $clock_skew_goal}]
+    set lifted 0
+    foreach net_name [lsort [array names leaf_first]] {
+      if {$leaf_first($net_name) >= $bound} {
+        continue
+      }
+      set driver [get_property [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]] ref_name]
+      set buffer_cell [expr {$driver in $clock_buffers ? $driver : $clock_root_buffer}]
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $leaf_sinks($net_name) \
+        -buffer_name balance -net_name balance]
+      foreach net [list [$block findNet $net_name] [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]] {
+        $net setSigType CLOCK
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr lifted
+    }
+    puts [format "eco: %s latest sink %.3f ns, %d leaves lifted" $clock $latest $lifted]
+  }
+}
 
 # Move a port buffer that stands away from its pin to the pin, and route its
 # nets again. Timing-driven placement can buffer a port net before
@@ -121,7 +197,9 @@ if {$mode eq "func"} {
 if {$mode in {func capture}} {
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+if {$mode ne "balance"} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
