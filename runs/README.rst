@@ -324,3 +324,14 @@ it. The records beside this file give the paths, the diagnosis and the fix.
      - 0 (sign-off DRC pass)
      - 95,465 synthesized, 34,565 scan flops
      - 65.8% at the floorplan, 68.8% placed
+   * - `route-22 <route-22.rst>`_, ``make signoff``
+     - 7b7c908
+     - GDS, ``make signoff``: SIGNOFF PASS, 30 of 30 checks; own checks fail on
+       clk_dsp's insertion and on the utilization (pending)
+     - +0.044 (func), +0.006 (capture), recovery +0.119
+     - 0
+     - met (+0.113 ff)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 95,465 synthesized, 34,565 scan flops
+     - 65.8% at the floorplan, 68.8% placed
