@@ -8,8 +8,8 @@ you what the hand-off views contain, how the block is clocked, supplied, reset
 and tested, and what is still open.
 
 Each figure names the run that made it, and the run records in ``runs/``
-give the rest. The views and their checks come from route-21
-(``runs/route-21.rst``).
+give the rest. The views and their checks come from route-22
+(``runs/route-22.rst``).
 
 .. |chains| replace:: 14
 
@@ -196,7 +196,7 @@ clock mux, which choose between the functional clock and ``scan_clk`` by
 
 The block's clock trees are built and balanced inside it. Expect the
 insertion below between the clock pin and the registers, counted with
-``sky130_fd_sc_hd__buf_4`` driving the pin (route-21, from the hand-off
+``sky130_fd_sc_hd__buf_4`` driving the pin (route-22, from the hand-off
 sessions). The reference register is the one nearest the mean arrival,
 against which the port budgets count (next section), and the range is the
 timing model's clock tree path at 10 ps of input slew, which carries no
@@ -211,47 +211,47 @@ derate.
      - ff (ns)
      - model range, ss (ns)
    * - ``clk_dsp``, func
-     - 8.26 / 9.13
-     - 4.54 / 5.02
-     - 2.94 / 3.25
+     - 8.28 / 9.15
+     - 4.55 / 5.03
+     - 2.95 / 3.26
      - 0.24 to 8.98
    * - ``clk_cnv``, func
-     - 2.97 / 3.29
+     - 2.97 / 3.28
      - 1.61 / 1.78
      - 1.06 / 1.17
-     - 0.24 to 3.19
+     - 0.24 to 3.18
    * - ``clk_host``, func
      - 3.10 / 3.42
      - 1.70 / 1.88
      - 1.11 / 1.23
      - 3.18 to 3.24
    * - ``clk_dsp``, capture
-     - 8.62 / 9.52
-     - 4.72 / 5.21
+     - 8.63 / 9.54
+     - 4.73 / 5.22
      - 3.05 / 3.37
-     - 0.24 to 9.36
+     - 0.24 to 9.35
    * - ``clk_cnv``, capture
-     - 3.32 / 3.67
+     - 3.32 / 3.66
      - 1.78 / 1.97
-     - 1.16 / 1.29
-     - 0.24 to 3.56
+     - 1.16 / 1.28
+     - 0.24 to 3.54
    * - ``scan_clk``, capture
      - 7.72 / 8.53
      - 4.19 / 4.64
      - 2.75 / 3.04
      - 8.04 to 8.10
    * - ``scan_clk``, shift
-     - 8.32 / 9.20
-     - 4.57 / 5.06
-     - 2.96 / 3.27
-     - 7.74 to 9.09
+     - 8.34 / 9.22
+     - 4.58 / 5.07
+     - 2.97 / 3.28
+     - 7.73 to 9.08
 
 The short end of the ``clk_dsp`` and ``clk_cnv`` ranges (0.24 ns at ss) is the
 controller's own capture sequencer, whose registers hang on one buffer at the
 pin. The project's clock check (``make check-clocks``) reads 9.57 ns of
-clk_dsp insertion and 0.86 ns of skew in func at ss (route-21), both beyond
-the specification's 4.5 ns and 0.6 ns (listed below), and 3.47 ns and
-0.18 ns for clk_cnv. Balance your own registers
+clk_dsp insertion in func at ss (route-22), beyond the specification's
+4.5 ns (listed below), and 0.56 ns of skew, within its 0.6 ns; clk_cnv
+reads 3.46 ns and 0.18 ns. Balance your own registers
 that talk to the block against the reference arrival, so that the block's
 port budgets hold as they were timed.
 
@@ -299,8 +299,8 @@ Your top sees the block as one cell, so its registers are gone, and
 clock arrival to each input delay and takes it from each output delay, the
 late arrival for a maximum and the early one for a minimum, as the timer reads
 a reference pin in the flat timing. In func at ss the ``afe_rx_*`` maximum is
-therefore 6.0 + 3.29 = 9.29 ns after the clock at the ``clk_cnv`` pin
-(route-21). When you instantiate the block, replace each reference port by the
+therefore 6.0 + 3.28 = 9.28 ns after the clock at the ``clk_cnv`` pin
+(route-22). When you instantiate the block, replace each reference port by the
 block's clock pin (for example ``u_utr/clk_cnv``), so that your latency up to
 the pin counts. Left on a port, the reference loses the port's driver delay in
 OpenSTA. The file leaves out the block's inner exceptions, its derates (the
@@ -319,7 +319,7 @@ path reaches, and an output with 10 ns plus the late clock arrival at the
 register that launches it. A comment above the constraints names that
 register for each port. Your timer then reads the bound through the model as
 the block's flat timing does. The flat slack at ss is what your part of each
-path may use (func and capture, route-21, from the flat timing of ``make
+path may use (func and capture, route-22, from the flat timing of ``make
 check-handoff``).
 
 .. list-table::
@@ -328,17 +328,17 @@ check-handoff``).
    * - port
      - flat slack of the 10 ns bound at ss (ns)
    * - ``rst_dsp_n``
-     - 9.38
+     - 9.39
    * - ``rst_cnv_n``
      - 9.71
    * - ``rst_host_n``
-     - 8.53
+     - 8.54
    * - ``scan_in``
-     - 6.22 to 8.67
+     - 6.23 to 8.93
    * - ``test_cap_sel``
      - 8.76 and 8.80
    * - ``scan_out``
-     - 4.02 to 6.34
+     - 4.00 to 6.32
 
 Timing at the top
 -----------------
@@ -358,7 +358,7 @@ with an ``sdf_cond``, scaled by 0.95, and a late arc scaled by 1.05. A timer
 takes the late arc for setup and the early one for hold, as OpenSTA does. One
 derate scales the whole arc, which is right only for a path without an SRAM,
 whose delay carries 10%. The outputs' agreement with the flat timing (below)
-shows no such path on route-21, and a later layout with one would show a gain
+shows no such path on route-22, and a later layout with one would show a gain
 in the check. The clock insertion arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) stay undivided, as section Clocks gives them.
 
@@ -369,7 +369,7 @@ with the instance's clock pins as references. It compares each port's worst
 slack there with the slack through the same port in the block's flat timing
 (``utr.v`` with the corner's SPEF and the block's own constraints). A gain is
 slack that the top shows and the flat timing does not. The table gives the
-largest gain and loss of route-21.
+largest gain and loss of route-22.
 
 .. list-table::
    :header-rows: 1
@@ -379,16 +379,16 @@ largest gain and loss of route-21.
      - hold gain / loss, ss (ns)
      - largest gain, tt / ff (ns)
    * - func
-     - +0.009 / -0.011
-     - +0.003 / -0.025
+     - +0.009 / -0.010
+     - +0.004 / -0.025
      - 0.004 / 0.002
    * - shift
      - +0.007 / -0.012
      - +0.003 / -0.028
-     - 0.003 / 0.002
+     - 0.002 / 0.002
    * - capture
-     - +0.008 / -0.011
-     - +0.003 / -0.025
+     - +0.008 / -0.012
+     - +0.004 / -0.025
      - 0.004 / 0.002
 
 On route-14 before the move, ``reg_wdata[16]`` gained 0.122 ns of hold at
@@ -416,7 +416,7 @@ reset follows its pin.
 Scan test
 ---------
 
-The layout that the chain figures come from (route-21) has |chains| scan chains, all
+The layout that the chain figures come from (route-22) has |chains| scan chains, all
 shifted on ``scan_clk``. Bit ``i`` of ``scan_in`` enters chain ``i`` and bit
 ``i`` of ``scan_out`` leaves it, gated by ``test_mode`` so that ``scan_out``
 is 0 in the functional mode. The clk_dsp chains come first, then the clk_cnv
@@ -431,7 +431,7 @@ chain and the clk_host chain, and no chain crosses a domain. The widths of
      - run
    * - clk_dsp, twelve chains
      - 2,714 or 2,715
-     - ``make check-floorplan`` on the placement of route-21
+     - ``make check-floorplan`` on the placement of route-22
    * - clk_cnv
      - 1,913
      - the same
@@ -480,7 +480,7 @@ Open items
 ----------
 
 The block is not signed off. These items stand open in the sign-off and
-project checks of route-21 (``runs/route-21.rst``), unless another run is
+project checks of route-22 (``runs/route-22.rst``), unless another run is
 named. Setup, hold, recovery, slew, capacitance, DRC, LVS, antennas and IR
 drop are met there.
 
@@ -489,16 +489,16 @@ drop are met there.
 
    * - item
      - state
-   * - clock insertion and skew, ss, extracted
-     - clk_dsp 9.57 ns (func) and 9.96 ns (capture) against 4.5 ns, skew
-       0.86 ns against 0.6 ns; clk_cnv meets both (3.47 and 3.85 ns, 0.18
-       ns). Balance your registers that talk to the block against the
-       reference arrivals above
+   * - clock insertion, ss, extracted
+     - clk_dsp 9.57 ns (func) and 9.96 ns (capture) against 4.5 ns; its
+       skew (0.56 ns) and clk_cnv (3.46 and 3.84 ns, 0.18 ns) meet the
+       specification. Balance your registers that talk to the block against
+       the reference arrivals above
    * - utilization
      - 65.8% of the free core at the floorplan and 68.8% after placement
        against the plan's 55%, which the 7 mm2 limit on the die sets
    * - shift port register spread
-     - 0.933 ns against sign-off's 1.2 ns at ss (route-21; 1.196 ns on
+     - 0.963 ns against sign-off's 1.2 ns at ss (route-22; 1.196 ns on
        eco-2), so a change of the clock trees can take it near the limit
    * - timing model derates
      - the model's output arcs are scaled by the block's 5% cell derate,
@@ -523,7 +523,7 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
 
    * - target
      - what it does
-     - route-21
+     - route-22
    * - ``check-handoff-layout``
      - Reads the GDS in KLayout and the LEF. The GDS has one top cell
        ``utr`` with the LEF's size as its boundary, no empty cell, one label
@@ -549,13 +549,13 @@ missing. The make variables ``HANDOFF_DIR``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
        instances with the same signal connections, and every supply pin of
        every cell (from the kit's LEF and the SRAM views) is on ``VPWR`` or
        ``VGND`` as its use says, and absent from ``utr.v``
-     - PASS: 387,036 instances, 1,465,358 supply pins
+     - PASS: 387,017 instances, 1,465,282 supply pins
    * - ``check-handoff-spef``
      - Reads the three SPEF files. Each names design ``utr`` in ns, all hold
        the same nets, and the total capacitance falls from ss to ff. With a
        reference folder, each corner's total lies nearest the reference of its
        own corner, and no net is missing
-     - PASS: 126,873 nets, with 1,841, 1,672 and 1,476 pF
+     - PASS: 127,800 nets, with 1,846, 1,677 and 1,480 pF
    * - ``check-handoff-timing``
      - For each mode and corner, times ``utr.v`` flat in OpenSTA with the
        corner's SPEF and the block's own SDC, where every loaded net must be
@@ -580,7 +580,7 @@ views at a top, and a gate-level simulation on ``utr.v``.
 ``make check-handoff-cases`` writes a faulty copy of each view to
 ``build/checks/handoff/bad`` and runs the matching check on it, which must
 fail. The timing cases are run in func at ff, where the real views pass. It
-ran on the views of eco-2 with the result below. On route-21's views every
+ran on the views of eco-2 with the result below. On route-22's views every
 faulty copy was rejected again by the same check, and the figures below were
 not read again.
 

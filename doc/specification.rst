@@ -258,15 +258,16 @@ met3 and met4, the builder padded the clk_cnv tree with levels that its
 routed trunks do not need (runs route-18 and route-21).
 
 The builder balances its leaves on the router's own timing, which reads the
-long clk_dsp branches differently from sign-off's parasitics, so its leaves
-arrive up to 0.86 ns apart at ss on the extracted layout (route-21). The
+long clk_dsp branches faster than sign-off's parasitics do, so some of its
+leaves come out early on the extracted layout. The
 first two repair rounds on the routed layout therefore even out the leaves
 of both fast clocks on sign-off's parasitics. Each leaf whose first register
 comes more than 0.55 ns ahead of the clock's latest register or SRAM clock
 pin gets a clock buffer in front of its registers, which
 delays them by about one stage, and the second round lifts the leaves that
 the first left short. The later rounds then repair hold and setup around
-the moved registers.
+the moved registers. clk_dsp's registers and SRAM clock pins then arrive
+within 0.56 ns of one another at ss (route-22).
 
 Floorplan
 ---------
