@@ -1,5 +1,5 @@
 route-22: clock leaves balanced on sign-off's parasitics
-=======================================================
+========================================================
 
 The flow of route-21 with two repair rounds of clock leaf balance at the
 front of the rounds on the routed layout (7b7c908). The RTL, the bench, the
